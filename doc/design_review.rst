@@ -1,0 +1,168 @@
+=============
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in it and worked only from the
+requirements and the plan. They worked concrete cases through it and recomputed its budgets, and each finding below
+comes with its failing case. A second review of the fixed plan added S1 to S6. The specification carries the fixes.
+Cycle numbers count from a rotation.
+
+The last column names the testbench run or the flow check that covers each finding. A run or check marked planned is
+not written yet or has not run on the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - The delay macros read synchronously and have a register on their output, so with the read address one ahead
+       of the write the three long loops are 129, 65 and 33 cycles and all spectra are wrong.
+     - serious
+     - The read address leads the write address by two, plus one for the wrapper's write register, and the
+       specification states all eight loop lengths.
+     - fft_tones, impulses at several positions (planned)
+   * - R2
+     - With one engine the fifth pass reads the up list at cycle 592, after the next pixel's search has begun to
+       rebuild it at about 540, and in all engine counts the last Newton steps need coarse bins that are replaced
+       from about 790.
+     - serious
+     - Each list between stages is handed over as a copy held for the whole period of the receiving stage.
+     - workload, three peaks in every chirp (planned)
+   * - R3
+     - The down search of one pixel runs about 20 cycles past the rotation and tests its last bins against the next
+       pixel's threshold.
+     - minor
+     - A stage keeps its pixel's configuration tag and its clock gate until it has finished.
+     - config_changes, thresholds changed between pixels (planned)
+   * - R4
+     - The stage 4 output is 17 bits, so the power of a tone above about -12 dBFS needs 34 bits and overflows the
+       32-bit spectrum bank.
+     - minor
+     - Stage 4 saturates to 16 bits, and the peak rule finds one peak on a flat run of saturated bins.
+     - fft_tones, full-scale tone (planned)
+   * - R5
+     - A full bank judged at the port, before the framer pipeline has written the last sample, throws away every
+       second pixel.
+     - minor
+     - Markers travel with their samples, and empty, full and the rotation are judged at the write stage.
+     - workload and restart (planned)
+   * - R6
+     - A clock gate that is shut during a reset leaves its flops stale, and a full result buffer then keeps ``res_valid``
+       high with results from before the reset.
+     - serious
+     - Each gate's enable includes its domain's reset.
+     - reset_compute, buffer full with ``res_ready`` low and reset in the FFT's idle cycles, and the four-state
+       simulation (planned)
+   * - R7
+     - A transfer in the first cycle after ``hresetn`` rises meets a slave still held by a reset synchroniser and is
+       answered OKAY and lost.
+     - serious
+     - ``hresetn`` is synchronous to ``hclk``, timed as an AHB-Lite input and used without a synchroniser.
+     - reset_release, write and read in the first cycle after each reset (planned)
+   * - R8
+     - A frame start in the 8 to 15 cycles before the configuration returns after a compute reset runs under the
+       reset values or is lost, depending on the ``hclk`` phase.
+     - serious
+     - No frame start is accepted until the first configuration transfer after the reset has completed, and the
+       interface states the bounds.
+     - reset_release, frame start at every offset from 0 to 20 cycles (planned)
+   * - R9
+     - A reset that clears a shadow while the far side copies it leaves a torn configuration or counter snapshot in
+       use.
+     - serious
+     - Shadows have no reset and load only while request and acknowledge are low, and a reset clears only the
+       request, the acknowledge and the receiving copy.
+     - reset_crossing, each reset in every cycle of both transfers (planned)
+   * - R10
+     - A stream that stops inside a pixel leaves the writing bank neither empty nor complete, so the three pixels
+       behind it wait for the next pixel start.
+     - minor
+     - A pixel that is not complete 1,100 cycles after its first sample is discarded.
+     - flush, stream stopped after sample 100 (planned)
+   * - R11
+     - A transform gated off after 768 cycles cuts off the last down bins, which leave at 766 + P.
+     - minor
+     - The transform runs 768 + P cycles.
+     - flush, strongest down peak in the last bins before a pause (planned)
+   * - R12
+     - A flush rotation that sees the writing bank empty while a pixel start is still in the framer pipeline makes
+       the next pixel after a pause find the bank full.
+     - minor
+     - As R5.
+     - restart, pause and restart at every offset around a flush rotation (planned)
+   * - R13
+     - Each macro has its pins on M4 along a long side, so only four orientations are usable and each pin-side
+       channel runs 16.8 to 42 um, which the plan's bands did not hold.
+     - serious
+     - The specification states the pin side and orientations, the bands are 42 um deep where banks stand, and each
+       macro turns its pin side to its unit.
+     - the floorplan check (planned)
+   * - R14
+     - The 400 ps output budget seemed to leave 57 ps after 315 ps of insertion delay.
+     - none
+     - Not a fault, since the budgets count from the mean clock arrival and about 460 ps remain. Outputs still come
+       from flops at the pins.
+     - sign-off timing of the output budgets at SS (planned)
+   * - R15
+     - A clock tree built for 60 ps of slew at TT shows about 91 ps at SS, while the SDC limit holds at every corner.
+     - serious
+     - The tree is built for 60 ps at SS, and the slew is measured at each clock-tree pin in each corner and mode.
+     - the clock slew script (planned)
+   * - R16
+     - The SRAM views charge their own clock power and leakage on top of the specified 1.2 mW a macro, and the drop
+       run would rest on 29 to 47 mW of SRAM power instead of 10.8 mW.
+     - serious
+     - The power and drop runs read run-time copies of the SRAM views without internal power and leakage.
+     - the power run, macro power shown as 9 x 1.2 mW (planned)
+   * - R17
+     - The views ask 50 ps of hold against about 30 ps of FF clock-to-output, which costs about 850 hold buffers and
+       about 60 ps of setup on the delay macro loops.
+     - minor
+     - Macro inputs come from flops at the macro, hold buffers are budgeted in the pin-side channels, and the loops
+       are budgeted at about 615 ps of logic.
+     - sign-off timing, hold at FF and setup at SS, and the record of the first routed run (planned)
+   * - S1
+     - With the window output filling 16 bits, a full-scale tone grows past the 16-bit butterflies of stage 1 and
+       wraps.
+     - serious
+     - The framer keeps three guard bits (-4,096 to 4,094) and the stage widths follow from that bound.
+     - fft_tones, full-scale tones with the window on and off (planned)
+   * - S2
+     - Registering ``res_ready`` and the AHB-Lite address phase at the pins delays them a cycle, so the result buffer
+       misjudges a handshake and a read cannot return its data without a wait state.
+     - serious
+     - ``res_ready``, ``hsel``, ``htrans``, ``hready``, ``haddr``, ``hwrite`` and ``hwdata`` feed the next-state
+       logic of the output and register flops directly within their input budgets.
+     - backpressure, config_changes with a read after each write, and sign-off timing of the input budgets
+       (planned)
+   * - S3
+     - The 32-deep delay macro kept 16 bits of each component, fewer than stage 2's first butterfly needs at the
+       plan's 16-bit window scale.
+     - serious
+     - The macro carries 18 bits of each component, 36 of its 46, two above the need after S1 like the other delay
+       macros.
+     - fft_tones, full-scale tones (planned)
+   * - S4
+     - The hypotheses shifted range by 128 bins with no modulus, so a pair near bin 255 or with h = -1 gave a range
+       outside 17 bits that model and RTL wrapped differently.
+     - serious
+     - Range is taken modulo 256 bins, 17 bits in units of 1/512 bin, and velocity stays 18 bits signed.
+     - folding (planned)
+   * - S5
+     - With no rule for when enable acts or how discarded pixels count, an enable change in mid-frame or a discarded
+       pixel shifts the row and column of later pixels and the row history pairs the wrong pixels.
+     - serious
+     - Enable acts only at a frame start, and rows and columns count every pixel start after an accepted frame start.
+     - markers and config_changes, enable changed in mid-frame (planned)
+   * - S6
+     - A register written while a configuration transfer is under way is not sent again, so the compute domain keeps
+       the older value and software cannot tell.
+     - serious
+     - A send is pending after each write and after either reset, ``STATUS`` shows pending and received, and the
+       interface bounds the delay to 40 ns and the counter age to 50 ns.
+     - config_changes, writes during transfers, and reset_crossing (planned)

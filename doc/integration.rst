@@ -1,0 +1,190 @@
+=================
+Integration notes
+=================
+
+ZALAU-DCE is delivered as one hard block, ``zalau_dce``, flat on ASAP7, with samples entering on the west edge,
+results leaving on the east edge and the AHB-Lite slave on the north edge. The receiver carries four copies, one for
+each 128 columns of the pixel array. These notes give what the chip must provide around each copy. The ports and
+registers are defined in the ZALAU-DCE interface specification.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode ``func``
+     - Mode ``shift``
+     - Source
+   * - ``clk``
+     - 1.125 GHz
+     - 100 MHz
+     - the clock of the converter interface, four times its sample rate
+   * - ``hclk``
+     - 400 MHz
+     - 100 MHz
+     - the fabric clock of the AHB-Lite bus
+
+The two clocks are asynchronous, and the block synchronises all crossings between them. Both must run
+whenever either reset is held, because both resets act on clock edges. In mode ``shift`` the tester
+drives both clocks and holds ``scan_en`` at 1. In mode ``func`` ``scan_en`` must be held at 0.
+
+The block's own trees insert about 300 ps at SS from each clock pin to its registers. The port budgets below count
+from the mean clock arrival at the block's port registers, so the chip's trees must take that insertion delay, as
+stated in the block's Liberty view, as latency at the clock pins and balance the port registers with the registers
+that talk to them.
+
+Resets
+======
+
+``rst_n`` resets the compute domain. It may be asserted and released at any time without reference to ``clk``, since a
+two-stage synchroniser inside the block takes it. ``hresetn`` resets the fabric domain and must come from the fabric's
+reset controller synchronous to ``hclk``, as AHB-Lite requires. Each must be held low for at least 40 ns, which is 16
+``hclk`` cycles and 45 ``clk`` cycles, with both clocks running.
+
+The resets may be released in either order, and either may be pulsed alone later. A suitable power-up sequence is to
+hold both low until both clocks are stable, keep them low for the minimum length, and release them. Software then writes
+the thresholds, the cost limit and ``CONTROL`` with enable set, and waits until ``STATUS`` bit 1 reads 0. The converter
+interface should send its first frame start after the bound that the interface specification gives under Resets at the
+ports. A frame start that comes earlier is ignored, and the slice waits for the next one. A frame whose first pixel
+starts before enable has reached the compute domain is not processed.
+
+Port timing
+===========
+
+Each budget is the external delay that the chip may use, counted from the mean clock arrival at the port registers. The
+block leaves the rest of the period for its own logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget in ``func``
+     - Inside the block
+   * - ``smp_*``
+     - ``clk``
+     - input 355 ps of 888.889 ps
+     - registered at the pins
+   * - ``res_valid``, ``res_data``
+     - ``clk``
+     - output 400 ps
+     - straight from flops
+   * - ``res_ready``
+     - ``clk``
+     - input 400 ps
+     - feeds the output flops' next state
+   * - AHB-Lite inputs and ``hresetn``
+     - ``hclk``
+     - input 1.25 ns of 2.5 ns
+     - registered at the pins, or feed the register flops' next state
+   * - AHB-Lite outputs
+     - ``hclk``
+     - output 1.25 ns
+     - straight from flops
+   * - ``scan_*``
+     - ``clk`` for chains 0 to 6, ``hclk`` for chain 7
+     - 50% of the period
+     - scan flops
+   * - ``rst_n``
+     - none
+     - asynchronous
+     - two-stage synchroniser
+
+In mode ``shift`` every port has 50% of the 10 ns period. The budgets assume a ``BUFx4_ASAP7_75t_L`` driving each
+input and a 5 fF load on each output.
+
+Pins and keep-out
+=================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+   * - west, middle
+     - M4
+     - ``clk``, ``rst_n``, ``smp_*``
+   * - north, west part
+     - M5
+     - ``hclk``, ``hresetn`` and the AHB-Lite ports
+   * - east, from 22 um above the south edge
+     - M4
+     - ``res_valid``, ``res_data``, ``res_ready``
+   * - south, west half
+     - M5
+     - ``scan_en``, ``scan_in``, ``scan_out``
+   * - whole area
+     - M9
+     - ``VDD``, ``VSS``
+
+The south-east corner holds a 20 x 20 um keep-out for the chip's process and thermal monitor. The block places no cell
+there and draws no shape on M1 to M5, power included, so the chip owns those layers inside it. Block shapes on M6 to
+M9 may cross it. The result pins start 2 um above the keep-out so that their access wires stay clear of it.
+
+Power
+=====
+
+The block has one supply pair, ``VDD`` and ``VSS``, with its pins on M9 straps over the whole area. M8 and M9 carry
+power only, and signals use M1 to M7. The block's static drop is held to 3% per rail at the typical corner, from the
+feed points to the cells, on the power of the sustained workload with 1.2 mW for each of the nine SRAM macros. The
+chip's own drop from the package to the feed points comes on top of that, so the chip grid must be budgeted for it.
+
+The drop run feeds the grid at points that model the receiver's bumps. Each rail is assumed to have a bump on a
+regular 50 um square lattice centred on the outline, with the ``VSS`` lattice offset from the ``VDD`` lattice by 25 um
+in x and in y. Each bump is one source point on the nearest M9 strap of its rail. On the first outline estimate of
+168 x 112 um this gives the points below, in um from the south-west corner. When the outline is fixed the lattices
+are centred on it again with the same pitch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - x
+     - y
+     - Points
+   * - ``VDD``
+     - 9, 59, 109, 159
+     - 31, 81
+     - 8
+   * - ``VSS``
+     - 34, 84, 134
+     - 6, 56, 106
+     - 9
+
+If the receiver's bumps over the block are sparser than this, the drop must be run again with the real positions
+before the block is accepted.
+
+Hand-off views
+==============
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Contents
+     - State
+   * - GDS
+     - layout with the kit cells and the SRAM macros merged
+     - not built yet
+   * - LEF
+     - abstract with pins, the power pins on M9 and the obstructions, none on M1 to M5 in the keep-out
+     - not built yet
+   * - Liberty
+     - timing model at each sign-off corner, SS and FF
+     - not built yet
+   * - netlist
+     - final Verilog netlist with scan stitched
+     - not built yet
+   * - SPEF
+     - extracted parasitics at each corner
+     - not built yet
+   * - SDC
+     - constraints for modes ``func`` and ``shift``
+     - written for the block, hand-off copy not built yet
+
+Each view is to be built by make from a clean checkout, and none has been built yet. The SRAM macros are the kit's
+``fakeram7`` and ``fakeregfile`` parts, so the chip needs their own views. Their timing and power views are typical
+only, and figures taken from them are estimates.

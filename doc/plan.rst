@@ -1,0 +1,826 @@
+=======================
+ZALAU-DCE specification
+=======================
+
+ZALAU-DCE is one slice of the Doppler-compensated chirp estimator of a coherent FMCW flash-lidar receiver. For each
+pixel it windows and stores 256 I/Q samples, transforms the up chirp and the down chirp, finds the three strongest
+peaks of each, refines their frequencies, pairs them into at most two targets and sends one 128-bit result. The block
+``zalau_dce`` is hardened flat on ASAP7 as one level with nine SRAM macros and about 49,000 placed cells. Ports,
+registers and the result word are defined in the ZALAU-DCE interface specification.
+
+Throughput
+==========
+
+The compute clock runs at 1.125 GHz, four times the sample rate of 281.25 MS/s, and a pixel of 256 samples therefore
+lasts 1,024 cycles. This pixel period is the throughput of the slice at every engine count. With four slices for the 512
+x 384 pixel array, one slice serves 128 x 384 = 49,152 pixels a frame, or 983,040 pixels a second at 20 frames per
+second. That is one pixel every 1,144 cycles, and the pixel period leaves 120 cycles (10%) in hand.
+
+The testbench measures throughput as ``cycles_per_pixel``, the longest interval between two results while samples
+arrive at full rate and ``res_ready`` is held high. It must not exceed 1,024.
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - SDC period
+     - Logic
+   * - ``clk``
+     - 1.125 GHz
+     - 888.889 ps
+     - all units except the register interface
+   * - ``hclk``
+     - 400 MHz
+     - 2,500 ps
+     - AHB-Lite slave, registers, fabric side of both crossings
+
+The two clocks are asynchronous. In mode ``func`` they run as above with ``scan_en`` at 0. In mode ``shift``
+``scan_en`` is 1 and both clocks run at 100 MHz from the tester. Setup uncertainty is 27 ps on ``clk`` and 75 ps on
+``hclk``, and hold uncertainty is 8 ps on both, in both modes. Setup is signed off at SS (0.63 V, 100 C) and hold at SS
+and FF, with 5% OCV on cells and nets and 10% on the SRAMs, whose views are typical only. Figures that rest on
+those views are estimates.
+
+Units and pipeline
+==================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+   * - framer
+     - ``zalau_framer``
+     - captures samples and markers, applies the Hann window, writes the writing bank
+   * - sequencer
+     - ``zalau_sequencer``
+     - rotations, discards, rows, columns, frame tags, configuration tags, clock gate enables
+   * - sample banks
+     - ``zalau_sample_banks``
+     - three 256 x 32 banks and the multiplexer that connects each to its current role
+   * - FFT
+     - ``zalau_fft``
+     - 256-point transform of each chirp, magnitude squared
+   * - peak search
+     - ``zalau_peak_search``
+     - up and down spectrum banks, top three local maxima of each chirp
+   * - refinement
+     - ``zalau_refine``
+     - ``ENGINES`` engines, Newton steps on the candidate frequencies
+   * - pairing
+     - ``zalau_pairing``
+     - row history, costs, target selection, result assembly
+   * - result buffer
+     - ``zalau_result_buffer``
+     - four-entry buffer on the valid/ready result port
+   * - counters
+     - ``zalau_counters``
+     - four event counters and the compute side of the status crossing
+   * - configuration receiver
+     - ``zalau_config_receive``
+     - compute side of the configuration crossing
+   * - registers
+     - ``zalau_registers``
+     - AHB-Lite slave, registers, fabric side of both crossings
+
+``ENGINES`` is a parameter of ``zalau_dce`` with the values 1, 2 or 3. It is 2 unless trial synthesis shows that
+another count is needed to close area or timing.
+
+Three sample banks rotate through the roles writing, transforming and refining. A rotation moves each bank one role on
+(writing to transforming, transforming to refining, refining to writing) and starts each stage on its next pixel. In
+the pixel period after rotation k the stages work on four pixels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Pixel
+     - Reads
+     - Writes
+   * - framer
+     - k
+     - sample port
+     - writing bank
+   * - FFT and peak search
+     - k-1
+     - transforming bank
+     - spectrum banks, candidate lists
+   * - refinement
+     - k-2
+     - refining bank, candidate lists
+     - refined lists
+   * - pairing and result
+     - k-3
+     - refined lists, row history
+     - row history, result buffer
+
+Each bank has one user at a time, and no bank is read and written for two roles in one cycle. A read issued before a
+rotation completes from the bank it addressed. Each list passed between stages is handed over as a copy that the
+receiving stage holds until it has finished with that pixel. The refinement takes its up list at the rotation and its
+down list when the down search ends. The pairing takes both refined lists at the rotation.
+
+Sequencer
+---------
+
+Markers travel down the framer pipeline with their samples, and the sequencer judges the rules below at the write
+stage, the framer stage that writes the bank. Because the pipeline has one fixed latency, each rule holds equally at
+the sample port.
+
+A rotation takes place in the first cycle in which the writing bank holds a complete pixel and at least 1,024 cycles
+have passed since the previous rotation. The first rotation after a compute reset waits for no interval. A flush
+rotation takes place when the writing bank is empty, no pixel start reaches the write stage in that cycle, at least
+1,024 cycles have passed since the previous rotation and a later stage holds a pixel. A flush rotation moves an empty
+bank into the transforming role, so the last three pixels before a pause leave within four pixel periods.
+
+A pixel is discarded unless its 256th sample is written within 1,099 cycles of its first. A pixel start that
+reaches the write stage while the writing bank holds a complete pixel is discarded with all its samples, and this
+includes the cycle in which that complete pixel rotates. Both kinds of discard count in ``PIXELS_DISCARDED``. At the
+specified rate of one sample every fourth cycle neither happens. The port takes a sample in any cycle, and a faster
+stream loses whole pixels by these rules.
+
+Pixels, markers and frames
+--------------------------
+
+A pixel is 256 samples, 128 of the up chirp followed by 128 of the down chirp. Its first sample carries the pixel
+start and the chirp start, and sample 128 carries the chirp start of the down chirp. A frame start comes only with a
+pixel start. Samples outside a pixel, after a discard and before the next pixel start, are ignored without being
+counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Marker error
+     - Outcome
+   * - chirp start missing at sample 128
+     - pixel discarded
+   * - chirp start at a sample other than 0 or 128
+     - pixel discarded
+   * - pixel start before the pixel's 256th sample
+     - old pixel discarded, the new pixel starts
+   * - frame start without pixel start during a pixel
+     - sample ignored, pixel discarded
+
+Each marker error counts once in ``MARKER_ERRORS`` and not in ``PIXELS_DISCARDED``. A missing chirp start at sample
+0 is not checked, since the pixel start marks that sample. A frame start without pixel start outside a pixel is
+ignored like any sample outside a pixel.
+
+An accepted frame start sets the row and the column of its pixel to 0. Each later pixel start advances the column,
+and the row advances after column 127. The row is 9 bits and wraps after 511. Rows and columns count every pixel
+start after an accepted frame start, including pixels that are discarded and pixels of a frame that is not processed.
+The frame tag is an 8-bit counter that advances at every accepted frame start, and it is 0 after a compute reset.
+
+Enable (``CONTROL`` bit 0) acts only at a frame start. A frame is processed when enable was 1 in the configuration of
+its first pixel. The pixels of a frame that is not processed advance the row and column and produce no result and no
+count. After a compute reset, frame starts are ignored until the first configuration transfer after the reset has
+completed and the row history has been cleared, and pixels before the first accepted frame start are ignored
+altogether. The interface specification gives the bounds in cycles.
+
+Configuration tag
+-----------------
+
+Each pixel takes a configuration tag when its first sample is captured. The tag holds the latest configuration that
+the compute domain has received (window enable, up threshold, down threshold and cost limit) together with the
+pixel's row, column and frame tag, and for the first pixel of a frame the enable bit that decides the frame. Each
+stage latches the tag of its pixel when it starts on it and keeps it until it has finished, also past a rotation
+where the down search runs over. A pixel is therefore processed under one configuration throughout.
+
+Formats and arithmetic
+======================
+
+Integers are two's complement. ``>>`` is an arithmetic shift, which rounds toward minus infinity. Each multiply is
+followed by rounding half up, written ``rhu(v, k) = (v + 2^(k-1)) >> k``. A rotation that sums two products rounds
+once after the sum. Results are bit-exact against the Python model in ``model/zalau_model.py``.
+
+Tables
+------
+
+The quarter cosine table holds ``Q[i] = floor(cos(2*pi*i/1024) * 16384 + 0.5)`` for i from 0 to 256. ``Q[0]`` is
+16,384 and ``Q[256]`` is 0. For a 10-bit angle p (2*pi*p/1024) with r = p[7:0] and quadrant p[9:8], cosine and sine
+are 16-bit signed values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quadrant
+     - cos
+     - sin
+   * - 0
+     - ``Q[r]``
+     - ``Q[256-r]``
+   * - 1
+     - ``-Q[256-r]``
+     - ``Q[r]``
+   * - 2
+     - ``-Q[r]``
+     - ``-Q[256-r]``
+   * - 3
+     - ``Q[256-r]``
+     - ``-Q[r]``
+
+A rotation by a table angle multiplies x by exp(-j*2*pi*p/1024).
+
+.. code-block:: text
+
+   rot(x, p).re = rhu(x.re * cos + x.im * sin, 14)
+   rot(x, p).im = rhu(x.im * cos - x.re * sin, 14)
+
+The Hann table holds ``H[n] = floor(0.5 * (1 - cos(2*pi*n/127)) * 16384 + 0.5)`` for n from 0 to 63, 14 bits
+unsigned with a largest value of 16,381. The coefficient of chirp sample n (0 to 127) is ``H[n]`` below 64 and
+``H[127-n]`` from 64 on. Both tables are generated into ``zalau_cosine_table`` and ``zalau_hann_table``.
+
+Framer
+------
+
+``smp_i`` and ``smp_q`` are 12-bit signed. With the window on, each becomes ``rhu(x * c[n], 13)``, where n is the
+sample's index within its chirp. With the window off, each becomes ``2 * x``. The result y is 16-bit signed and lies
+between -4,096 and 4,094, which leaves three guard bits above the 13 bits in use. The bank word is
+``{y_q[15:0], y_i[15:0]}`` at the address of the sample within its pixel, 0 to 127 for the up chirp and 128 to 255
+for the down chirp.
+
+FFT
+---
+
+Each chirp is transformed as its 128 bank words followed by 128 zeros. The transform is a radix-2\ :sup:`2`
+decimation-in-frequency transform in four radix-4 stages, defined on a list x of length N for N = 256, 64, 16 and 4.
+
+.. code-block:: text
+
+   L = N/4
+   for n3 in 0 .. L-1:
+     a = x[n3]   c = x[n3+L]   b = x[n3+2L]   d = x[n3+3L]
+     t0 = a + b   t1 = a - b   u0 = c + d   u1 = c - d        first butterfly, exact
+     u1j = (u1.im, -u1.re)                                   -j * u1
+     z(0,0) = t0 + u0    z(0,1) = t0 - u0                    second butterfly, exact
+     z(1,0) = t1 + u1j   z(1,1) = t1 - u1j
+     for (k1, k2) in (0,0), (0,1), (1,0), (1,1):
+       s = (rhu(z(k1,k2).re, 1), rhu(z(k1,k2).im, 1))        one half per stage
+       if N > 4: s = rot(s, (1024/N) * n3 * (k1 + 2*k2))     twiddle W256, W64, W16
+       y[2*k1 + k2][n3] = s
+
+Each sub-sequence y[m], of length N/4, goes through the next stage, and bin k of the transformed y[2*k1 + k2] is bin
+k1 + 2*k2 + 4*k of the stage's result. After the N = 4 stage each component saturates to 16 bits signed. The hardware
+is a single-path delay feedback pipeline, one point a cycle, whose output comes in bit-reversed order. The power of bin
+k is ``re^2 + im^2``, 32 bits unsigned.
+
+A framer output between -4,096 and 4,094 bounds all values in the pipeline. The table gives the largest magnitude of
+a component after each step and the signed width that holds it, and each register is at least that wide. No value
+wraps, and saturation occurs only after stage 4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - First butterfly
+     - Second butterfly
+     - After scaling
+     - After twiddle
+   * - 1 (input 13 bits)
+     - 8,192, 14 bits
+     - 16,384, 15 bits
+     - 8,192, 14 bits
+     - W256 11,585, 15 bits
+   * - 2
+     - 23,170, 16 bits
+     - 46,340, 17 bits
+     - 23,170, 16 bits
+     - W64 32,767, 16 bits
+   * - 3
+     - 65,534, 17 bits
+     - 131,068, 18 bits
+     - 65,534, 17 bits
+     - W16 92,677, 18 bits
+   * - 4
+     - 185,354, 19 bits
+     - 370,708, 20 bits
+     - 185,354, 19 bits
+     - saturated to 16 bits
+
+Each stage has a feedback delay on each butterfly. The delay of the first butterfly holds stage inputs and first
+butterfly differences, and the delay of the second holds first butterfly outputs and second butterfly differences. Each
+loop, from a butterfly input through its delay back to the same input, is exactly as long as its delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Butterfly
+     - Loop length (cycles)
+     - Word width (each component)
+     - Storage
+   * - 1
+     - first
+     - 128
+     - 16 (14 needed)
+     - ``fakeregfile_128x64``, 32 of 64 bits
+   * - 1
+     - second
+     - 64
+     - 17 (15 needed)
+     - ``fakeregfile_64x64``, 34 of 64 bits
+   * - 2
+     - first
+     - 32
+     - 18 (16 needed)
+     - ``fakeregfile_32x46``, 36 of 46 bits
+   * - 2
+     - second
+     - 16
+     - 17
+     - flops
+   * - 3
+     - first
+     - 8
+     - 17
+     - flops
+   * - 3
+     - second
+     - 4
+     - 18
+     - flops
+   * - 4
+     - first
+     - 2
+     - 19
+     - flops
+   * - 4
+     - second
+     - 1
+     - 20
+     - flops
+
+The three long delays are macros with a synchronous read and a registered output, and their wrappers register all
+inputs. A write presented in cycle t lands two edges later, and read data appears three cycles after its address, so
+at the macro pins the read address leads the write address by three. A macro therefore never reads and writes one
+address in a cycle. The unused macro bits are written 0 and never read.
+
+One period of the transform is 768 points, one a cycle: the up chirp with its zeros, the down chirp with its zeros and
+256 zeros that flush the down chirp out. With a pipeline latency of P cycles the transform runs for 768 + P cycles and
+is clock gated for the rest of the period. The refinement needs the down list at its second pass, 148 cycles into
+the period, and the down list is ready about 20 + P cycles into it, so P must stay below 128.
+
+Peak search
+-----------
+
+The FFT writes the power of each bin at its natural address in the up or down spectrum bank. Once a bank is complete
+it is read in bin order, one bin a cycle. Bin k is a local maximum when all three of these hold, with neighbours taken
+modulo 256:
+
+* ``P[k] > P[k-1]``
+* ``P[k] >= P[k+1]``
+* ``P[k] > threshold``
+
+The comparison is strict on the left, so a flat run gives exactly one peak at its first bin, and a spectrum that is
+equal everywhere gives none. The threshold is the up or down threshold of the pixel's tag. A running list of at most
+three peaks is kept in descending power. A new peak goes in front of the first entry with strictly lower power, and of
+two equal peaks the lower bin therefore ranks first. An entry holds a valid bit, the bin (8 bits) and the power (32
+bits). The up list is ready about 800 cycles into the period.
+
+Refinement
+----------
+
+Frequencies are 8.8 unsigned in units of FFT bins, modulo 256 bins. A candidate starts at bin * 256. A pass reads the
+128 samples y[n] of one chirp from the refining bank, one a cycle, and broadcasts each to all engines.
+
+.. code-block:: text
+
+   phase_n = (n * f) mod 65536
+   p = ((phase_n + 32) >> 6) mod 1024
+   v_n = rot(y[n], p)
+   A0 += v_n      A1 += n * v_n      A2 += n*n * v_n
+
+The three complex accumulators are 22, 28 and 34 bits signed, which hold the sums exactly. The Newton step is
+computed in exact integers, 64 bits wide where needed.
+
+.. code-block:: text
+
+   Num = A0.re * A1.im - A0.im * A1.re
+   D   = A0.re * A2.re + A0.im * A2.im - (A1.re^2 + A1.im^2)
+   M   = |Num| * 10430                       10430 = round(65536 / (2*pi))
+   q   = 128                                 if M >= 128 * D
+   q   = floor((2*M + D) / (2*D))            otherwise, M/D rounded half up
+   f   = (f + sign(Num) * q) mod 65536
+
+The step is therefore clamped to half a bin. When D is 0 or negative the chirp shows no maximum at f. The candidate
+then returns to its coarse frequency bin * 256, is flagged as not converged, and skips its remaining iterations. The
+division may take several cycles, since a step has the 128 cycles of the next pass.
+
+Each candidate gets ``ENGINES`` iterations. A pixel takes six passes at each engine count, alternating up, down, up,
+down, up, down. For each chirp the work items run in the order (iteration 1 of candidates 1, 2, 3), (iteration 2 of
+candidates 1, 2, 3) and so on up to iteration ``ENGINES``, and they are cut into the chirp's three passes at
+``ENGINES`` items a pass. Engine e takes item e of its pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Engines
+     - Passes (U up, D down, candidate and iteration)
+   * - 1
+     - U1, D1, U2, D2, U3, D3
+   * - 2
+     - U1 U2 i1, D1 D2 i1, U3 i1 U1 i2, D3 i1 D1 i2, U2 U3 i2, D2 D3 i2
+   * - 3
+     - U1-3 i1, D1-3 i1, U1-3 i2, D1-3 i2, U1-3 i3, D1-3 i3
+
+A candidate's Newton step runs during the other chirp's pass. An item whose candidate is absent or already flagged
+leaves its engine idle and gated. A pass is 128 sample cycles and at most 20 cycles of fill, so six passes take
+6 x 148 = 888 of the 1,024 cycles. The last Newton step ends by cycle 1,016. A refined entry holds a valid bit, the
+frequency (16 bits), the not-converged flag and the coarse power (32 bits).
+
+Pairing
+-------
+
+Range and velocity are in units of 1/512 bin. For an up peak U and a down peak W and each hypothesis h, the pairing
+takes these values.
+
+.. code-block:: text
+
+   R = (U.f + W.f + h * 65536) mod 131072         17 bits unsigned, range modulo 256 bins
+   V = (W.f - U.f) + h * 65536                    18 bits signed
+   cost = |V - Vref|                              19 bits unsigned
+
+Vref is the velocity of target 0 of the pixel directly above, read from the row history at the pixel's column. When
+that entry is not valid for the pixel, Vref is 0 and the reference valid flag of the result is 0. The cost limit is
+the pixel's 19-bit ``COST_LIMIT``.
+
+The 27 triples stream in the order up peak i = 0 to 2, down peak j = 0 to 2, h = 0, -1, +1. A triple takes part when
+both peaks are present and neither is masked. It becomes the best when its cost is at most the limit and lower than the
+best so far, and of equal costs the earliest wins. The winner of the first round is target 0, its up and down peaks are
+masked, and a second round picks target 1. A round without a winner leaves its target invalid. The running compare and
+select with its mask is a one-cycle recurrence.
+
+A target records its hypothesis, V, R, a not-converged flag set when either peak kept its coarse frequency, and a
+13-bit magnitude. The magnitude compresses m = min(U.power, W.power). With e the index of the leading one of m (0 to
+31), the mantissa is the 8 bits just below the leading one, filled with zeros from the right when e is below 8. The
+magnitude is ``{e[4:0], mantissa[7:0]}``, and m = 0 gives 0. The mantissa is truncated.
+
+Row history
+-----------
+
+The row history is a 128 x 64 SRAM addressed by column. It is written for every pixel that reaches pairing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:37
+     - zero
+   * - 36
+     - valid, equal to target 0 valid
+   * - 35:28
+     - frame tag
+   * - 27:19
+     - row
+   * - 18
+     - zero
+   * - 17:0
+     - velocity V of target 0, 0 when it is not valid
+
+An entry is used when it is valid, its frame tag equals the pixel's and its row is the pixel's row minus one. A pixel
+in row 0 never uses one. The pairing reads its pixel's entry before it writes it. After a compute reset the pairing unit
+writes zeros to all 128 entries at the sequencer's request, one a cycle, before the first frame start is accepted.
+
+Result buffer
+-------------
+
+The result buffer holds four results including the output register. A result that arrives while four are held is
+dropped and counted in ``RESULTS_DROPPED``, also when one leaves in that cycle, and the next result that enters carries
+the dropped flag. The result bit map is given in the interface specification.
+
+Register interface and crossings
+================================
+
+The AHB-Lite slave and the registers are in the ``hclk`` domain. Writes land in the registers at the end of their
+data phase. The registers that the compute domain uses (enable, window enable, both thresholds and the cost limit)
+cross to it on a held shadow with a four-phase request and acknowledge.
+
+1. The fabric loads the shadow from the registers and raises its request when a send is pending and the request and
+   the synchronised acknowledge are both low.
+2. The compute side synchronises the request in two stages. On its rise it copies the shadow, marks its configuration
+   valid and raises the acknowledge.
+3. The fabric drops the request when it sees the synchronised acknowledge, and the compute side drops the acknowledge
+   when it sees the request low.
+
+A send is pending after every write to ``CONTROL``, ``THRESHOLD_UP``, ``THRESHOLD_DOWN`` or ``COST_LIMIT``, after
+``hresetn`` ends, and after the fabric sees the compute reset end. The shadow flops have no reset and change only while
+the request and the synchronised acknowledge are both low, so the compute side never copies a changing shadow. A reset
+clears only the request, the acknowledge and the receiving copy. A copy holds the registers as they stood at one
+edge, so each pixel sees all its configuration values from the same instant.
+
+The counters cross back the same way as a repeating snapshot. The compute side loads its snapshot shadow (no reset)
+when its request and the synchronised acknowledge are both low, and the fabric copies it on the synchronised request
+into a copy that ``hresetn`` clears. One round trip takes about 28 ns. The counters are 16 bits, saturate at 65,535
+and are held at 0 while the compute domain is in reset.
+
+A compute-domain flop is 1 while the compute domain is in reset and 0 after. The fabric reads it through a two-stage
+synchroniser as ``STATUS`` bit 0, and its fall starts the resend. The interface specification gives the latencies
+that software and the testbench can rely on.
+
+Resets
+======
+
+Both resets are active low and act synchronously. No flop has an asynchronous reset. Each clock gate's enable
+includes its domain's reset, so gated flops reset while their unit is idle. Because a reset acts only on clock
+edges, both clocks must run while a reset is held.
+
+``rst_n`` resets the compute domain. It is asynchronous at the pin and passes a two-stage synchroniser, and the internal
+reset begins within three ``clk`` cycles. It returns the compute flops to their reset values, empties the pipelines,
+clears the counters, returns the compute copy of the configuration to the register reset values with configuration valid
+at 0, and drops ``res_valid``. It leaves the registers, the macro contents and the fabric side alone. After it ends, the
+pairing unit clears the row history, the fabric sends the configuration again, and frame starts are accepted once both
+have finished.
+
+``hresetn`` resets the fabric domain. It comes from the fabric's reset controller synchronous to ``hclk`` and is used
+without a synchroniser, so a transfer in the first cycle after its release is taken by logic already out of reset. It
+returns the registers to their reset values, clears the fabric's request and acknowledge and its counter copy, and
+leaves the compute domain running on its last complete configuration. After it ends, the fabric sends the reset values
+to the compute domain.
+
+Minimum lengths
+---------------
+
+Each reset must be held long enough for its own domain and for the far side of each handshake to see it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - ``rst_n``
+     - ``hresetn``
+   * - synchroniser
+     - 3 ``clk``
+     - none
+   * - reset reaches all flops through at most one registered copy
+     - 2 ``clk``
+     - 2 ``hclk``
+   * - far side sees the reset through its two-stage synchroniser
+     - 3 ``hclk``
+     - 3 ``clk``
+   * - far side drops its request or acknowledge
+     - 1 ``hclk``
+     - 1 ``clk``
+   * - near side sees that through its synchroniser
+     - 3 ``clk``
+     - 3 ``hclk``
+   * - total
+     - 8 ``clk`` + 4 ``hclk`` = 17 ns
+     - 4 ``clk`` + 5 ``hclk`` = 16 ns
+
+A compute reset shorter than about one ``hclk`` period can pass between two ``hclk`` edges unseen, and the fabric
+would then never send the configuration that the framer waits for. Both resets must therefore be held low for at least
+40 ns, which is 16 ``hclk`` cycles and 45 ``clk`` cycles and more than twice the longer chain above.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Role
+     - Macro
+     - Count
+     - Size (um)
+     - Words x bits used
+     - Wrapper
+   * - sample banks
+     - ``fakeram7_256x32``
+     - 3
+     - 8.36 x 42.0
+     - 256 x 32
+     - ``zalau_sample_bank``
+   * - spectrum banks
+     - ``fakeram7_256x32``
+     - 2
+     - 8.36 x 42.0
+     - 256 x 32
+     - ``zalau_spectrum_bank``
+   * - row history
+     - ``fakeram7_128x64``
+     - 1
+     - 16.72 x 21.6
+     - 128 x 64
+     - ``zalau_history_ram``
+   * - FFT delay 128
+     - ``fakeregfile_128x64``
+     - 1
+     - 8.36 x 33.6
+     - 128 x 32
+     - ``zalau_delay_ram``
+   * - FFT delay 64
+     - ``fakeregfile_64x64``
+     - 1
+     - 8.36 x 28.0
+     - 64 x 34
+     - ``zalau_delay_ram``
+   * - FFT delay 32
+     - ``fakeregfile_32x46``
+     - 1
+     - 6.08 x 16.8
+     - 32 x 36
+     - ``zalau_delay_ram``
+
+All macros are clocked by ``clk``, both clock pins on the delay macros included. Each wrapper registers all macro
+inputs in flops placed at the macro and registers the read data once. A read therefore returns its data three cycles
+after the unit presents the address. The typical-only views ask 50 ps of hold at every corner against about 30 ps of
+FF clock-to-output, and about five hold buffers an input are budgeted in the pin-side channel. Clock gates
+(``ICGx2_ASAP7_75t_L`` in ``zalau_clock_gate``) and synchronisers also stand behind wrappers.
+
+Timing
+======
+
+The one-cycle recurrences are the engines' complex accumulators and phase accumulators, the pairing's running
+best-cost compare and select with its mask, and the peak search's top-three list. They stay one cycle, and no register
+is moved across them. Synthesis does not retime.
+
+Everything else is pipelined for 888.889 ps at SS. The period less 27 ps of uncertainty, about 45 ps of OCV derate and
+about 115 ps of clock-to-output, setup and skew leaves about 700 ps of logic between flops. SRAM outputs take about 240
+ps with derate (an estimate) and are registered at the macro before any logic. The loops through the delay macros are
+budgeted at about 615 ps of logic, since the hold buffers at their inputs cost about 60 ps at SS. The sample broadcast
+is registered at the bank and again at each engine.
+
+Port budgets count from the mean clock arrival at the port registers, so insertion delay cancels at the ports. Inputs
+go into flops at the pins and outputs come from flops at the pins. The exceptions are ``res_ready``, ``hsel``,
+``htrans``, ``hready``, ``haddr``, ``hwrite`` and ``hwdata``, which feed the next-state logic of the result and
+register flops directly within their input budgets, so that both handshakes run without wait states.
+
+Clocking
+========
+
+The compute tree is rooted at ``clk`` on the west edge and the fabric tree at ``hclk`` on the north edge. Each unit
+has its own clock gate, placed in the unit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Open while
+   * - framer
+     - a pixel is being captured or written
+   * - FFT stages 1 to 4, one each
+     - the 768 + P cycles of the transform
+   * - peak search
+     - a spectrum bank is being written or searched
+   * - each engine
+     - its pass or Newton step has an item
+   * - pairing
+     - a pixel is being paired or the history cleared
+   * - result buffer
+     - a result is held or arriving
+
+Each gate's enable is the unit's busy signal or the domain's reset, and ``scan_en`` drives the test enable of each gate.
+The sequencer, the reset synchroniser, the configuration receiver, the counters and the whole fabric domain are not
+gated. The SRAM clock pins and the wrapper flops at the macros join the ungated register tree.
+
+The SDC limits clock-path transition to 60 ps, and the tree is built to meet that limit at SS. A tree built for 60 ps
+at TT shows about 91 ps at SS. A project script reads the slew at each clock-tree pin (buffers, gates and clock pins)
+in each corner and mode and fails on any pin above 60 ps. The same script reports skew, which must stay within 30 ps
+at the port registers, and insertion delay, which is about 300 ps at SS.
+
+Floorplan
+=========
+
+The outline is a 1.5:1 rectangle, wider than high, at 53% starting utilisation. Utilisation counts standard cells
+with scan flops and macros, before repair, over the core less the keep-out. The core is inset 1.08 um (four rows) from
+the outline on all sides. Data flows west to east along the long side. The outline below is the first estimate and is
+fixed at RTL freeze, which has not been declared.
+
+The macros cover 2,734 um\ :sup:`2`. The standard cells are estimated at about 6,800 um\ :sup:`2`, which is 49,000
+cells at a mean of about 0.14 um\ :sup:`2` (a two-input gate is 0.06 um\ :sup:`2` and a scan flop 0.36
+um\ :sup:`2`). At 53% the 9,534 um\ :sup:`2` need 17,988 um\ :sup:`2` of core outside the keep-out, and the
+keep-out covers another 358 um\ :sup:`2` of the core (18.92 um square). A 1.5:1 outline whose inset core holds
+18,346 um\ :sup:`2` is 112.4 um high, which gives about 168 x 112 um. Trial synthesis replaces the cell estimate
+before the outline is fixed, and the floorplan script sizes the outline from the synthesized netlist by the same rule.
+
+Each macro has its signal pins on M4 along its west long side in R0. M4 runs horizontally, so only R0, MX, MY and R180
+are usable, and all macros stand 16.8 to 42 um tall. A sample or spectrum bank is 42 um tall, 37.5% of the height, so
+the north and south bands are 42 um deep where banks stand and the middle band is about 26 um deep. The middle band
+carries the east-west traffic. Each macro turns its pin side toward the unit that uses it, with a channel at least 10 um
+wide along that side for its input flops, hold buffers and output register. Macros sit flush with the core edge so that
+no short row loses its taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Zone
+     - Place
+     - Contents
+   * - input
+     - west edge, middle band
+     - sample pins, framer, Hann table
+   * - sample memory
+     - south-west, banks on the south edge
+     - three sample banks, their port multiplexer
+   * - transform
+     - north band, west to east after the registers
+     - delay macros, butterflies at each macro's pin side, later stages east of the 32 delay
+   * - spectrum
+     - north band, east part
+     - both spectrum banks, peak search below them
+   * - refinement
+     - south band, middle
+     - the engines, east of the sample banks' pin sides
+   * - pairing and output
+     - east
+     - row history, pairing, result buffer, result pins
+   * - registers
+     - north-west
+     - AHB-Lite pins, register block, configuration shadow
+   * - keep-out
+     - south-east corner
+     - 20 x 20 um, no cells and no shapes on M1 to M5
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Place
+     - Orientation
+     - Pin side
+     - Channel faces
+   * - sample banks 0 to 2
+     - south edge, from the west edge eastward
+     - MY
+     - east
+     - own 10 um channel each, multiplexer and engines to the east
+   * - FFT delay 128
+     - north edge, east of the registers
+     - R0
+     - west
+     - stage 1 first butterfly
+   * - FFT delay 64
+     - north edge, east of delay 128
+     - R0
+     - west
+     - stage 1 second butterfly
+   * - FFT delay 32
+     - north edge, east of delay 64
+     - R0
+     - west
+     - W256 multiplier and stage 2 first butterfly
+   * - spectrum bank up
+     - north edge, east part
+     - MY
+     - east
+     - channel shared with the down bank, peak search
+   * - spectrum bank down
+     - north edge, east of the up bank
+     - R0
+     - west
+     - channel shared with the up bank, peak search
+   * - row history
+     - north-east corner
+     - R0
+     - west
+     - pairing
+
+The north band then holds 56.2 um of macros and five channels of 10 um, 106 um of the 166 um core width, and the
+register block and the later FFT stages share the rest. The south band holds the three banks and their channels in the
+west 55 um, the engines east of them up to the keep-out, and the keep-out in the last 20 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+   * - west, middle
+     - M4
+     - ``clk``, ``rst_n``, ``smp_*`` (30)
+   * - north, west part
+     - M5
+     - ``hclk``, ``hresetn`` and the AHB-Lite signals (88)
+   * - east, 22 um and above
+     - M4
+     - ``res_valid``, ``res_data``, ``res_ready`` (130)
+   * - south, west half, clear of the banks
+     - M5
+     - ``scan_en``, ``scan_in``, ``scan_out`` (17)
+
+East-edge pins are on M4, which the keep-out forbids up to 20 um. The lowest result pin is at 22 um so that its access
+wire and its via to M5 stay 2 um clear of the keep-out. The 130 result pins then spread over the 90 um from 22 um to the
+north edge. The floorplan, macro placement and pin placement are scripts that find their objects by query, and a CI
+check holds the placed design to this section.
+
+Power grid
+==========
+
+M1 and M2 carry the cell rails. M5 and M6 straps cover the core, M7 straps step up, and M8 and M9 carry power only.
+The block's power pins are on M9, and signals use M1 to M7. The keep-out holds no shape on M1 to M5, power included.
+
+Static drop is at most 3% per rail at the typical corner, on the workload's power with each SRAM macro at 1.2 mW at
+full access, 9 x 1.2 = 10.8 mW in all. The grid is fed at points that model the receiver's bumps, described in the
+integration notes. The SRAM views charge 1.345 pJ on each edge at each macro clock pin, about 36 mW in all, and
+state a leakage. The power and drop runs therefore read a copy of each SRAM view made at run time by a committed
+script, with that internal power and leakage removed, so that the 1.2 mW per macro comes in alone. These SRAM figures
+are estimates.
+
+Scan
+====
+
+Full scan uses eight chains. Chains 0 to 6 are on ``clk`` and balanced to within 5%, and chain 7 is on ``hclk``. No
+chain mixes clocks or ends on a synchroniser's first stage. Scan flops are swapped in and chains stitched by script
+after placement, because the tool's own scan insertion does not serve ASAP7. ``scan_out`` is tied low in the RTL.
