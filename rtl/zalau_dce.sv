@@ -1,5 +1,5 @@
 module zalau_dce #(
-  parameter int ENGINES = 2
+  parameter int ENGINES = 1
 ) (
   input  logic         clk,
   input  logic         rst_n,
