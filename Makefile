@@ -1,0 +1,131 @@
+BLOCK ?= zalau_dce
+OUT ?= build/$(BLOCK)
+THREADS ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+
+# the integrator's file list, or every file under rtl/ until there is one
+ifneq ($(wildcard design.json),)
+DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"] or []))' || echo "!")
+DESIGN_INC := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["inc"] or []))' || echo "!")
+ifneq ($(filter !,$(DESIGN_FILES) $(DESIGN_INC)),)
+$(error design.json cannot be read)
+endif
+endif
+RTL ?= $(or $(DESIGN_FILES),$(sort $(wildcard rtl/*.sv)))
+
+export BLOCK FLOW_HOME
+export FLOW_OUT := $(OUT)
+export FLOW_RTL := $(RTL)
+export FLOW_INC := $(DESIGN_INC)
+
+OPENROAD := openroad -no_init -exit -threads $(THREADS)
+YOSYS := yosys -q
+SETTINGS := flow/lib/kit.tcl flow/$(BLOCK)/setup.tcl
+COMMON := $(SETTINGS) flow/lib/stage.tcl
+SDC := $(sort $(wildcard constraints/*.sdc constraints/*/*.sdc))
+
+.DEFAULT_GOAL := flow
+.DELETE_ON_ERROR:
+.PHONY: flow synth floorplan macros pins taps pdn global-place detail-place picture check-floorplan early times clean-flow FORCE
+
+flow: detail-place picture
+synth: $(OUT)/1_synth.v
+floorplan: $(OUT)/2_1_floorplan.odb
+macros: $(OUT)/2_2_macros.odb
+pins: $(OUT)/2_3_pins.odb
+taps: $(OUT)/2_4_taps.odb
+pdn: $(OUT)/2_5_pdn.odb
+global-place: $(OUT)/3_1_global_place.odb
+detail-place: $(OUT)/3_3_detail_place.odb
+picture: $(OUT)/reports/layout.png
+
+# A stage runs again only when the content of its inputs changes: each stamp holds their hashes and is rewritten
+# only when one differs, so a new date alone rebuilds nothing.
+define stamp
+	@mkdir -p $(@D)
+	@{ echo '$(1)'; sha256sum $(filter-out FORCE,$^); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# a stage's log and its run time
+define run
+	@mkdir -p $(OUT)/logs
+	@echo "$(1) ..."
+	@start=$$(date +%s); \
+	if ! $(2) > $(OUT)/logs/$(1).log 2>&1; then tail -40 $(OUT)/logs/$(1).log; exit 1; fi; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" | tee $(OUT)/logs/$(1).time
+endef
+
+# synthesis
+$(OUT)/stamps/1_synth: $(RTL) flow/lib/synth.tcl $(SETTINGS) FORCE
+	$(call stamp,$(RTL))
+$(OUT)/1_synth.v: $(OUT)/stamps/1_synth
+	$(call run,1_synth,$(YOSYS) -l $(OUT)/logs/1_synth.yosys.log -c flow/lib/synth.tcl)
+
+# floorplan, memories, pins, taps and power grid
+$(OUT)/stamps/2_1_floorplan: $(OUT)/1_synth.v flow/$(BLOCK)/floorplan.tcl flow/lib/scan.tcl $(COMMON) $(SDC) FORCE
+	$(call stamp)
+$(OUT)/2_1_floorplan.odb: $(OUT)/stamps/2_1_floorplan
+	$(call run,2_1_floorplan,$(OPENROAD) flow/$(BLOCK)/floorplan.tcl)
+
+$(OUT)/stamps/2_2_macros: $(OUT)/2_1_floorplan.odb flow/$(BLOCK)/macros.tcl $(COMMON) FORCE
+	$(call stamp)
+$(OUT)/2_2_macros.odb: $(OUT)/stamps/2_2_macros
+	$(call run,2_2_macros,$(OPENROAD) flow/$(BLOCK)/macros.tcl)
+
+$(OUT)/stamps/2_3_pins: $(OUT)/2_2_macros.odb flow/$(BLOCK)/pins.tcl $(COMMON) FORCE
+	$(call stamp)
+$(OUT)/2_3_pins.odb: $(OUT)/stamps/2_3_pins
+	$(call run,2_3_pins,$(OPENROAD) flow/$(BLOCK)/pins.tcl)
+
+$(OUT)/stamps/2_4_taps: $(OUT)/2_3_pins.odb flow/lib/taps.tcl $(COMMON) FORCE
+	$(call stamp)
+$(OUT)/2_4_taps.odb: $(OUT)/stamps/2_4_taps
+	$(call run,2_4_taps,$(OPENROAD) flow/lib/taps.tcl)
+
+$(OUT)/stamps/2_5_pdn: $(OUT)/2_4_taps.odb flow/$(BLOCK)/pdn.tcl $(COMMON) FORCE
+	$(call stamp)
+$(OUT)/2_5_pdn.odb: $(OUT)/stamps/2_5_pdn
+	$(call run,2_5_pdn,$(OPENROAD) flow/$(BLOCK)/pdn.tcl)
+
+# placement
+$(OUT)/stamps/3_1_global_place: $(OUT)/2_5_pdn.odb flow/lib/global_place.tcl flow/lib/macro_registers.tcl flow/$(BLOCK)/clock.tcl $(COMMON) $(SDC) FORCE
+	$(call stamp)
+$(OUT)/3_1_global_place.odb: $(OUT)/stamps/3_1_global_place
+	$(call run,3_1_global_place,$(OPENROAD) flow/lib/global_place.tcl)
+
+# Scan chains are stitched by location between global and detailed placement, by the block's scan.tcl once it exists.
+ifneq ($(wildcard flow/$(BLOCK)/scan.tcl),)
+PLACED := 3_2_scan_stitch
+$(OUT)/stamps/3_2_scan_stitch: $(OUT)/3_1_global_place.odb flow/$(BLOCK)/scan.tcl flow/lib/scan.tcl $(COMMON) FORCE
+	$(call stamp)
+$(OUT)/3_2_scan_stitch.odb: $(OUT)/stamps/3_2_scan_stitch
+	$(call run,3_2_scan_stitch,$(OPENROAD) flow/$(BLOCK)/scan.tcl)
+else
+PLACED := 3_1_global_place
+endif
+
+$(OUT)/stamps/3_3_detail_place: $(OUT)/$(PLACED).odb flow/lib/detail_place.tcl flow/$(BLOCK)/clock.tcl $(COMMON) $(SDC) FORCE
+	$(call stamp,$(PLACED))
+$(OUT)/3_3_detail_place.odb: $(OUT)/stamps/3_3_detail_place
+	$(call run,3_3_detail_place,env FLOW_INPUT=$(PLACED) $(OPENROAD) flow/lib/detail_place.tcl)
+
+# reports
+$(OUT)/reports/layout.png: $(OUT)/3_3_detail_place.odb flow/lib/picture.py
+	$(call run,picture,klayout -zz -r flow/lib/picture.py -rd flow_home=$(FLOW_HOME) -rd def_file=$(OUT)/3_3_detail_place.def -rd image=$@)
+
+check-floorplan: $(OUT)/3_3_detail_place.odb
+	openroad -no_init -exit -threads $(THREADS) scripts/check_floorplan.tcl $(OUT)/3_3_detail_place.odb
+
+early: $(OUT)/3_1_global_place.odb
+	signoff run signoff/$(BLOCK).toml --early $(OUT)/3_1_global_place.odb
+
+times:
+	@cat $(OUT)/logs/*.time
+
+clean-flow:
+	rm -rf $(OUT)
+
+FORCE:
+
+-include mk/*.mk

@@ -1,0 +1,63 @@
+yosys -import
+
+set block $::env(BLOCK)
+set out $::env(FLOW_OUT)
+source flow/lib/kit.tcl
+source flow/$block/setup.tcl
+file mkdir $out/reports
+
+# libraries, slow corner, first flavour gives the flops
+set cell_libs [kit_cell_libs SS $flavours]
+set macro_libs [kit_macro_libs $macro_masters]
+foreach lib [concat $cell_libs $macro_libs] {
+    read_liberty -lib -overwrite $lib
+}
+set lib_args [concat {*}[lmap lib $cell_libs { list -liberty $lib }]]
+set dont_use_args [concat {*}[lmap cell $dont_use { list -dont_use $cell }]]
+
+# sources
+set includes [lmap folder $::env(FLOW_INC) { string cat -I $folder }]
+read_slang --top $design --ignore-assertions {*}$includes {*}$::env(FLOW_RTL)
+hierarchy -check -top $design
+
+# Flat synthesis would merge equal registers of different memory wrappers (the sample banks' write data) into one
+# set, though every macro takes its inputs from flops of its own beside it.
+yosys proc
+flatten
+opt_dff
+set memories [lmap master $macro_masters { string cat t: $master }]
+select -set memories {*}$memories {*}[lrepeat [expr {[llength $memories] - 1}] %u]
+setattr -set keep 1 @memories %ci2 {t:$*dff*} %i
+
+# generic synthesis, flat, with fast carry chains and no retiming
+synth -top $design -flatten -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+chformal -remove
+delete {t:$print}
+opt -purge
+
+# Registers take their output's name, so that the netlist and the RTL compare register by register.
+splitnets
+yosys rename -wire {t:$*DFF*}
+
+# mapping
+dfflibmap -liberty [kit_sequential_lib SS [lindex $flavours 0]] {*}$dont_use_args
+opt
+setundef -zero
+
+set constraints $out/abc.constr
+set channel_file [open $constraints w]
+puts $channel_file "set_driving_cell [kit_cell BUFx2 [lindex $flavours 0]]"
+puts $channel_file "set_load 3.898"
+close $channel_file
+abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$lib_args {*}$dont_use_args -D $synth_clock_period -constr $constraints
+
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell [kit_cell TIEHIx1 [lindex $flavours 0]] H -locell [kit_cell TIELOx1 [lindex $flavours 0]] L
+insbuf -buf [kit_cell BUFx2 [lindex $flavours 0]] A Y
+
+# reports
+tee -o $out/reports/synth_check.txt check -assert -mapped
+tee -o $out/reports/synth_stat.txt stat {*}$lib_args {*}[concat {*}[lmap lib $macro_libs { list -liberty $lib }]]
+
+write_verilog -noattr -noexpr -nohex -nodec $out/1_synth.v
