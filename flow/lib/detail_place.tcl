@@ -6,6 +6,11 @@ source $kit_dir/setRC.tcl
 source flow/$block/clock.tcl
 
 detailed_placement
+
+# setup repair on the estimated wires, then legalise the resized and new cells
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100 -max_utilization 75
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 global_connect
