@@ -29,8 +29,8 @@ set memories [lmap master $macro_masters { string cat t: $master }]
 select -set memories {*}$memories {*}[lrepeat [expr {[llength $memories] - 1}] %u]
 setattr -set keep 1 @memories %ci2 {t:$*dff*} %i
 
-# generic synthesis, flat, with fast carry chains and no retiming
-synth -top $design -flatten -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+# generic synthesis, flat, with Booth multipliers, fast carry chains and no retiming
+synth -top $design -flatten -noabc -booth -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 chformal -remove
 delete {t:$print}
 opt -purge
