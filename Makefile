@@ -26,7 +26,8 @@ SDC := $(sort $(wildcard constraints/*.sdc constraints/*/*.sdc))
 
 .DEFAULT_GOAL := flow
 .DELETE_ON_ERROR:
-.PHONY: flow synth floorplan macros pins taps pdn global-place detail-place picture check-floorplan early times clean-flow FORCE
+.PHONY: flow synth floorplan macros pins taps pdn global-place detail-place cts global-route detail-route final gds \
+	timing picture check-floorplan early times clean-flow FORCE
 
 flow: detail-place picture
 synth: $(OUT)/1_synth.v
@@ -37,6 +38,12 @@ taps: $(OUT)/2_4_taps.odb
 pdn: $(OUT)/2_5_pdn.odb
 global-place: $(OUT)/3_1_global_place.odb
 detail-place: $(OUT)/3_3_detail_place.odb
+cts: $(OUT)/4_1_cts.odb
+global-route: $(OUT)/5_1_global_route.odb
+detail-route: $(OUT)/5_2_detail_route.odb
+final: $(OUT)/6_final.odb
+gds: $(OUT)/6_final.gds
+timing: $(OUT)/reports/timing_final_func.txt $(OUT)/reports/timing_final_shift.txt
 picture: $(OUT)/reports/layout.png
 
 # A stage runs again only when the content of its inputs changes: each stamp holds their hashes and is rewritten
@@ -97,7 +104,7 @@ $(OUT)/3_1_global_place.odb: $(OUT)/stamps/3_1_global_place
 # Scan chains are stitched by location between global and detailed placement, by the block's scan.tcl once it exists.
 ifneq ($(wildcard flow/$(BLOCK)/scan.tcl),)
 PLACED := 3_2_scan_stitch
-$(OUT)/stamps/3_2_scan_stitch: $(OUT)/3_1_global_place.odb flow/$(BLOCK)/scan.tcl flow/lib/scan.tcl $(COMMON) FORCE
+$(OUT)/stamps/3_2_scan_stitch: $(OUT)/3_1_global_place.odb flow/$(BLOCK)/scan.tcl flow/lib/scan.tcl flow/lib/scan_stitch.tcl $(COMMON) $(SDC) FORCE
 	$(call stamp)
 $(OUT)/3_2_scan_stitch.odb: $(OUT)/stamps/3_2_scan_stitch
 	$(call run,3_2_scan_stitch,$(OPENROAD) flow/$(BLOCK)/scan.tcl)
@@ -110,12 +117,43 @@ $(OUT)/stamps/3_3_detail_place: $(OUT)/$(PLACED).odb flow/lib/detail_place.tcl f
 $(OUT)/3_3_detail_place.odb: $(OUT)/stamps/3_3_detail_place
 	$(call run,3_3_detail_place,env FLOW_INPUT=$(PLACED) $(OPENROAD) flow/lib/detail_place.tcl)
 
+# clock tree, then setup and hold repair at SS and FF
+$(OUT)/stamps/4_1_cts: $(OUT)/3_3_detail_place.odb flow/lib/cts.tcl flow/lib/corners.tcl flow/$(BLOCK)/clock.tcl $(COMMON) $(SDC) FORCE
+	$(call stamp)
+$(OUT)/4_1_cts.odb: $(OUT)/stamps/4_1_cts
+	$(call run,4_1_cts,$(OPENROAD) flow/lib/cts.tcl)
+
+# routing
+$(OUT)/stamps/5_1_global_route: $(OUT)/4_1_cts.odb flow/lib/global_route.tcl flow/lib/corners.tcl flow/$(BLOCK)/clock.tcl $(COMMON) $(SDC) FORCE
+	$(call stamp)
+$(OUT)/5_1_global_route.odb: $(OUT)/stamps/5_1_global_route
+	$(call run,5_1_global_route,$(OPENROAD) flow/lib/global_route.tcl)
+
+$(OUT)/stamps/5_2_detail_route: $(OUT)/5_1_global_route.odb flow/lib/detail_route.tcl $(COMMON) FORCE
+	$(call stamp)
+$(OUT)/5_2_detail_route.odb: $(OUT)/stamps/5_2_detail_route
+	$(call run,5_2_detail_route,$(OPENROAD) flow/lib/detail_route.tcl)
+
+# fill, the final database, its DEF and netlist, and the extracted wires
+$(OUT)/stamps/6_final: $(OUT)/5_2_detail_route.odb flow/lib/final.tcl $(COMMON) FORCE
+	$(call stamp)
+$(OUT)/6_final.odb: $(OUT)/stamps/6_final
+	$(call run,6_final,$(OPENROAD) flow/lib/final.tcl)
+$(OUT)/6_final.def $(OUT)/6_final.v $(OUT)/6_final.spef: $(OUT)/6_final.odb
+
+$(OUT)/6_final.gds: $(OUT)/6_final.def flow/lib/stream.tcl flow/lib/stream.py $(SETTINGS)
+	$(call run,6_stream,tclsh flow/lib/stream.tcl)
+
+# final timing of each mode at SS and FF
+$(OUT)/reports/timing_final_%.txt: $(OUT)/6_final.odb $(OUT)/6_final.spef flow/lib/final_timing.tcl flow/lib/corners.tcl $(COMMON) $(SDC)
+	$(call run,6_timing_$*,env FLOW_MODE=$* $(OPENROAD) flow/lib/final_timing.tcl)
+
 # reports
 $(OUT)/reports/layout.png: $(OUT)/3_3_detail_place.odb flow/lib/picture.py
 	$(call run,picture,klayout -zz -r flow/lib/picture.py -rd flow_home=$(FLOW_HOME) -rd def_file=$(OUT)/3_3_detail_place.def -rd image=$@)
 
 check-floorplan: $(OUT)/3_3_detail_place.odb
-	openroad -no_init -exit -threads $(THREADS) scripts/check_floorplan.tcl $(OUT)/3_3_detail_place.odb
+	env CHECK_INPUT=$(OUT)/3_3_detail_place.odb openroad -no_init -exit -threads $(THREADS) scripts/check_floorplan.tcl
 
 early: $(OUT)/3_1_global_place.odb
 	signoff run signoff/$(BLOCK).toml --early $(OUT)/3_1_global_place.odb
@@ -129,3 +167,8 @@ clean-flow:
 FORCE:
 
 -include mk/*.mk
+
+# the project's test: what CI runs on every landing
+.PHONY: test
+test:
+	bash scripts/test.sh

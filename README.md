@@ -1,0 +1,57 @@
+# ZALAU-DCE
+
+ZALAU-DCE is one slice of the Doppler-compensated chirp estimator of a coherent FMCW flash-lidar receiver. For each
+pixel it windows 256 I/Q beat samples, transforms the up and the down chirp in a 256-point radix-2² FFT, finds the three
+strongest peaks of each, refines their frequencies by a Newton step, pairs them into at most two targets under three
+Doppler-folding hypotheses against the pixel above, and sends one 128-bit result. It runs at 1.125 GHz with an AHB-Lite
+register port at 400 MHz, and is hardened flat on ASAP7 as the level `zalau_dce` with nine SRAM macros.
+
+![Placed layout, run place-3](runs/layout_placed.png)
+
+The specification is doc/plan.rst, the ports and registers are in doc/interface.rst, the review findings with their
+fixes and tests are in doc/design_review.rst, and doc/integration.rst gives the integration notes.
+
+## Targets and results
+
+| target | specification | measured | run, commit |
+|---|---|---|---|
+| throughput | 1,024 cycles per pixel | 1,024 (`FIGURE cycles_per_pixel`) | bench workload, 656172a |
+| refinement engines | 1 to 3 after trial synthesis | 1 (nearest the planned 49,000 cells) | synth-e1 to synth-e3, dffcfe1 |
+| placed cells | about 49,000 | 77,772 (taps and memories excluded) | place-3, fe7d00a |
+| setup, func at SS | WNS >= 0 at sign-off; at placement no worse than -44 ps | -8.7 ps WNS, -20.7 ps TNS at detailed placement (estimate: ideal clocks, typical-only SRAM views) | place-3, fe7d00a |
+| hold at SS and FF | >= 0 | not run (no clock tree yet) | |
+| outline | 1.5:1 at 53% starting utilisation | 190.35 x 126.90 um, 1.500:1, 52.88% | place-3, fe7d00a |
+| keep-out | 20 x 20 um south-east, no cells, no M1 to M5 | placement blockage and M1 to M5 obstructions, held by the floorplan check | place-3, fe7d00a |
+| SLVT share | at most 32% of cells | 13.4% | place-3, fe7d00a |
+| layers | signals M1 to M7, power on M8 and M9 | not routed yet | |
+| static IR drop | at most 3% per rail | not run | |
+| clock slew | at most 60 ps at every clock pin, built at SS | not run (no clock tree yet) | |
+| mutants | sign-off bars | passed | signoff --only mutants, dffcfe1 |
+| coverage | 90% of lines and branches | passed (the generated cosine table excluded, with its reason) | signoff --only coverage, a3cefef |
+
+## Status
+
+Closed: the full RTL at one engine with all nine macros, the bit-exact model and its self-test, the top-level bench
+(twelve runs, all passing), mutants and coverage, constraints for both modes, and the flow through detailed placement
+with setup repair. Open: scan stitching, the clock trees, routing, GDS, the hand-off views and a whole sign-off run.
+Every open sign-off item stands in signoff/pending with its figure. The design is not signed off.
+
+The block is flat, so the sign-off rule on flat timing across a hierarchy does not apply to it.
+
+## Use
+
+The sign-off tool `signoff` is a tool this project needs; only its verdict SIGNOFF PASS counts as signed off.
+The other tools are Yosys (with `read_slang`), OpenROAD, Verilator, Icarus Verilog and KLayout, used where they are
+installed, with the ASAP7 platform of OpenROAD-flow-scripts.
+
+| command | does |
+|---|---|
+| `make test` | the project's test, as CI runs it: sign-off's lock, design, bench, mutants and coverage checks, the flow through global placement, `signoff run --early` on the placed database, and the floorplan check |
+| `make bench` | builds the testbench with Verilator and runs its twelve runs |
+| `make cases` | regenerates tests/cases/ from the model |
+| `make tables` | regenerates the cosine and Hann tables in rtl/ |
+| `make model-test` | the model's self-test |
+| `make flow` | synthesis to detailed placement, one database a stage under build/zalau_dce/ |
+| `make check-floorplan` | the floorplan and scan target check on the placed database |
+
+runs/ holds the table of runs and a record of each run that decided something.
