@@ -13,6 +13,7 @@ module zalau_fft_butterfly_two #(
   output logic signed [WIDTH:0]   out_im
 );
 
+  logic                    last;
   logic                    combine;
   logic                    rotate;
   logic [2*WIDTH+1:0]      held;
@@ -30,20 +31,24 @@ module zalau_fft_butterfly_two #(
   assign held_re = held[2*WIDTH+1:WIDTH+1];
   assign held_im = held[WIDTH:0];
 
-  // quarters 1 and 3 are combined with the stored quarter before them, the last one multiplied by -j
-  assign combine = quarter[0];
-  assign rotate = quarter[1] & quarter[0];
+  // Quarters 1 and 3 are combined with the stored quarter before them, the last one multiplied by -j. The
+  // input is registered with that swap already made, so the adders start from flops.
+  assign last = quarter[1] & quarter[0];
 
-  assign operand_re = rotate ? in_im : in_re;
-  assign operand_im = rotate ? in_re : in_im;
+  always_ff @(posedge clk) begin
+    combine <= quarter[0];
+    rotate <= last;
+    operand_re <= last ? in_im : in_re;
+    operand_im <= last ? in_re : in_im;
+  end
 
   assign sum_re = held_re + operand_re;
   assign difference_re = held_re - operand_re;
   assign plus_im = held_im + operand_im;
   assign minus_im = held_im - operand_im;
 
-  assign store_re = combine ? difference_re : in_re;
-  assign store_im = combine ? (rotate ? plus_im : minus_im) : in_im;
+  assign store_re = combine ? difference_re : operand_re;
+  assign store_im = combine ? (rotate ? plus_im : minus_im) : operand_im;
 
   zalau_fft_delay #(
     .DEPTH (DEPTH),

@@ -17,13 +17,13 @@ module zalau_fft_controller (
 );
 
   // Cycle of point 0 at each stage input and at the output, with start in cycle 0. A stage with a twiddle
-  // takes 3 * POINTS / 4 + 5 cycles, the last stage 6, and the power 2.
+  // takes 3 * POINTS / 4 + 7 cycles, the last stage 7, and the power 3.
   localparam int READ_LATENCY = 3;
   localparam int INPUT_1 = READ_LATENCY + 2;
-  localparam int INPUT_2 = INPUT_1 + 3 * 256 / 4 + 5;
-  localparam int INPUT_3 = INPUT_2 + 3 * 64 / 4 + 5;
-  localparam int INPUT_4 = INPUT_3 + 3 * 16 / 4 + 5;
-  localparam int FIRST_OUTPUT = INPUT_4 + 6 + 2;
+  localparam int INPUT_2 = INPUT_1 + 3 * 256 / 4 + 7;
+  localparam int INPUT_3 = INPUT_2 + 3 * 64 / 4 + 7;
+  localparam int INPUT_4 = INPUT_3 + 3 * 16 / 4 + 7;
+  localparam int FIRST_OUTPUT = INPUT_4 + 7 + 3;
   localparam int LAST_OUTPUT = FIRST_OUTPUT + 511;
 
   logic [9:0]              count;

@@ -16,6 +16,8 @@ module zalau_fft_delay #(
 
       logic [ADDRESS_WIDTH-1:0] write_address;
       logic [ADDRESS_WIDTH-1:0] read_address;
+      logic [WIDTH-1:0]         write_data;
+      logic [WIDTH-1:0]         read_data;
 
       always_ff @(posedge clk) begin
         if (reset) begin
@@ -25,10 +27,18 @@ module zalau_fft_delay #(
         end
       end
 
-      // A word presented in cycle t is written at the end of t + 1, after the wrapper's input flop. The read
-      // presented in t + DEPTH - 3 reaches the macro in t + DEPTH - 2 and the wrapper's output register in
-      // t + DEPTH, so the read address leads the write address by three and the loop is exactly DEPTH long.
-      assign read_address = write_address + ADDRESS_WIDTH'(3);
+      // The wrapper's flops sit at the macro, so a flop beside the butterfly on each side keeps the trip to
+      // the macro and back out of the butterfly logic.
+      always_ff @(posedge clk) begin
+        write_data <= in_data;
+        out_data <= read_data;
+      end
+
+      // A word presented in cycle t is held in t + 1 and written at the end of t + 2, after the wrapper's input
+      // flop. The read presented in t + DEPTH - 4 reaches the macro in t + DEPTH - 3, the wrapper's output
+      // register in t + DEPTH - 1 and the flop here in t + DEPTH, so the read address leads the write address
+      // by five and the loop is exactly DEPTH long.
+      assign read_address = write_address + ADDRESS_WIDTH'(5);
 
       zalau_delay_ram #(
         .DEPTH (DEPTH),
@@ -37,10 +47,10 @@ module zalau_fft_delay #(
         .clk           (memory_clk),
         .read_enable   (memory_enable),
         .read_address  (read_address),
-        .read_data     (out_data),
+        .read_data     (read_data),
         .write_enable  (memory_enable),
         .write_address (write_address),
-        .write_data    (in_data)
+        .write_data    (write_data)
       );
     end else begin : flop_delay
       logic [WIDTH-1:0] line [DEPTH];

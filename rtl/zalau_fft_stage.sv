@@ -67,8 +67,9 @@ module zalau_fft_stage #(
       logic [9:0]      angle_ahead;
 
       // Angle (1024 / POINTS) * n3 * (k1 + 2 * k2) of the element that leaves the second butterfly in the
-      // next cycle. It reaches the twiddle a cycle ahead of the data, for the table lookup.
-      assign element = second_position + 1'b1 - BITS'(QUARTER);
+      // next cycle, two cycles after it entered. It reaches the twiddle a cycle ahead of the data, for the
+      // table lookup.
+      assign element = second_position - BITS'(QUARTER);
       assign factor = {element[BITS-2], element[BITS-1]};
       assign multiple = element[BITS-3:0] * factor;
 

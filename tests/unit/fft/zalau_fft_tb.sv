@@ -3,7 +3,7 @@
 module zalau_fft_tb;
 
   localparam int MAX_RUNS = 64;
-  localparam int FIRST_OUTPUT = 280;
+  localparam int FIRST_OUTPUT = 288;
   localparam int LAST_OUTPUT = FIRST_OUTPUT + 511;
 
   logic        clk;
