@@ -7,12 +7,15 @@ requirements and the plan. They worked concrete cases through it and recomputed 
 comes with its failing case. A second review of the fixed plan added S1 to S6. The specification carries the fixes.
 Cycle numbers count from a rotation.
 
-The last column names the testbench run or the flow check that covers each finding. A run or check marked planned is
-not written yet or has not run on the design.
+The last column names what covers each finding now. A run is one of the top-level testbench's twelve runs, whose
+cases are described in tests/cases/README.rst. Every run compares each result bit for bit with the model, and the
+same runs serve sign-off's bench, mutant and coverage checks. The transform also has its own unit bench
+(tests/unit/fft), which compares the power of every bin with the model. A check marked planned does not exist yet or
+has not run on the design.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 40 8 30 17
+   :widths: 5 35 8 26 26
 
    * - Case
      - Failing case
@@ -23,96 +26,113 @@ not written yet or has not run on the design.
      - The delay macros read synchronously and have a register on their output, so with the read address one ahead
        of the write the three long loops are 129, 65 and 33 cycles and all spectra are wrong.
      - serious
-     - The read address leads the write address by two, plus one for the wrapper's write register, and the
-       specification states all eight loop lengths.
-     - fft_tones, impulses at several positions (planned)
+     - The read address leads the write address by five at the wrapper, three for the wrapper's input flops, the
+       synchronous read and the output register, and one for each flop beside the butterfly, and the specification
+       states all eight loop lengths.
+     - transform, impulses at 15 positions in the two chirps, and the transform's unit bench, impulses placed so that
+       every loop length shows in the spectrum
    * - R2
      - With one engine the fifth pass reads the up list at cycle 592, after the next pixel's search has begun to
        rebuild it at about 540, and in all engine counts the last Newton steps need coarse bins that are replaced
        from about 790.
      - serious
      - Each list between stages is handed over as a copy held for the whole period of the receiving stage.
-     - workload, three peaks in every chirp (planned)
+     - workload, 16 pixels back to back at the full rate with three peaks in every chirp
    * - R3
      - The down search of one pixel runs about 20 cycles past the rotation and tests its last bins against the next
        pixel's threshold.
      - minor
      - A stage keeps its pixel's configuration tag and its clock gate until it has finished.
-     - config_changes, thresholds changed between pixels (planned)
+     - configuration, thresholds, window and cost limit changed between every two pixels, with a down peak in bins
+       243 to 250 that the pixel's own down threshold keeps or, one unit higher, drops
    * - R4
      - The stage 4 output is 17 bits, so the power of a tone above about -12 dBFS needs 34 bits and overflows the
        32-bit spectrum bank.
      - minor
-     - Stage 4 saturates to 16 bits, and the peak rule finds one peak on a flat run of saturated bins.
-     - fft_tones, full-scale tone (planned)
+     - Stage 4 saturates each component to 16 bits. With the framer's three guard bits (S1) only the strongest bin
+       of a full-scale tone reaches a limit, so a flat run of saturated bins cannot occur, and the strict left
+       comparison gives one peak on any flat run.
+     - transform, saturating square tones that reach each of the four limits and impulses that give runs of two
+       equal bins, and the transform's unit bench, tones one step past each limit
    * - R5
      - A full bank judged at the port, before the framer pipeline has written the last sample, throws away every
        second pixel.
      - minor
      - Markers travel with their samples, and empty, full and the rotation are judged at the write stage.
-     - workload and restart (planned)
+     - workload, every pixel's result and 1,024 cycles per pixel, and flush_restart
    * - R6
-     - A clock gate that is shut during a reset leaves its flops stale, and a full result buffer then keeps ``res_valid``
-       high with results from before the reset.
+     - A clock gate that is shut during a reset leaves its flops stale, and a full result buffer then keeps
+       ``res_valid`` high with results from before the reset.
      - serious
      - Each gate's enable includes its domain's reset.
-     - reset_compute, buffer full with ``res_ready`` low and reset in the FFT's idle cycles, and the four-state
-       simulation (planned)
+     - compute_reset, ``rst_n`` with the buffer full and ``res_ready`` low and ``rst_n`` early and late in the
+       transform's idle cycles. The four-state simulation is planned.
    * - R7
      - A transfer in the first cycle after ``hresetn`` rises meets a slave still held by a reset synchroniser and is
        answered OKAY and lost.
      - serious
      - ``hresetn`` is synchronous to ``hclk``, timed as an AHB-Lite input and used without a synchroniser.
-     - reset_release, write and read in the first cycle after each reset (planned)
+     - bus_reset, a write and reads in the first cycle after ``hresetn`` rises, with the compute domain running and
+       in reset
    * - R8
      - A frame start in the 8 to 15 cycles before the configuration returns after a compute reset runs under the
        reset values or is lost, depending on the ``hclk`` phase.
      - serious
-     - No frame start is accepted until the first configuration transfer after the reset has completed, and the
+     - No frame start is accepted until the first configuration transfer after the reset has arrived, and the
        interface states the bounds.
-     - reset_release, frame start at every offset from 0 to 20 cycles (planned)
+     - reset_release, frame starts 0 to 20 cycles after the release, which the row history clear alone makes the
+       slice ignore, and one 500 cycles after, taken under the programmed configuration. No case places a frame
+       start between 100 and 400 cycles after a release, so the interface's two bounds are not tested at their
+       limits.
    * - R9
      - A reset that clears a shadow while the far side copies it leaves a torn configuration or counter snapshot in
        use.
      - serious
      - Shadows have no reset and load only while request and acknowledge are low, and a reset clears only the
        request, the acknowledge and the receiving copy.
-     - reset_crossing, each reset in every cycle of both transfers (planned)
+     - reset_crossing, ``hresetn`` in each of 20 ``hclk`` cycles of a configuration transfer, ``rst_n`` alone in
+       20 and both resets in 16, with counter reads during and after each reset and the configuration of the pixels
+       that follow
    * - R10
      - A stream that stops inside a pixel leaves the writing bank neither empty nor complete, so the three pixels
        behind it wait for the next pixel start.
      - minor
      - A pixel that is not complete 1,100 cycles after its first sample is discarded.
-     - flush, stream stopped after sample 100 (planned)
+     - stream_stop, a stream that stops after sample 100, with each earlier result due by the model's cycle plus
+       1,920 cycles
    * - R11
-     - A transform gated off after 768 cycles cuts off the last down bins, which leave at 766 + P.
+     - A transform gated off after 768 cycles cuts off the last down bins, which leave later by the pipeline's
+       latency.
      - minor
-     - The transform runs 768 + P cycles.
-     - flush, strongest down peak in the last bins before a pause (planned)
+     - The transform's last clock gate stays open until the last down bin has left.
+     - stream_stop, pauses after pixels whose strongest down peak lies in bins 251 to 255, among them bin 255, the
+       last bin that the transform writes
    * - R12
      - A flush rotation that sees the writing bank empty while a pixel start is still in the framer pipeline makes
        the next pixel after a pause find the bank full.
      - minor
      - As R5.
-     - restart, pause and restart at every offset around a flush rotation (planned)
+     - flush_restart, a restart at each offset from -12 to 12 cycles around a flush rotation
    * - R13
      - Each macro has its pins on M4 along a long side, so only four orientations are usable and each pin-side
        channel runs 16.8 to 42 um, which the plan's bands did not hold.
      - serious
      - The specification states the pin side and orientations, the bands are 42 um deep where banks stand, and each
        macro turns its pin side to its unit.
-     - the floorplan check (planned)
+     - the floorplan check in CI on the globally placed database: each macro's edge, orientation, pin side facing
+       the cells it connects to, and the free channel along it
    * - R14
      - The 400 ps output budget seemed to leave 57 ps after 315 ps of insertion delay.
      - none
      - Not a fault, since the budgets count from the mean clock arrival and about 460 ps remain. Outputs still come
        from flops at the pins.
-     - sign-off timing of the output budgets at SS (planned)
+     - sign-off timing of the output budgets at SS after routing (planned). The placement runs time them with ideal
+       clocks only.
    * - R15
      - A clock tree built for 60 ps of slew at TT shows about 91 ps at SS, while the SDC limit holds at every corner.
      - serious
      - The tree is built for 60 ps at SS, and the slew is measured at each clock-tree pin in each corner and mode.
-     - the clock slew script (planned)
+     - the clock slew script (planned), since no clock tree has been built
    * - R16
      - The SRAM views charge their own clock power and leakage on top of the specified 1.2 mW a macro, and the drop
        run would rest on 29 to 47 mW of SRAM power instead of 10.8 mW.
@@ -125,44 +145,51 @@ not written yet or has not run on the design.
      - minor
      - Macro inputs come from flops at the macro, hold buffers are budgeted in the pin-side channels, and the loops
        are budgeted at about 615 ps of logic.
-     - sign-off timing, hold at FF and setup at SS, and the record of the first routed run (planned)
+     - hold at FF and sign-off timing after routing (planned). So far only setup at SS has been timed, at detailed
+       placement with ideal clocks, as an estimate (run place-3).
    * - S1
      - With the window output filling 16 bits, a full-scale tone grows past the 16-bit butterflies of stage 1 and
        wraps.
      - serious
      - The framer keeps three guard bits (-4,096 to 4,094) and the stage widths follow from that bound.
-     - fft_tones, full-scale tones with the window on and off (planned)
+     - transform, full-scale tones at bin 40 with the window on and off, and the transform's unit bench, full-scale
+       tones, direct current and random samples at the bound
    * - S2
      - Registering ``res_ready`` and the AHB-Lite address phase at the pins delays them a cycle, so the result buffer
        misjudges a handshake and a read cannot return its data without a wait state.
      - serious
      - ``res_ready``, ``hsel``, ``htrans``, ``hready``, ``haddr``, ``hwrite`` and ``hwdata`` feed the next-state
        logic of the output and register flops directly within their input budgets.
-     - backpressure, config_changes with a read after each write, and sign-off timing of the input budgets
-       (planned)
+     - back_pressure, random ``res_ready``, a full buffer with drops and one filled exactly, with every held result
+       checked while ``res_ready`` is low, and every run's opening, which reads registers back in the cycle after
+       their writes. Sign-off timing of the input budgets after routing is planned.
    * - S3
      - The 32-deep delay macro kept 16 bits of each component, fewer than stage 2's first butterfly needs at the
        plan's 16-bit window scale.
      - serious
-     - The macro carries 18 bits of each component, 36 of its 46, two above the need after S1 like the other delay
-       macros.
-     - fft_tones, full-scale tones (planned)
+     - With the guard bits of S1 stage 2's first butterfly needs 16 bits of each component, and the macro carries
+       exactly those, 32 of its 46 bits.
+     - as S1
    * - S4
      - The hypotheses shifted range by 128 bins with no modulus, so a pair near bin 255 or with h = -1 gave a range
        outside 17 bits that model and RTL wrapped differently.
      - serious
      - Range is taken modulo 256 bins, 17 bits in units of 1/512 bin, and velocity stays 18 bits signed.
-     - folding (planned)
+     - folding, velocities folded both ways at both signs and across the wrap of the bins, and the fold chosen by
+       the row above
    * - S5
      - With no rule for when enable acts or how discarded pixels count, an enable change in mid-frame or a discarded
        pixel shifts the row and column of later pixels and the row history pairs the wrong pixels.
      - serious
      - Enable acts only at a frame start, and rows and columns count every pixel start after an accepted frame start.
-     - markers and config_changes, enable changed in mid-frame (planned)
+     - configuration, with enable cleared and set in mid-frame, folding, with columns skipped by one-sample pixels
+       that the marker rules discard, and marker_errors
    * - S6
      - A register written while a configuration transfer is under way is not sent again, so the compute domain keeps
        the older value and software cannot tell.
      - serious
      - A send is pending after each write and after either reset, ``STATUS`` shows pending and received, and the
        interface bounds the delay to 40 ns and the counter age to 50 ns.
-     - config_changes, writes during transfers, and reset_crossing (planned)
+     - configuration and reset_crossing, four writes in a row, the later ones landing during the transfer that
+       carries the first. The 40 ns and 50 ns bounds are not tested at their limits, since the cases keep pixel
+       starts and counter reads well clear of a change.

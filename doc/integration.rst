@@ -30,10 +30,10 @@ The two clocks are asynchronous, and the block synchronises all crossings betwee
 whenever either reset is held, because both resets act on clock edges. In mode ``shift`` the tester
 drives both clocks and holds ``scan_en`` at 1. In mode ``func`` ``scan_en`` must be held at 0.
 
-The block's own trees insert about 300 ps at SS from each clock pin to its registers. The port budgets below count
-from the mean clock arrival at the block's port registers, so the chip's trees must take that insertion delay, as
-stated in the block's Liberty view, as latency at the clock pins and balance the port registers with the registers
-that talk to them.
+The block's own trees are planned to insert about 300 ps at SS from each clock pin to its registers. No tree has been
+built yet, so that figure is not measured. The port budgets below count from the mean clock arrival at the block's
+port registers, so the chip's trees must take the block's insertion delay, as its Liberty view will state it, as
+latency at the clock pins and balance the port registers with the registers that talk to them.
 
 Resets
 ======
@@ -82,7 +82,7 @@ block leaves the rest of the period for its own logic.
    * - AHB-Lite outputs
      - ``hclk``
      - output 1.25 ns
-     - straight from flops
+     - ``hrdata`` straight from flops, ``hreadyout`` and ``hresp`` tied to 1 and 0
    * - ``scan_*``
      - ``clk`` for chains 0 to 6, ``hclk`` for chain 7
      - 50% of the period
@@ -104,16 +104,16 @@ Pins and keep-out
    * - Edge
      - Layer
      - Pins
-   * - west, middle
+   * - west, middle third
      - M4
      - ``clk``, ``rst_n``, ``smp_*``
-   * - north, west part
+   * - north, west third
      - M5
      - ``hclk``, ``hresetn`` and the AHB-Lite ports
    * - east, from 22 um above the south edge
      - M4
      - ``res_valid``, ``res_data``, ``res_ready``
-   * - south, west half
+   * - south, west third
      - M5
      - ``scan_en``, ``scan_in``, ``scan_out``
    * - whole area
@@ -128,15 +128,16 @@ Power
 =====
 
 The block has one supply pair, ``VDD`` and ``VSS``, with its pins on M9 straps over the whole area. M8 and M9 carry
-power only, and signals use M1 to M7. The block's static drop is held to 3% per rail at the typical corner, from the
-feed points to the cells, on the power of the sustained workload with 1.2 mW for each of the nine SRAM macros. The
-chip's own drop from the package to the feed points comes on top of that, so the chip grid must be budgeted for it.
+power only, and signals use M1 to M7. The block's static drop is to be held to 3% per rail at the typical corner, from
+the feed points to the cells, on the power of the sustained workload with 1.2 mW for each of the nine SRAM macros. No
+power or drop run has been made yet. The chip's own drop from the package to the feed points comes on top of the
+block's, so the chip grid must be budgeted for it.
 
 The drop run feeds the grid at points that model the receiver's bumps. Each rail is assumed to have a bump on a
 regular 50 um square lattice centred on the outline, with the ``VSS`` lattice offset from the ``VDD`` lattice by 25 um
-in x and in y. Each bump is one source point on the nearest M9 strap of its rail. On the first outline estimate of
-168 x 112 um this gives the points below, in um from the south-west corner. When the outline is fixed the lattices
-are centred on it again with the same pitch.
+in x and in y. Each bump is one source point on the nearest M9 strap of its rail. On the current outline of
+190.35 x 126.90 um, which is not fixed until RTL freeze, this gives the points below, in um from the south-west
+corner. When the outline is fixed the lattices are centred on it again with the same pitch.
 
 .. list-table::
    :header-rows: 1
@@ -146,12 +147,12 @@ are centred on it again with the same pitch.
      - y
      - Points
    * - ``VDD``
-     - 9, 59, 109, 159
-     - 31, 81
+     - 20.18, 70.18, 120.18, 170.18
+     - 38.45, 88.45
      - 8
    * - ``VSS``
-     - 34, 84, 134
-     - 6, 56, 106
+     - 45.18, 95.18, 145.18
+     - 13.45, 63.45, 113.45
      - 9
 
 If the receiver's bumps over the block are sparser than this, the drop must be run again with the real positions
@@ -159,6 +160,9 @@ before the block is accepted.
 
 Hand-off views
 ==============
+
+None of the hand-off views has been built yet. The flow runs from a clean checkout through detailed placement, and no
+clock tree, routing, final database, GDS, power or drop run exists.
 
 .. list-table::
    :header-rows: 1
@@ -168,23 +172,31 @@ Hand-off views
      - State
    * - GDS
      - layout with the kit cells and the SRAM macros merged
-     - not built yet
+     - not built, since ``make gds`` needs routing and the final stage, which have not run
    * - LEF
      - abstract with pins, the power pins on M9 and the obstructions, none on M1 to M5 in the keep-out
-     - not built yet
+     - not built, and no make target yet
    * - Liberty
      - timing model at each sign-off corner, SS and FF
-     - not built yet
+     - not built, and no make target yet
    * - netlist
      - final Verilog netlist with scan stitched
-     - not built yet
+     - not built, since the final stage that writes it has not run
    * - SPEF
      - extracted parasitics at each corner
-     - not built yet
+     - not built, since the final stage that writes it has not run
    * - SDC
      - constraints for modes ``func`` and ``shift``
-     - written for the block, hand-off copy not built yet
+     - the constraints that the flow reads are in constraints/, by mode and shared between them, with no hand-off
+       copy for the final netlist yet
 
-Each view is to be built by make from a clean checkout, and none has been built yet. The SRAM macros are the kit's
-``fakeram7`` and ``fakeregfile`` parts, so the chip needs their own views. Their timing and power views are typical
-only, and figures taken from them are estimates.
+``make flow`` now runs synthesis, the floorplan with the scan flops swapped in, macro and pin placement, taps, the
+power grid, global placement and detailed placement with setup repair, one database a stage under build/zalau_dce/.
+It writes the synthesised netlist, the DEF of the detailed placement, reports of the outline and of timing at detailed
+placement, and the layout picture. The scan chains are not stitched yet, so ``scan_out`` stays tied low. Timing at
+this stage rests on ideal clocks, placement wire estimates and the typical-only SRAM views, so it is an estimate, and
+runs/runs.rst gives its figures. Make also names the later stages (clock tree, routing, the final database with its
+DEF, netlist and SPEF, GDS and final timing), but none of them has run.
+
+The SRAM macros are the kit's ``fakeram7`` and ``fakeregfile`` parts, so the chip needs their own views. Their timing
+and power views are typical only, and figures taken from them are estimates.

@@ -118,13 +118,13 @@ edge at which its domain is in reset.
      - 1
      - ``hclk``
      - output 1.25 ns
-     - 1
+     - constant 1
    * - ``hresp``
      - out
      - 1
      - ``hclk``
      - output 1.25 ns
-     - 0
+     - constant 0
    * - ``hrdata``
      - out
      - 32
@@ -175,10 +175,11 @@ A result leaves in a cycle in which ``res_valid`` and ``res_ready`` are both 1. 
 cycle. Results leave in pixel order, one for every pixel of a processed frame that reaches pairing and is not dropped
 at a full buffer.
 
-When the stream runs back to back at the specified rate, a pixel's result enters the buffer between 2,048 and 2,400
-cycles after its last sample reaches the port, and with ``res_ready`` held at 1 results leave 1,024 cycles apart. A
-pixel that has started and is not yet complete holds back the rotation, so a pause inside a pixel can delay the
-results ahead of it by up to 1,100 cycles.
+When the stream runs back to back at the specified rate, a pixel's result enters the buffer 2,181 cycles after its last
+sample is at the port, which is also true of the last pixel before a pause. With the buffer empty it leaves in the next
+cycle if ``res_ready`` is 1, and with ``res_ready`` held at 1 results leave 1,024 cycles apart. A pixel that has started
+and is not yet complete holds back the rotation, so a pause inside a pixel can delay the results ahead of it by up to
+1,100 cycles.
 
 .. list-table:: Result word
    :header-rows: 1
@@ -228,11 +229,11 @@ AHB-Lite slave
 ==============
 
 A transfer is taken when ``hsel``, ``htrans[1]`` and ``hready`` are 1 at the edge that ends its address phase. The slave
-adds no wait states and answers every transfer with OKAY, with ``hreadyout`` always 1 and ``hresp`` always 0.
-``haddr[11:2]`` selects the register and ``haddr[1:0]`` is ignored. A write takes effect only with ``hsize`` of 2 (word)
-and lands at the end of its data phase. A read returns the whole word at any ``hsize``. ``hrdata`` is 0 except in the
-data phase of a read. Writes to read-only or unmapped addresses are ignored, unmapped addresses read 0, and unused bits
-read 0 and ignore writes.
+adds no wait states and answers every transfer with OKAY. ``hreadyout`` is tied to 1 and ``hresp`` to 0, also while
+``hresetn`` is low. ``haddr[11:2]`` selects the register and ``haddr[1:0]`` is ignored. A write takes effect only with
+``hsize`` of 2 (word) and lands at the end of its data phase. A read returns the whole word at any ``hsize``. ``hrdata``
+is 0 except in the data phase of a read. Writes to read-only or unmapped addresses are ignored, unmapped addresses read
+0, and unused bits read 0 and ignore writes.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -245,8 +246,8 @@ read 0 and ignore writes.
    * - 0x000
      - ``ID``
      - RO
-     - 0x5ADC_01nn
-     - [31:16] 0x5ADC, [15:8] 0x01, [7:0] ``ENGINES``
+     - 0x5ADC_0101
+     - [31:16] 0x5ADC, [15:8] 0x01, [7:0] ``ENGINES``, 1 as built
    * - 0x004
      - ``CONTROL``
      - RW
@@ -293,11 +294,15 @@ read 0 and ignore writes.
      - 0
      - [15:0] results that left the port
 
-``STATUS`` bit 0 is 1 while the compute domain is in reset. It rises no later than 12 ns after ``rst_n`` falls and
-falls no later than 12 ns after ``rst_n`` rises. Bit 1 is 1 from a register write, or from the end of either reset,
-until a configuration transfer loaded after that event has been acknowledged by the compute domain. Bit 2 is 0 from
-either reset until the first transfer after that reset has been acknowledged. After ``hresetn`` bit 1 reads 1 and bit
-2 reads 0, and bit 0 shows the compute domain.
+``STATUS`` bit 0 is 1 while the compute domain is in reset. It rises no later than 12 ns after ``rst_n`` falls and falls
+no later than 12 ns after ``rst_n`` rises. Bit 1 is 1 from a register write until a configuration transfer loaded after
+the write has been acknowledged by the compute domain. Either reset also sets it, ``hresetn`` while it is low and
+``rst_n`` while bit 0 is 1, and it then stays 1 until the first transfer after that reset has been acknowledged. Bit 2
+reports, through the counter snapshot, that the compute copy holds a configuration received since the last compute
+reset. It reads 0 from ``rst_n`` until the compute side has received the first transfer after the reset and a snapshot
+has carried that back. After ``hresetn`` alone it reads 0 only until the first snapshot arrives, which can be before the
+transfer of the reset values has been acknowledged. After ``hresetn`` bit 1 reads 1 and bit 2 reads 0, and bit 0 shows
+the compute domain.
 
 The counters are 16 bits, saturate at 65,535 and are cleared only by ``rst_n``. A marker error or a full-bank discard
 is counted within 8 cycles of the sample that causes it, a 1,100-cycle discard within 8 cycles of its deadline, a
@@ -318,9 +323,10 @@ Resets at the ports
 
 From the fourth ``clk`` edge after ``rst_n`` falls at the latest, ``res_valid`` and ``res_data`` are 0 and samples are
 ignored. A handshake in the cycles before that delivers its result. After ``rst_n`` rises, a frame start that reaches
-the port fewer than 128 cycles later is ignored. One that arrives 200 cycles or more after ``rst_n`` rose is accepted,
-provided that ``hresetn`` has been high for the last 40 ns. Between those bounds either can happen. Samples before the
-first accepted frame start are ignored and not counted. A compute reset does not affect the AHB-Lite slave.
+the port fewer than 129 cycles later is ignored, since the row history is still being cleared. One that arrives 200
+cycles or more after ``rst_n`` rose is accepted, provided that ``hresetn`` has been high for the last 40 ns. Between
+those bounds either can happen. Samples before the first accepted frame start are ignored and not counted. A compute
+reset does not affect the AHB-Lite slave.
 
 While ``hresetn`` is low, no transfer is taken and the AHB-Lite outputs hold their reset values. A fabric reset does not
 affect the sample and result ports. Pixels whose first sample arrives 40 ns or more after ``hresetn`` rises use the

@@ -5,8 +5,8 @@ ZALAU-DCE specification
 ZALAU-DCE is one slice of the Doppler-compensated chirp estimator of a coherent FMCW flash-lidar receiver. For each
 pixel it windows and stores 256 I/Q samples, transforms the up chirp and the down chirp, finds the three strongest
 peaks of each, refines their frequencies, pairs them into at most two targets and sends one 128-bit result. The block
-``zalau_dce`` is hardened flat on ASAP7 as one level with nine SRAM macros and about 49,000 placed cells. Ports,
-registers and the result word are defined in the ZALAU-DCE interface specification.
+``zalau_dce`` is hardened flat on ASAP7 as one level with nine SRAM macros. Ports, registers and the result word are
+defined in the ZALAU-DCE interface specification.
 
 Throughput
 ==========
@@ -87,8 +87,9 @@ Units and pipeline
      - ``zalau_registers``
      - AHB-Lite slave, registers, fabric side of both crossings
 
-``ENGINES`` is a parameter of ``zalau_dce`` with the values 1, 2 or 3. It is 2 unless trial synthesis shows that
-another count is needed to close area or timing.
+``ENGINES`` is a parameter of ``zalau_dce`` with the values 1, 2 or 3. Trial synthesis set its default to 1, the
+count nearest the planned 49,000 cells, with 71,492 cells against 90,776 for two engines and 109,535 for three. Every
+candidate therefore gets one Newton iteration.
 
 Three sample banks rotate through the roles writing, transforming and refining. A rotation moves each bank one role on
 (writing to transforming, transforming to refining, refining to writing) and starts each stage on its next pixel. In
@@ -127,14 +128,15 @@ Sequencer
 ---------
 
 Markers travel down the framer pipeline with their samples, and the sequencer judges the rules below at the write
-stage, the framer stage that writes the bank. Because the pipeline has one fixed latency, each rule holds equally at
-the sample port.
+stage, the framer stage that writes the bank. Frame starts, rows, columns and configuration tags are judged earlier,
+in the pin registers. Both stages lie a fixed number of cycles behind the port (Cycle timing), so each rule holds
+equally at the sample port.
 
 A rotation takes place in the first cycle in which the writing bank holds a complete pixel and at least 1,024 cycles
 have passed since the previous rotation. The first rotation after a compute reset waits for no interval. A flush
 rotation takes place when the writing bank is empty, no pixel start reaches the write stage in that cycle, at least
-1,024 cycles have passed since the previous rotation and a later stage holds a pixel. A flush rotation moves an empty
-bank into the transforming role, so the last three pixels before a pause leave within four pixel periods.
+1,024 cycles have passed since the previous rotation and the transform or the refinement holds a pixel. A flush rotation
+moves an empty bank into the transforming role, so the last three pixels before a pause leave within four pixel periods.
 
 A pixel is discarded unless its 256th sample is written within 1,099 cycles of its first. A pixel start that
 reaches the write stage while the writing bank holds a complete pixel is discarded with all its samples, and this
@@ -175,17 +177,17 @@ The frame tag is an 8-bit counter that advances at every accepted frame start, a
 
 Enable (``CONTROL`` bit 0) acts only at a frame start. A frame is processed when enable was 1 in the configuration of
 its first pixel. The pixels of a frame that is not processed advance the row and column and produce no result and no
-count. After a compute reset, frame starts are ignored until the first configuration transfer after the reset has
-completed and the row history has been cleared, and pixels before the first accepted frame start are ignored
-altogether. The interface specification gives the bounds in cycles.
+count. After a compute reset, frame starts are ignored until the compute side has received the first configuration
+transfer after the reset and the pairing unit has cleared the row history, and pixels before the first accepted frame
+start are ignored altogether. The interface specification gives the bounds in cycles.
 
 Configuration tag
 -----------------
 
-Each pixel takes a configuration tag when its first sample is captured. The tag holds the latest configuration that
-the compute domain has received (window enable, up threshold, down threshold and cost limit) together with the
-pixel's row, column and frame tag, and for the first pixel of a frame the enable bit that decides the frame. Each
-stage latches the tag of its pixel when it starts on it and keeps it until it has finished, also past a rotation
+Each pixel takes a configuration tag when its first sample is in the pin registers. The tag holds the latest
+configuration that the compute domain has received (window enable, up threshold, down threshold and cost limit) together
+with the pixel's row, column and frame tag, and for the first pixel of a frame the enable bit that decides the frame.
+Each stage latches the tag of its pixel when it starts on it and keeps it until it has finished, also past a rotation
 where the down search runs over. A pixel is therefore processed under one configuration throughout.
 
 Formats and arithmetic
@@ -314,18 +316,18 @@ loop, from a butterfly input through its delay back to the same input, is exactl
    * - 1
      - first
      - 128
-     - 16 (14 needed)
-     - ``fakeregfile_128x64``, 32 of 64 bits
+     - 14
+     - ``fakeregfile_128x64``, 28 of 64 bits
    * - 1
      - second
      - 64
-     - 17 (15 needed)
-     - ``fakeregfile_64x64``, 34 of 64 bits
+     - 15
+     - ``fakeregfile_64x64``, 30 of 64 bits
    * - 2
      - first
      - 32
-     - 18 (16 needed)
-     - ``fakeregfile_32x46``, 36 of 46 bits
+     - 16
+     - ``fakeregfile_32x46``, 32 of 46 bits
    * - 2
      - second
      - 16
@@ -352,21 +354,26 @@ loop, from a butterfly input through its delay back to the same input, is exactl
      - 20
      - flops
 
-The three long delays are macros with a synchronous read and a registered output, and their wrappers register all
-inputs. A write presented in cycle t lands two edges later, and read data appears three cycles after its address, so
-at the macro pins the read address leads the write address by three. A macro therefore never reads and writes one
-address in a cycle. The unused macro bits are written 0 and never read.
+Each delay word holds the two components side by side, each as wide as the table gives, so a macro uses exactly
+what its butterfly needs. The three long delays are macros with a synchronous read and a registered output, and their
+wrappers register all inputs. Each of these delays also has a flop beside its butterfly on the write side and on the
+read side, which keeps the trip to the macro out of the butterfly logic. A word that the butterfly presents in cycle t
+reaches the wrapper in t + 1 and lands at the end of t + 2. Read data leaves the wrapper three cycles after its address
+and reaches the butterfly one cycle later. The read address therefore leads the write address by five at the wrapper
+and at the macro pins, and a macro never reads and writes one address in a cycle. The unused macro bits are written 0
+and never read.
 
 One period of the transform is 768 points, one a cycle: the up chirp with its zeros, the down chirp with its zeros and
-256 zeros that flush the down chirp out. With a pipeline latency of P cycles the transform runs for 768 + P cycles and
-is clock gated for the rest of the period. The refinement needs the down list at its second pass, 148 cycles into
-the period, and the down list is ready about 20 + P cycles into it, so P must stay below 128.
+256 zeros that flush the down chirp out. The 256 up bins leave first and the 256 down bins follow. Each of stages 1
+to 3 is clock gated once point 511 has left it, and stage 4 with the control and the power stays on until the last
+down bin has left (Cycle timing).
 
 Peak search
 -----------
 
-The FFT writes the power of each bin at its natural address in the up or down spectrum bank. Once a bank is complete
-it is read in bin order, one bin a cycle. Bin k is a local maximum when all three of these hold, with neighbours taken
+The FFT writes the power of each bin at its natural address in the up or down spectrum bank. Once all 256 bins of a
+chirp are written, the up chirp first, the bank is read one bin a cycle in the order 255, 0, 1 to 255 and 0 again, so
+that every bin meets both neighbours. Bin k is a local maximum when all three of these hold, with neighbours taken
 modulo 256:
 
 * ``P[k] > P[k-1]``
@@ -377,7 +384,8 @@ The comparison is strict on the left, so a flat run gives exactly one peak at it
 equal everywhere gives none. The threshold is the up or down threshold of the pixel's tag. A running list of at most
 three peaks is kept in descending power. A new peak goes in front of the first entry with strictly lower power, and of
 two equal peaks the lower bin therefore ranks first. An entry holds a valid bit, the bin (8 bits) and the power (32
-bits). The up list is ready about 800 cycles into the period.
+bits). The finished list is copied to the chirp's output list when the search ends, and it stays unchanged until the
+next search of the same chirp begins.
 
 Refinement
 ----------
@@ -426,9 +434,10 @@ candidates 1, 2, 3) and so on up to iteration ``ENGINES``, and they are cut into
      - U1-3 i1, D1-3 i1, U1-3 i2, D1-3 i2, U1-3 i3, D1-3 i3
 
 A candidate's Newton step runs during the other chirp's pass. An item whose candidate is absent or already flagged
-leaves its engine idle and gated. A pass is 128 sample cycles and at most 20 cycles of fill, so six passes take
-6 x 148 = 888 of the 1,024 cycles. The last Newton step ends by cycle 1,016. A refined entry holds a valid bit, the
-frequency (16 bits), the not-converged flag and the coarse power (32 bits).
+leaves its engine idle and gated. The six passes run back to back, 128 cycles each, also when a pass has no item, and
+each engine's tone and accumulator pipeline drains while the next pass begins. A down pass waits for the down list if
+it is not ready. A refined entry holds a valid bit, the frequency (16 bits), the not-converged flag and the coarse
+power (32 bits).
 
 Pairing
 -------
@@ -482,7 +491,8 @@ The row history is a 128 x 64 SRAM addressed by column. It is written for every 
 
 An entry is used when it is valid, its frame tag equals the pixel's and its row is the pixel's row minus one. A pixel
 in row 0 never uses one. The pairing reads its pixel's entry before it writes it. After a compute reset the pairing unit
-writes zeros to all 128 entries at the sequencer's request, one a cycle, before the first frame start is accepted.
+writes zeros to all 128 entries, one a cycle, starting in the first cycle out of reset, and no frame start is accepted
+before the clear has ended (Cycle timing).
 
 Result buffer
 -------------
@@ -490,6 +500,80 @@ Result buffer
 The result buffer holds four results including the output register. A result that arrives while four are held is
 dropped and counted in ``RESULTS_DROPPED``, also when one leaves in that cycle, and the next result that enters carries
 the dropped flag. The result bit map is given in the interface specification.
+
+Cycle timing
+============
+
+The stages run on fixed counts of ``clk`` cycles. The table counts from the cycle in which a sample is at the port,
+from the rotation that starts a stage on its pixel, or from the end of reset, the first cycle out of the compute
+domain's internal reset, which is two cycles after the cycle in which ``rst_n`` rises. The rows up to the rotation, the
+result's entry into the buffer and the two reset rows are cycle rules of the model, from which the testbench's cases
+are generated. The transform, search and refinement rows are internal to the RTL and can change with its pipelining.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Counted from
+     - Cycle
+   * - sample in the pin registers
+     - sample at the port
+     - 1
+   * - sample at the write stage
+     - sample at the port
+     - 4
+   * - rotation after a pixel's 256th sample, once the period has elapsed
+     - 256th sample at the port
+     - 5 at the earliest
+   * - transform reads the up chirp from the bank
+     - rotation
+     - 1 to 128
+   * - transform reads the down chirp
+     - rotation
+     - 257 to 384
+   * - up bins leave the transform
+     - rotation
+     - 288 to 543
+   * - down bins leave the transform
+     - rotation
+     - 544 to 799
+   * - transform clock gated
+     - rotation
+     - 800 to the next rotation
+   * - up list ready
+     - rotation
+     - 809
+   * - down list ready
+     - rotation
+     - 1,073, or 49 after the next rotation at the full rate
+   * - refinement copies the up list
+     - rotation
+     - 0
+   * - refinement pass p (1 to 6) reads its 128 samples
+     - rotation
+     - 2 + 128 (p - 1) to 129 + 128 (p - 1)
+   * - Newton step of a pass lands
+     - last sample of the pass
+     - 51
+   * - last Newton step lands
+     - rotation
+     - 820
+   * - pairing copies the refined lists and the tag
+     - rotation
+     - 0
+   * - result enters the result buffer
+     - rotation
+     - 128
+   * - row history clear
+     - end of reset
+     - 0 to 127
+   * - first frame start that can be accepted, in the pin registers
+     - end of reset
+     - 128, once the configuration has arrived
+
+At the full rate the rotations come exactly 1,024 cycles apart. The first down pass reads its first sample 130
+cycles after its rotation, 81 cycles after the down list is ready, and the last Newton step lands 204 cycles before
+the rotation at which the pairing copies the refined lists.
 
 Register interface and crossings
 ================================
@@ -500,21 +584,23 @@ cross to it on a held shadow with a four-phase request and acknowledge.
 
 1. The fabric loads the shadow from the registers and raises its request when a send is pending and the request and
    the synchronised acknowledge are both low.
-2. The compute side synchronises the request in two stages. On its rise it copies the shadow, marks its configuration
-   valid and raises the acknowledge.
+2. The compute side synchronises the request in two stages. While the synchronised request is high it copies the
+   shadow, marks its configuration valid and raises the acknowledge.
 3. The fabric drops the request when it sees the synchronised acknowledge, and the compute side drops the acknowledge
    when it sees the request low.
 
 A send is pending after every write to ``CONTROL``, ``THRESHOLD_UP``, ``THRESHOLD_DOWN`` or ``COST_LIMIT``, after
-``hresetn`` ends, and after the fabric sees the compute reset end. The shadow flops have no reset and change only while
-the request and the synchronised acknowledge are both low, so the compute side never copies a changing shadow. A reset
-clears only the request, the acknowledge and the receiving copy. A copy holds the registers as they stood at one
-edge, so each pixel sees all its configuration values from the same instant.
+``hresetn`` ends, and while the fabric sees the compute domain in reset. A transfer under way when the fabric sees the
+compute reset is abandoned, and the next one starts once the fabric sees the reset end. The shadow flops have no reset
+and change only while the request and the synchronised acknowledge are both low, so the compute side never copies a
+changing shadow. A reset clears only the request, the acknowledge and the receiving copy. A copy holds the registers as
+they stood at one edge, so each pixel sees all its configuration values from the same instant.
 
-The counters cross back the same way as a repeating snapshot. The compute side loads its snapshot shadow (no reset)
-when its request and the synchronised acknowledge are both low, and the fabric copies it on the synchronised request
-into a copy that ``hresetn`` clears. One round trip takes about 28 ns. The counters are 16 bits, saturate at 65,535
-and are held at 0 while the compute domain is in reset.
+The counters cross back the same way as a repeating snapshot. The compute side loads its snapshot shadow (no reset) when
+its request and the synchronised acknowledge are both low, and the fabric copies it on the synchronised request into a
+copy that ``hresetn`` clears and that is held at 0 while the fabric sees the compute domain in reset. The snapshot also
+carries the compute side's configuration valid flag. One round trip takes about 28 ns. The counters are 16 bits,
+saturate at 65,535 and are held at 0 while the compute domain is in reset.
 
 A compute-domain flop is 1 while the compute domain is in reset and 0 after. The fabric reads it through a two-stage
 synchroniser as ``STATUS`` bit 0, and its fall starts the resend. The interface specification gives the latencies
@@ -530,7 +616,8 @@ edges, both clocks must run while a reset is held.
 ``rst_n`` resets the compute domain. It is asynchronous at the pin and passes a two-stage synchroniser, and the internal
 reset begins within three ``clk`` cycles. It returns the compute flops to their reset values, empties the pipelines,
 clears the counters, returns the compute copy of the configuration to the register reset values with configuration valid
-at 0, and drops ``res_valid``. It leaves the registers, the macro contents and the fabric side alone. After it ends, the
+at 0, and drops ``res_valid``. It leaves the registers and the macro contents alone. The fabric side sees it through
+``STATUS`` bit 0, holds its counter copy at 0 and abandons a configuration transfer under way. After it ends, the
 pairing unit clears the row history, the fabric sends the configuration again, and frame starts are accepted once both
 have finished.
 
@@ -608,19 +695,19 @@ Memories
      - ``fakeregfile_128x64``
      - 1
      - 8.36 x 33.6
-     - 128 x 32
+     - 128 x 28
      - ``zalau_delay_ram``
    * - FFT delay 64
      - ``fakeregfile_64x64``
      - 1
      - 8.36 x 28.0
-     - 64 x 34
+     - 64 x 30
      - ``zalau_delay_ram``
    * - FFT delay 32
      - ``fakeregfile_32x46``
      - 1
      - 6.08 x 16.8
-     - 32 x 36
+     - 32 x 32
      - ``zalau_delay_ram``
 
 All macros are clocked by ``clk``, both clock pins on the delay macros included. Each wrapper registers all macro
@@ -645,7 +732,8 @@ is registered at the bank and again at each engine.
 Port budgets count from the mean clock arrival at the port registers, so insertion delay cancels at the ports. Inputs
 go into flops at the pins and outputs come from flops at the pins. The exceptions are ``res_ready``, ``hsel``,
 ``htrans``, ``hready``, ``haddr``, ``hwrite`` and ``hwdata``, which feed the next-state logic of the result and
-register flops directly within their input budgets, so that both handshakes run without wait states.
+register flops directly within their input budgets, so that both handshakes run without wait states. ``hreadyout``
+and ``hresp`` are tied to 1 and 0 and have no flop, and ``scan_out`` is tied low until the chains are stitched.
 
 Clocking
 ========
@@ -659,21 +747,24 @@ has its own clock gate, placed in the unit.
    * - Gate
      - Open while
    * - framer
-     - a pixel is being captured or written
-   * - FFT stages 1 to 4, one each
-     - the 768 + P cycles of the transform
+     - a sample is in its pipeline
+   * - FFT stages 1 to 3, one each
+     - from the start of the transform until point 511 has left the stage
+   * - FFT stage 4, control and power
+     - from the start of the transform until the last down bin has left
    * - peak search
      - a spectrum bank is being written or searched
    * - each engine
-     - its pass or Newton step has an item
+     - it has an item in the pass, or its pipeline or Newton step is busy
    * - pairing
      - a pixel is being paired or the history cleared
    * - result buffer
      - a result is held or arriving
 
-Each gate's enable is the unit's busy signal or the domain's reset, and ``scan_en`` drives the test enable of each gate.
-The sequencer, the reset synchroniser, the configuration receiver, the counters and the whole fabric domain are not
-gated. The SRAM clock pins and the wrapper flops at the macros join the ungated register tree.
+Each gate's enable is the unit's busy signal, its start or the domain's reset, and ``scan_en`` drives the test enable of
+each gate. The sequencer, the refinement's scheduler, the sample bank multiplexer, the reset synchroniser, the
+configuration receiver, the counters and the whole fabric domain are not gated. The SRAM clock pins and the wrapper
+flops at the macros join the ungated register tree.
 
 The SDC limits clock-path transition to 60 ps, and the tree is built to meet that limit at SS. A tree built for 60 ps
 at TT shows about 91 ps at SS. A project script reads the slew at each clock-tree pin (buffers, gates and clock pins)
@@ -685,22 +776,22 @@ Floorplan
 
 The outline is a 1.5:1 rectangle, wider than high, at 53% starting utilisation. Utilisation counts standard cells
 with scan flops and macros, before repair, over the core less the keep-out. The core is inset 1.08 um (four rows) from
-the outline on all sides. Data flows west to east along the long side. The outline below is the first estimate and is
-fixed at RTL freeze, which has not been declared.
+the outline on all sides. Data flows west to east along the long side.
 
-The macros cover 2,734 um\ :sup:`2`. The standard cells are estimated at about 6,800 um\ :sup:`2`, which is 49,000
-cells at a mean of about 0.14 um\ :sup:`2` (a two-input gate is 0.06 um\ :sup:`2` and a scan flop 0.36
-um\ :sup:`2`). At 53% the 9,534 um\ :sup:`2` need 17,988 um\ :sup:`2` of core outside the keep-out, and the
-keep-out covers another 358 um\ :sup:`2` of the core (18.92 um square). A 1.5:1 outline whose inset core holds
-18,346 um\ :sup:`2` is 112.4 um high, which gives about 168 x 112 um. Trial synthesis replaces the cell estimate
-before the outline is fixed, and the floorplan script sizes the outline from the synthesized netlist by the same rule.
+The floorplan script sizes the outline from the synthesised netlist after the scan flops have replaced the plain ones.
+It adds the keep-out's 358 um\ :sup:`2` of core (18.92 um square) to the area that puts the cells and macros at 53%,
+solves for a 1.5:1 outline with that core, and rounds the height up to whole rows. The first estimate of 168 x 112 um
+assumed the planned cell count, far below the one-engine netlist (Units and pipeline). The netlist of run place-3 gives
+an outline of 190.35 x 126.90 um, with the cells and macros at 52.88% of the 23,116.9 um\ :sup:`2` of core outside the
+keep-out. The outline follows the netlist until RTL freeze, which has not been declared, so it is not yet fixed, and the
+sizes below are those of that run.
 
 Each macro has its signal pins on M4 along its west long side in R0. M4 runs horizontally, so only R0, MX, MY and R180
-are usable, and all macros stand 16.8 to 42 um tall. A sample or spectrum bank is 42 um tall, 37.5% of the height, so
-the north and south bands are 42 um deep where banks stand and the middle band is about 26 um deep. The middle band
-carries the east-west traffic. Each macro turns its pin side toward the unit that uses it, with a channel at least 10 um
-wide along that side for its input flops, hold buffers and output register. Macros sit flush with the core edge so that
-no short row loses its taps.
+are usable, and all macros stand 16.8 to 42 um tall. A sample or spectrum bank is 42 um tall, a third of the 124.74 um
+core height, so the north and south bands are 42 um deep where banks stand and the middle band is 40.7 um deep. The
+middle band carries the east-west traffic. Each macro turns its pin side toward the unit that uses it, with a channel at
+least 10 um wide along that side for its input flops, hold buffers and output register. Macros sit flush with the core
+edge so that no short row loses its taps.
 
 .. list-table::
    :header-rows: 1
@@ -747,17 +838,17 @@ no short row loses its taps.
      - east
      - own 10 um channel each, multiplexer and engines to the east
    * - FFT delay 128
-     - north edge, east of the registers
-     - R0
-     - west
-     - stage 1 first butterfly
+     - north edge, east of the register zone
+     - MY
+     - east
+     - stage 1 butterflies, in a 20 um channel shared with delay 64
    * - FFT delay 64
-     - north edge, east of delay 128
+     - north edge, 20 um east of delay 128
      - R0
      - west
-     - stage 1 second butterfly
+     - stage 1 butterflies, in the channel shared with delay 128
    * - FFT delay 32
-     - north edge, east of delay 64
+     - north edge, 10 um east of delay 64
      - R0
      - west
      - W256 multiplier and stage 2 first butterfly
@@ -765,21 +856,23 @@ no short row loses its taps.
      - north edge, east part
      - MY
      - east
-     - channel shared with the down bank, peak search
+     - peak search, in a 20 um channel shared with the down bank
    * - spectrum bank down
-     - north edge, east of the up bank
+     - north edge, 20 um east of the up bank
      - R0
      - west
-     - channel shared with the up bank, peak search
+     - peak search, in the channel shared with the up bank
    * - row history
-     - north-east corner
+     - north-east corner, 10 um east of the down bank
      - R0
      - west
-     - pairing
+     - pairing, in its own 10 um channel
 
-The north band then holds 56.2 um of macros and five channels of 10 um, 106 um of the 166 um core width, and the
-register block and the later FFT stages share the rest. The south band holds the three banks and their channels in the
-west 55 um, the engines east of them up to the keep-out, and the keep-out in the last 20 um.
+The register zone takes the west 16% of the core width on the north edge, 30.1 um. East of it the north band holds
+56.2 um of macros and 60 um of channels, which leaves 41.8 um of the 188.19 um core width to the later FFT stages
+between delay 32 and the up spectrum bank. The macro script fails if that gap falls below one channel. The south band
+holds the three banks and their channels in the west 55 um, the engines east of them up to the keep-out, and the
+keep-out in the last 20 um.
 
 .. list-table::
    :header-rows: 1
@@ -787,23 +880,23 @@ west 55 um, the engines east of them up to the keep-out, and the keep-out in the
    * - Edge
      - Layer
      - Pins
-   * - west, middle
+   * - west, middle third
      - M4
      - ``clk``, ``rst_n``, ``smp_*`` (30)
-   * - north, west part
+   * - north, west third
      - M5
      - ``hclk``, ``hresetn`` and the AHB-Lite signals (88)
    * - east, 22 um and above
      - M4
      - ``res_valid``, ``res_data``, ``res_ready`` (130)
-   * - south, west half, clear of the banks
+   * - south, west third
      - M5
      - ``scan_en``, ``scan_in``, ``scan_out`` (17)
 
 East-edge pins are on M4, which the keep-out forbids up to 20 um. The lowest result pin is at 22 um so that its access
-wire and its via to M5 stay 2 um clear of the keep-out. The 130 result pins then spread over the 90 um from 22 um to the
-north edge. The floorplan, macro placement and pin placement are scripts that find their objects by query, and a CI
-check holds the placed design to this section.
+wire and its via to M5 stay 2 um clear of the keep-out. The 130 result pins then spread over the 104.9 um from 22 um
+to the north edge. The floorplan, macro placement and pin placement are scripts that find their objects by query, and
+a CI check holds the globally placed design to this section.
 
 Power grid
 ==========
@@ -822,5 +915,6 @@ Scan
 ====
 
 Full scan uses eight chains. Chains 0 to 6 are on ``clk`` and balanced to within 5%, and chain 7 is on ``hclk``. No
-chain mixes clocks or ends on a synchroniser's first stage. Scan flops are swapped in and chains stitched by script
-after placement, because the tool's own scan insertion does not serve ASAP7. ``scan_out`` is tied low in the RTL.
+chain mixes clocks or ends on a synchroniser's first stage. Scan flops replace the plain ones by script before the
+outline is sized, and the chains are stitched by location after global placement, because the tool's own scan
+insertion does not serve ASAP7. ``scan_out`` is tied low in the RTL.
