@@ -491,7 +491,7 @@ The row history is a 128 x 64 SRAM addressed by column. It is written for every 
 
 An entry is used when it is valid, its frame tag equals the pixel's and its row is the pixel's row minus one. A pixel
 in row 0 never uses one. The pairing reads its pixel's entry before it writes it. After a compute reset the pairing unit
-writes zeros to all 128 entries, one a cycle, starting in the first cycle out of reset, and no frame start is accepted
+writes zeros to all 128 entries, one a cycle, starting in the second cycle out of reset, and no frame start is accepted
 before the clear has ended (Cycle timing).
 
 Result buffer
@@ -566,10 +566,10 @@ are generated. The transform, search and refinement rows are internal to the RTL
      - 128
    * - row history clear
      - end of reset
-     - 0 to 127
+     - 1 to 128
    * - first frame start that can be accepted, in the pin registers
      - end of reset
-     - 128, once the configuration has arrived
+     - 129, once the configuration has arrived
 
 At the full rate the rotations come exactly 1,024 cycles apart. The first down pass reads its first sample 130
 cycles after its rotation, 81 cycles after the down list is ready, and the last Newton step lands 204 cycles before
