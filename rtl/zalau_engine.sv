@@ -13,8 +13,9 @@ module zalau_engine (
   output logic signed [8:0] result_step
 );
 
-  // stages from the step registers to the rotated sample: phase, index, lookup, products, sum
-  localparam int STAGES = 5;
+  // stages from the step registers to the rotated sample: phase, index, lookup, signed chunks, products, chunk sums,
+  // low sum, total
+  localparam int STAGES = 8;
 
   logic                     tone_valid;
   logic                     tone_first;

@@ -20,21 +20,44 @@ module zalau_engine_accumulate (
   output logic               busy
 );
 
-  logic [6:0]         weight_index;
-  logic               weight_valid;
-  logic               weight_first;
-  logic               weight_last;
+  // flags and index along the weight pipeline: part products, weighted sample, square parts, squared sample, total
+  localparam int STAGES = 5;
+  localparam int WEIGHT_PARTS = 0;
+  localparam int WEIGHTED = 1;
+  localparam int SQUARE_PARTS = 2;
+  localparam int SQUARED = 3;
+  localparam int TOTAL = 4;
+
+  logic [STAGES-1:0]  stage_valid;
+  logic [STAGES-1:0]  stage_first;
+  logic [STAGES-1:0]  stage_last;
+  logic [6:0]         stage_index [2];
+  logic signed [15:0] weighted_real_low;
+  logic signed [13:0] weighted_real_high;
+  logic signed [15:0] weighted_imag_low;
+  logic signed [13:0] weighted_imag_high;
   logic signed [21:0] weighted_real;
   logic signed [21:0] weighted_imag;
-  logic               square_valid;
-  logic               square_first;
-  logic               square_last;
+  logic signed [18:0] squared_real_low;
+  logic signed [17:0] squared_real_high;
+  logic signed [18:0] squared_imag_low;
+  logic signed [17:0] squared_imag_high;
   logic signed [28:0] squared_real;
   logic signed [28:0] squared_imag;
-  logic               total_valid;
-  logic               total_last;
 
-  // A0 and n * v
+  always_ff @(posedge clk) begin
+    if (reset || cancel) begin
+      stage_valid <= '0;
+    end else begin
+      stage_valid <= {stage_valid[STAGES-2:0], sample_valid};
+    end
+    stage_first <= {stage_first[STAGES-2:0], sample_first};
+    stage_last <= {stage_last[STAGES-2:0], sample_last};
+    stage_index[0] <= sample_index;
+    stage_index[1] <= stage_index[0];
+  end
+
+  // A0
   always_ff @(posedge clk) begin
     if (sample_valid) begin
       if (sample_first) begin
@@ -47,26 +70,23 @@ module zalau_engine_accumulate (
     end
   end
 
+  // n * v, split at bit 8 of the sample
   always_ff @(posedge clk) begin
-    weighted_real <= $signed({1'b0, sample_index}) * rotated_real;
-    weighted_imag <= $signed({1'b0, sample_index}) * rotated_imag;
-    weight_index <= sample_index;
+    weighted_real_low <= $signed({1'b0, sample_index}) * $signed({1'b0, rotated_real[7:0]});
+    weighted_real_high <= $signed({1'b0, sample_index}) * $signed(rotated_real[14:8]);
+    weighted_imag_low <= $signed({1'b0, sample_index}) * $signed({1'b0, rotated_imag[7:0]});
+    weighted_imag_high <= $signed({1'b0, sample_index}) * $signed(rotated_imag[14:8]);
   end
 
   always_ff @(posedge clk) begin
-    if (reset || cancel) begin
-      weight_valid <= 1'b0;
-    end else begin
-      weight_valid <= sample_valid;
-    end
-    weight_first <= sample_first;
-    weight_last <= sample_last;
+    weighted_real <= (22'(weighted_real_high) <<< 8) + 22'(weighted_real_low);
+    weighted_imag <= (22'(weighted_imag_high) <<< 8) + 22'(weighted_imag_low);
   end
 
-  // A1 and n * n * v
+  // A1
   always_ff @(posedge clk) begin
-    if (weight_valid) begin
-      if (weight_first) begin
+    if (stage_valid[WEIGHTED]) begin
+      if (stage_first[WEIGHTED]) begin
         weighted_sum_real <= 28'(weighted_real);
         weighted_sum_imag <= 28'(weighted_imag);
       end else begin
@@ -76,25 +96,23 @@ module zalau_engine_accumulate (
     end
   end
 
+  // n * n * v, split at bit 11 of n * v
   always_ff @(posedge clk) begin
-    squared_real <= $signed({1'b0, weight_index}) * weighted_real;
-    squared_imag <= $signed({1'b0, weight_index}) * weighted_imag;
+    squared_real_low <= $signed({1'b0, stage_index[1]}) * $signed({1'b0, weighted_real[10:0]});
+    squared_real_high <= $signed({1'b0, stage_index[1]}) * $signed(weighted_real[21:11]);
+    squared_imag_low <= $signed({1'b0, stage_index[1]}) * $signed({1'b0, weighted_imag[10:0]});
+    squared_imag_high <= $signed({1'b0, stage_index[1]}) * $signed(weighted_imag[21:11]);
   end
 
   always_ff @(posedge clk) begin
-    if (reset || cancel) begin
-      square_valid <= 1'b0;
-    end else begin
-      square_valid <= weight_valid;
-    end
-    square_first <= weight_first;
-    square_last <= weight_last;
+    squared_real <= (29'(squared_real_high) <<< 11) + 29'(squared_real_low);
+    squared_imag <= (29'(squared_imag_high) <<< 11) + 29'(squared_imag_low);
   end
 
   // A2
   always_ff @(posedge clk) begin
-    if (square_valid) begin
-      if (square_first) begin
+    if (stage_valid[SQUARED]) begin
+      if (stage_first[SQUARED]) begin
         square_sum_real <= 34'(squared_real);
         square_sum_imag <= 34'(squared_imag);
       end else begin
@@ -104,18 +122,9 @@ module zalau_engine_accumulate (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (reset || cancel) begin
-      total_valid <= 1'b0;
-    end else begin
-      total_valid <= square_valid;
-    end
-    total_last <= square_last;
-  end
-
-  assign sum_final = weight_valid & weight_last;
-  assign weighted_sum_final = square_valid & square_last;
-  assign square_sum_final = total_valid & total_last;
-  assign busy = weight_valid | square_valid | total_valid;
+  assign sum_final = stage_valid[WEIGHT_PARTS] & stage_last[WEIGHT_PARTS];
+  assign weighted_sum_final = stage_valid[SQUARE_PARTS] & stage_last[SQUARE_PARTS];
+  assign square_sum_final = stage_valid[TOTAL] & stage_last[TOTAL];
+  assign busy = |stage_valid;
 
 endmodule

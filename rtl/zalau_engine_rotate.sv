@@ -10,67 +10,82 @@ module zalau_engine_rotate (
   output logic signed [14:0] rotated_imag
 );
 
-  localparam logic signed [28:0] ROUNDING = 29'sd8192;
-  localparam logic signed [28:0] NEGATION = 29'sd257;
+  localparam int CHUNKS = 3;
+  localparam logic signed [24:0] ROUNDING = 25'sd8192;
 
-  // each product is split at bit 8 of the table value to halve the tree depth
-  logic signed [8:0]  cosine_low;
-  logic signed [7:0]  cosine_high;
-  logic signed [8:0]  sine_low;
-  logic signed [7:0]  sine_high;
-  logic signed [21:0] real_cosine_low;
-  logic signed [21:0] real_cosine_high;
-  logic signed [21:0] imag_sine_low;
-  logic signed [21:0] imag_sine_high;
-  logic signed [21:0] imag_cosine_low;
-  logic signed [21:0] imag_cosine_high;
-  logic signed [21:0] real_sine_low;
-  logic signed [21:0] real_sine_high;
-  logic               cosine_subtract;
-  logic               sine_subtract;
-  logic signed [28:0] real_correction;
-  logic signed [28:0] imag_correction;
-  logic signed [28:0] real_sum;
-  logic signed [28:0] imag_sum;
+  logic signed [12:0] operand_real;
+  logic signed [12:0] operand_imag;
+  logic signed [5:0]  cosine_chunk [CHUNKS];
+  logic signed [5:0]  sine_chunk [CHUNKS];
+  logic signed [17:0] real_cosine [CHUNKS];
+  logic signed [17:0] imag_sine [CHUNKS];
+  logic signed [17:0] imag_cosine [CHUNKS];
+  logic signed [17:0] real_sine [CHUNKS];
+  logic signed [18:0] real_part [CHUNKS];
+  logic signed [18:0] imag_part [CHUNKS];
+  logic signed [24:0] real_low;
+  logic signed [24:0] imag_low;
+  logic signed [14:0] real_low_top;
+  logic signed [14:0] imag_low_top;
+  logic signed [18:0] real_high;
+  logic signed [18:0] imag_high;
+  logic signed [19:0] real_total;
+  logic signed [19:0] imag_total;
 
-  assign cosine_low = $signed({1'b0, cosine_magnitude[7:0]});
-  assign cosine_high = $signed({1'b0, cosine_magnitude[14:8]});
-  assign sine_low = $signed({1'b0, sine_magnitude[7:0]});
-  assign sine_high = $signed({1'b0, sine_magnitude[14:8]});
-
-  // partial products
+  // signed five-bit chunks of the table values, so that every product is a short 13 x 6 multiply and the sums
+  // below need no sign handling
   always_ff @(posedge clk) begin
-    real_cosine_low <= sample_real * cosine_low;
-    real_cosine_high <= sample_real * cosine_high;
-    imag_sine_low <= sample_imag * sine_low;
-    imag_sine_high <= sample_imag * sine_high;
-    imag_cosine_low <= sample_imag * cosine_low;
-    imag_cosine_high <= sample_imag * cosine_high;
-    real_sine_low <= sample_real * sine_low;
-    real_sine_high <= sample_real * sine_high;
-    cosine_subtract <= cosine_negative;
-    sine_subtract <= sine_negative;
+    operand_real <= sample_real;
+    operand_imag <= sample_imag;
   end
 
-  // a negated product enters the sum as ~high * 256 + ~low, and the correction adds back 257
-  function automatic logic signed [28:0] term(input logic signed [21:0] value, input logic negate);
-    return negate ? ~29'(value) : 29'(value);
-  endfunction
+  for (genvar chunk = 0; chunk < CHUNKS; chunk++) begin : gen_chunk
+    always_ff @(posedge clk) begin
+      if (cosine_negative) begin
+        cosine_chunk[chunk] <= -$signed({1'b0, cosine_magnitude[5 * chunk +: 5]});
+      end else begin
+        cosine_chunk[chunk] <= $signed({1'b0, cosine_magnitude[5 * chunk +: 5]});
+      end
+      if (sine_negative) begin
+        sine_chunk[chunk] <= -$signed({1'b0, sine_magnitude[5 * chunk +: 5]});
+      end else begin
+        sine_chunk[chunk] <= $signed({1'b0, sine_magnitude[5 * chunk +: 5]});
+      end
+    end
 
-  assign real_correction = ROUNDING + (cosine_subtract ? NEGATION : 29'sd0) + (sine_subtract ? NEGATION : 29'sd0);
-  assign imag_correction = ROUNDING + (cosine_subtract ? NEGATION : 29'sd0) + (sine_subtract ? 29'sd0 : NEGATION);
+    // partial products
+    always_ff @(posedge clk) begin
+      real_cosine[chunk] <= operand_real * cosine_chunk[chunk];
+      imag_sine[chunk] <= operand_imag * sine_chunk[chunk];
+      imag_cosine[chunk] <= operand_imag * cosine_chunk[chunk];
+      real_sine[chunk] <= operand_real * sine_chunk[chunk];
+    end
 
-  // sums modulo 2^29, rounded half up at bit 14
-  assign real_sum = (term(real_cosine_high, cosine_subtract) <<< 8) + term(real_cosine_low, cosine_subtract)
-                  + (term(imag_sine_high, sine_subtract) <<< 8) + term(imag_sine_low, sine_subtract)
-                  + real_correction;
-  assign imag_sum = (term(imag_cosine_high, cosine_subtract) <<< 8) + term(imag_cosine_low, cosine_subtract)
-                  + (term(real_sine_high, !sine_subtract) <<< 8) + term(real_sine_low, !sine_subtract)
-                  + imag_correction;
+    // chunk sums
+    always_ff @(posedge clk) begin
+      real_part[chunk] <= 19'(real_cosine[chunk]) + 19'(imag_sine[chunk]);
+      imag_part[chunk] <= 19'(imag_cosine[chunk]) - 19'(real_sine[chunk]);
+    end
+  end
+
+  // lower two chunks with the rounding, of which bits 24:10 reach the result
+  assign real_low = 25'(real_part[0]) + (25'(real_part[1]) <<< 5) + ROUNDING;
+  assign imag_low = 25'(imag_part[0]) + (25'(imag_part[1]) <<< 5) + ROUNDING;
 
   always_ff @(posedge clk) begin
-    rotated_real <= real_sum[28:14];
-    rotated_imag <= imag_sum[28:14];
+    real_low_top <= real_low[24:10];
+    imag_low_top <= imag_low[24:10];
+    real_high <= real_part[2];
+    imag_high <= imag_part[2];
+  end
+
+  // top chunk, then bits 28:14 of the whole sum
+  assign real_total = 20'(real_high) + 20'(real_low_top);
+  assign imag_total = 20'(imag_high) + 20'(imag_low_top);
+
+  always_ff @(posedge clk) begin
+    rotated_real <= real_total[18:4];
+    rotated_imag <= imag_total[18:4];
   end
 
 endmodule

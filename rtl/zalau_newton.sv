@@ -17,13 +17,19 @@ module zalau_newton (
   output logic signed [8:0]  result_step
 );
 
-  localparam int WIDTH = 66;
+  // The 66-bit sums are split into two 33-bit halves, the low half one cycle ahead of the high half, so every
+  // product and every division step takes two cycles.
+  localparam int HALF = 33;
+  localparam int SPILL = 7;
   localparam int NUMERATOR_LAST = 5;
   localparam int DENOMINATOR_LAST = 19;
   localparam int SCALE_FIRST = 20;
   localparam int PRODUCTS = 28;
-  localparam int DIVIDE_FIRST = PRODUCTS + 3;
-  localparam int DIVIDE_LAST = DIVIDE_FIRST + 8;
+  localparam int ISSUE_END = 2 * PRODUCTS;
+  localparam int MULTIPLIER_STAGES = 4;
+  localparam int QUOTIENT_BITS = 9;
+  localparam int DIVIDE_FIRST = ISSUE_END + MULTIPLIER_STAGES;
+  localparam int DIVIDE_LAST = DIVIDE_FIRST + 2 * QUOTIENT_BITS - 1;
   localparam int FINISH = DIVIDE_LAST + 1;
 
   // 2 x 10430, so that the last group leaves 2M in the accumulator for the rounded division
@@ -49,7 +55,8 @@ module zalau_newton (
   logic signed [33:0]      a2_imag;
 
   logic                    running;
-  logic [5:0]              count;
+  logic [6:0]              count;
+  logic [5:0]              op_index;
 
   typedef struct packed {
     logic [2:0] multiplicand;
@@ -61,11 +68,18 @@ module zalau_newton (
     logic       negate;
   } operation_t;
 
+  // flags that travel with a product
+  typedef struct packed {
+    logic first;
+    logic shift;
+    logic negate;
+    logic numerator_last;
+    logic denominator_last;
+  } flags_t;
+
   operation_t              operation;
   logic                    issue;
-  logic                    issue_negate;
-  logic                    issue_numerator_last;
-  logic                    issue_denominator_last;
+  flags_t                  issue_flags;
   logic signed [33:0]      multiplicand;
   logic signed [56:0]      multiplier_word;
   logic [7:0]              digit_field;
@@ -74,37 +88,38 @@ module zalau_newton (
   logic signed [33:0]      operand;
   logic signed [7:0]       operand_digit;
   logic                    operand_valid;
-  logic                    operand_first;
-  logic                    operand_shift;
-  logic                    operand_negate;
-  logic                    operand_numerator_last;
-  logic                    operand_denominator_last;
+  flags_t                  operand_flags;
 
-  logic signed [24:0]      partial_low;
-  logic signed [24:0]      partial_high;
-  logic                    partial_valid;
-  logic                    partial_first;
-  logic                    partial_shift;
-  logic                    partial_negate;
-  logic                    partial_numerator_last;
-  logic                    partial_denominator_last;
+  logic signed [16:0]      piece_0;
+  logic signed [16:0]      piece_1;
+  logic signed [16:0]      piece_2;
+  logic signed [14:0]      piece_3;
+  logic                    piece_valid;
+  flags_t                  piece_flags;
+
+  logic signed [25:0]      pair_low;
+  logic signed [23:0]      pair_high;
+  logic                    pair_valid;
+  flags_t                  pair_flags;
 
   logic signed [41:0]      product;
-  logic                    product_valid;
-  logic                    product_first;
-  logic                    product_shift;
-  logic                    product_negate;
-  logic                    product_numerator_last;
-  logic                    product_denominator_last;
+  logic signed [65:0]      addend;
+  logic                    addend_valid;
+  logic                    addend_high;
+  flags_t                  addend_flags;
 
   logic                    dividing;
-  logic signed [WIDTH-1:0] accumulator;
-  logic signed [WIDTH-1:0] base;
-  logic signed [WIDTH-1:0] addend;
-  logic                    subtract;
-  logic                    remainder_negative;
-  logic signed [WIDTH-1:0] total;
-  logic signed [WIDTH-1:0] divisor;
+  logic                    low_step;
+  logic                    high_step;
+  logic [HALF-1:0]         accumulator_low;
+  logic signed [HALF-1:0]  accumulator_high;
+  logic                    carry;
+  logic [SPILL-1:0]        spill;
+  logic [HALF-1:0]         base_low;
+  logic [HALF-1:0]         base_high;
+  logic [HALF:0]           total_low;
+  logic signed [HALF-1:0]  total_high;
+  logic signed [65:0]      divisor;
   logic signed [50:0]      numerator;
   logic [8:0]              quotient;
   logic                    denominator_positive;
@@ -131,23 +146,26 @@ module zalau_newton (
   always_ff @(posedge clk) begin
     if (reset || cancel) begin
       running <= 1'b0;
-      count <= 6'd0;
+      count <= 7'd0;
     end else if (square_sum_capture) begin
       running <= 1'b1;
-      count <= 6'd0;
+      count <= 7'd0;
     end else if (running) begin
-      if (count == 6'(FINISH)) begin
+      if (count == 7'(FINISH)) begin
         running <= 1'b0;
       end
-      count <= count + 6'd1;
+      count <= count + 7'd1;
     end
   end
+
+  // each operation is presented for two cycles, so every stage of the multiplier holds its value for the high half
+  assign op_index = count[6:1];
 
   // product schedule, most significant digit first within each sum:
   // Num = A0.re * A1.im - A0.im * A1.re, D = A0.re * A2.re + A0.im * A2.im - A1.re^2 - A1.im^2,
   // then 2M = 20860 * Num, negated when Num is negative
   always_comb begin
-    case (count)
+    case (op_index)
       //                  multiplicand           word            digit signed first  shift  negate
       6'd0:  operation = {MULTIPLICAND_A1_IMAG,  WORD_A0_REAL,   3'd2, 1'b1,  1'b1,  1'b0,  1'b0};
       6'd1:  operation = {MULTIPLICAND_A1_REAL,  WORD_A0_IMAG,   3'd2, 1'b1,  1'b0,  1'b0,  1'b1};
@@ -181,10 +199,12 @@ module zalau_newton (
     endcase
   end
 
-  assign issue = running && (count < 6'(PRODUCTS));
-  assign issue_negate = operation.negate || ((count >= 6'(SCALE_FIRST)) && numerator[50]);
-  assign issue_numerator_last = (count == 6'(NUMERATOR_LAST));
-  assign issue_denominator_last = (count == 6'(DENOMINATOR_LAST));
+  assign issue = running && !count[0] && (count < 7'(ISSUE_END));
+  assign issue_flags.first = operation.first;
+  assign issue_flags.shift = operation.shift;
+  assign issue_flags.negate = operation.negate || ((op_index >= 6'(SCALE_FIRST)) && numerator[50]);
+  assign issue_flags.numerator_last = (op_index == 6'(NUMERATOR_LAST));
+  assign issue_flags.denominator_last = (op_index == 6'(DENOMINATOR_LAST));
 
   // operand selection
   always_comb begin
@@ -211,11 +231,7 @@ module zalau_newton (
   always_ff @(posedge clk) begin
     operand <= multiplicand;
     operand_digit <= digit;
-    operand_first <= operation.first;
-    operand_shift <= operation.shift;
-    operand_negate <= issue_negate;
-    operand_numerator_last <= issue_numerator_last;
-    operand_denominator_last <= issue_denominator_last;
+    operand_flags <= issue_flags;
     if (reset || cancel) begin
       operand_valid <= 1'b0;
     end else begin
@@ -223,94 +239,135 @@ module zalau_newton (
     end
   end
 
-  // shared multiplier, two stages split at bit 17 of the multiplicand
+  // shared multiplier: nine-bit pieces of the multiplicand, then pairs of pieces, then the product
   always_ff @(posedge clk) begin
-    partial_low <= $signed({1'b0, operand[16:0]}) * operand_digit;
-    partial_high <= $signed(operand[33:17]) * operand_digit;
-    partial_first <= operand_first;
-    partial_shift <= operand_shift;
-    partial_negate <= operand_negate;
-    partial_numerator_last <= operand_numerator_last;
-    partial_denominator_last <= operand_denominator_last;
+    piece_0 <= $signed({1'b0, operand[8:0]}) * operand_digit;
+    piece_1 <= $signed({1'b0, operand[17:9]}) * operand_digit;
+    piece_2 <= $signed({1'b0, operand[26:18]}) * operand_digit;
+    piece_3 <= $signed(operand[33:27]) * operand_digit;
+    piece_flags <= operand_flags;
     if (reset || cancel) begin
-      partial_valid <= 1'b0;
+      piece_valid <= 1'b0;
     end else begin
-      partial_valid <= operand_valid;
+      piece_valid <= operand_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    product <= (42'(partial_high) <<< 17) + 42'(partial_low);
-    product_first <= partial_first;
-    product_shift <= partial_shift;
-    product_negate <= partial_negate;
-    product_numerator_last <= partial_numerator_last;
-    product_denominator_last <= partial_denominator_last;
+    pair_low <= (26'(piece_1) <<< 9) + 26'(piece_0);
+    pair_high <= (24'(piece_3) <<< 9) + 24'(piece_2);
+    pair_flags <= piece_flags;
     if (reset || cancel) begin
-      product_valid <= 1'b0;
+      pair_valid <= 1'b0;
     end else begin
-      product_valid <= partial_valid;
+      pair_valid <= piece_valid;
     end
   end
 
-  // accumulator, reused by a non-restoring division: each step adds or subtracts the divisor by the sign of the
-  // remainder, and the sign of the result gives the same quotient bit as a restoring step
+  assign product = (42'(pair_high) <<< 18) + 42'(pair_low);
+
+  // The addend register holds each product for both of its halves, and during the division the divisor, shifted
+  // right after every step, so that the adders never select between the two.
   always_ff @(posedge clk) begin
-    if (reset || cancel) begin
-      dividing <= 1'b0;
-    end else if (running && count == 6'(DIVIDE_FIRST - 1)) begin
-      dividing <= 1'b1;
-    end else if (count == 6'(DIVIDE_LAST)) begin
-      dividing <= 1'b0;
-    end
-  end
-
-  assign remainder_negative = accumulator[WIDTH-1];
-
-  always_comb begin
-    if (dividing) begin
-      base = accumulator;
-      addend = divisor;
-      subtract = !remainder_negative;
-    end else begin
-      subtract = product_negate;
-      addend = WIDTH'(product);
-      if (product_first) begin
-        base = '0;
-      end else if (product_shift) begin
-        base = accumulator <<< 7;
-      end else begin
-        base = accumulator;
-      end
-    end
-    if (subtract) begin
-      total = base - addend;
-    end else begin
-      total = base + addend;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (product_valid || dividing) begin
-      accumulator <= total;
-    end
-    if (product_valid && product_numerator_last) begin
-      numerator <= total[50:0];
-    end
-    if (product_valid && product_denominator_last) begin
-      divisor <= total <<< 8;
+    if (count == 7'(DIVIDE_FIRST - 1)) begin
+      addend <= divisor;
     end else if (dividing) begin
-      divisor <= divisor >>> 1;
+      if (count[0]) begin
+        addend <= addend >>> 1;
+      end
+    end else begin
+      addend <= 66'(product);
+    end
+    if (reset || cancel) begin
+      addend_valid <= 1'b0;
+      addend_high <= 1'b0;
+    end else begin
+      addend_valid <= pair_valid;
+      addend_high <= addend_valid;
+    end
+  end
+
+  // a division step subtracts while the remainder is not negative, so its flag is the sign of the last high half
+  always_ff @(posedge clk) begin
+    addend_flags.first <= pair_flags.first;
+    addend_flags.shift <= pair_flags.shift;
+    addend_flags.numerator_last <= pair_flags.numerator_last;
+    addend_flags.denominator_last <= pair_flags.denominator_last;
+    if (count == 7'(DIVIDE_FIRST - 1) || (dividing && count[0])) begin
+      addend_flags.negate <= !total_high[HALF-1];
+    end else if (!dividing) begin
+      addend_flags.negate <= pair_flags.negate;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || cancel) begin
+      dividing <= 1'b0;
+    end else if (running && count == 7'(DIVIDE_FIRST - 1)) begin
+      dividing <= 1'b1;
+    end else if (count == 7'(DIVIDE_LAST)) begin
+      dividing <= 1'b0;
+    end
+  end
+
+  // accumulator halves, reused by a non-restoring division: each step adds or subtracts the divisor by the sign of
+  // the remainder, and the sign of the result gives the same quotient bit as a restoring step.
+  // The division starts on an even count, so its low halves fall on even counts as the products' do.
+  assign low_step = addend_valid || (dividing && !count[0]);
+  assign high_step = addend_high || (dividing && count[0]);
+
+  // the high half shifts in the top bits that the low half held before its own step
+  always_comb begin
+    if (addend_flags.first) begin
+      base_low = '0;
+      base_high = '0;
+    end else if (addend_flags.shift) begin
+      base_low = {accumulator_low[HALF-SPILL-1:0], SPILL'(0)};
+      base_high = {accumulator_high[HALF-SPILL-1:0], spill};
+    end else begin
+      base_low = accumulator_low;
+      base_high = accumulator_high;
+    end
+  end
+
+  assign total_low = {1'b0, base_low} + {1'b0, addend[HALF-1:0] ^ {HALF{addend_flags.negate}}}
+                   + (HALF + 1)'(addend_flags.negate);
+  assign total_high = base_high + (addend[2*HALF-1:HALF] ^ {HALF{addend_flags.negate}}) + HALF'(carry);
+
+  always_ff @(posedge clk) begin
+    if (low_step) begin
+      accumulator_low <= total_low[HALF-1:0];
+      carry <= total_low[HALF];
+      spill <= accumulator_low[HALF-1:HALF-SPILL];
+    end
+    if (high_step) begin
+      accumulator_high <= total_high;
+    end
+  end
+
+  // Num, and D scaled by 256 for the first step of the division
+  always_ff @(posedge clk) begin
+    if (addend_valid && addend_flags.numerator_last) begin
+      numerator[HALF-1:0] <= total_low[HALF-1:0];
+    end
+    if (addend_high && addend_flags.numerator_last) begin
+      numerator[50:HALF] <= total_high[50-HALF:0];
+    end
+    if (addend_valid && addend_flags.denominator_last) begin
+      divisor[HALF+7:0] <= {total_low[HALF-1:0], 8'd0};
+    end
+    if (addend_high && addend_flags.denominator_last) begin
+      divisor[65:HALF+8] <= total_high[65-HALF-8:0];
     end
   end
 
   // quotient of 2M by D: bit 8 is the clamp at M >= 128 D, bits 7:0 give floor(2M / D)
   always_ff @(posedge clk) begin
-    if (dividing) begin
-      quotient <= {quotient[7:0], !total[WIDTH-1]};
+    if (dividing && count[0]) begin
+      quotient <= {quotient[7:0], !total_high[HALF-1]};
     end
-    if (running && count == 6'(DIVIDE_FIRST)) begin
-      denominator_positive <= !divisor[WIDTH-1] && (divisor != '0);
+    if (running && count == 7'(DIVIDE_FIRST)) begin
+      denominator_positive <= !divisor[65] && (divisor != '0);
     end
   end
 
@@ -322,7 +379,7 @@ module zalau_newton (
     if (reset || cancel) begin
       result_valid <= 1'b0;
     end else begin
-      result_valid <= running && (count == 6'(FINISH));
+      result_valid <= running && (count == 7'(FINISH));
     end
     result_noconv <= !denominator_positive;
     if (numerator[50]) begin

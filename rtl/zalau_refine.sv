@@ -24,6 +24,8 @@ module zalau_refine #(
   logic                     candidate_valid [6];
   logic [7:0]               candidate_bin [6];
   logic [31:0]              candidate_power [6];
+  logic                     candidate_coarse [6];
+  logic [15:0]              candidate_stepped [6];
   logic [15:0]              candidate_frequency [6];
   logic                     candidate_noconv [6];
 
@@ -121,7 +123,7 @@ module zalau_refine #(
   end
 
   // per engine: its item in the next pass, its pass registers and the Newton step it owes.
-  // A result lands 51 cycles after the last step of its pass, and the next pass of the same chirp begins 128 or more
+  // A result lands 94 cycles after the last step of its pass, and the next pass of the same chirp begins 128 or more
   // cycles after that step, so no pass waits for a Newton step.
   for (genvar engine = 0; engine < ENGINES; engine++) begin : gen_slot
     logic [1:0] candidate;
@@ -190,6 +192,8 @@ module zalau_refine #(
       assign list_entry = down_list[LIST_INDEX];
     end
 
+    // A capture follows the rotation late in its cycle, so it loads only copies and flags, and an entry reads as its
+    // coarse bin until a step moves it.
     always_ff @(posedge clk) begin
       if (reset) begin
         candidate_valid[entry] <= 1'b0;
@@ -210,19 +214,26 @@ module zalau_refine #(
       if (capture) begin
         candidate_bin[entry] <= list_entry[39:32];
         candidate_power[entry] <= list_entry[31:0];
-        candidate_frequency[entry] <= {list_entry[39:32], 8'd0};
+        candidate_coarse[entry] <= 1'b1;
       end else begin
         for (int engine = 0; engine < ENGINES; engine++) begin
           if (result_valid[engine] && newton_entry[engine] == 3'(entry)) begin
-            if (result_noconv[engine]) begin
-              candidate_frequency[entry] <= {candidate_bin[entry], 8'd0};
-            end else begin
-              candidate_frequency[entry] <= stepped_frequency[engine];
-            end
+            candidate_coarse[entry] <= result_noconv[engine];
           end
         end
       end
     end
+
+    always_ff @(posedge clk) begin
+      for (int engine = 0; engine < ENGINES; engine++) begin
+        if (result_valid[engine] && newton_entry[engine] == 3'(entry) && !result_noconv[engine]) begin
+          candidate_stepped[entry] <= stepped_frequency[engine];
+        end
+      end
+    end
+
+    assign candidate_frequency[entry] = candidate_coarse[entry] ? {candidate_bin[entry], 8'd0}
+                                                                : candidate_stepped[entry];
   end
 
   // refined lists, fields of an absent candidate read as zero

@@ -147,7 +147,7 @@ def build_cases():
     late_up = tone_samples([(12.4, 1400, 0.1), (80.8, 700, 1.1), (150.35, 350, 2.2)])
     late_down = tone_samples([(30.6, 600, 0.5), (95.2, 1300, -0.4), (210.9, 500, 3.0)])
     add("down list at cycle 148", late_up, late_down, delay=148)
-    add("down list at cycle 330, the last that meets 1,024 cycles", late_up, late_down, delay=330, gap=1100)
+    add("down list at cycle 287, the last that meets 1,024 cycles", late_up, late_down, delay=287, gap=1100)
     add("empty lists", tone_samples([(50, 1000, 0.0)]), tone_samples([(70, 1000, 0.0)]), up=[], down=[])
     add("one up candidate, empty down", tone_samples([(64.5, 1500, 0.0)]), tone_samples([(9, 800, 0)]),
         up=[(64, 77)], down=[], delay=-10)
