@@ -21,7 +21,7 @@ module zalau_pairing #(
   output logic [127:0] result_data
 );
 
-  // the result leaves a fixed number of cycles after start, between 80 and 255
+  // the result leaves a fixed number of cycles after start, between 81 and 255
   localparam logic [7:0] HISTORY_RETURN = 8'd3;
   localparam logic [7:0] RESULT_CYCLE = 8'(RESULT_LATENCY - 1);
 
@@ -40,6 +40,16 @@ module zalau_pairing #(
     WRITE,
     HOLD
   } state_t;
+
+  // Compares are split into four parts whose results are kept apart, so that
+  // synthesis cannot fold a compare into one carry chain too long for the cycle.
+  function automatic logic [4:0] part_of(input logic [18:0] value, input int part);
+    return 5'({1'b0, value} >> (5 * part));
+  endfunction
+
+  function automatic logic greater_by_parts(input logic [3:0] greater, input logic [3:1] equal);
+    return greater[3] | (equal[3] & (greater[2] | (equal[2] & (greater[1] | (equal[1] & greater[0])))));
+  endfunction
 
   state_t state;
   logic   gated_clk;
@@ -140,7 +150,7 @@ module zalau_pairing #(
   end
 
   // triple issue: up peak, down peak, then hypothesis 0, -1, +1; after a round the
-  // issue registers hold the winner, so the first stage also gives its range and velocity
+  // issue registers hold the winner, so the second stage then holds its range and velocity
   logic [1:0] issue_up;
   logic [1:0] issue_down;
   logic [1:0] issue_hypothesis;
@@ -177,92 +187,205 @@ module zalau_pairing #(
     end
   end
 
-  // cost pipeline: velocity, difference, magnitude
+  // cost pipeline: selection, lower and upper halves of velocity and difference,
+  // magnitude, limit
+  logic        s0_valid;
+  logic        s0_pair_valid;
+  logic [1:0]  s0_up;
+  logic [1:0]  s0_down;
+  logic [1:0]  s0_hypothesis;
+  logic [15:0] s0_up_frequency;
+  logic [15:0] s0_down_frequency;
+  logic [1:0]  s0_offset_top;
   logic        s1_valid;
   logic        s1_pair_valid;
   logic [1:0]  s1_up;
   logic [1:0]  s1_down;
   logic [1:0]  s1_hypothesis;
-  logic [17:0] s1_velocity;
-  logic [16:0] s1_range;
+  logic [12:0] velocity_low;
+  logic [12:0] range_low;
+  logic [11:0] s1_velocity_low;
+  logic [11:0] s1_range_low;
+  logic        s1_velocity_borrow;
+  logic        s1_range_carry;
+  logic [3:0]  s1_up_top;
+  logic [3:0]  s1_down_top;
+  logic [1:0]  s1_offset_top;
   logic        s2_valid;
   logic        s2_pair_valid;
   logic [1:0]  s2_up;
   logic [1:0]  s2_down;
   logic [1:0]  s2_hypothesis;
-  logic [18:0] s2_difference;
+  logic [12:0] difference_low;
+  logic [12:0] reverse_low;
+  logic [5:0]  velocity_high;
+  logic [4:0]  range_high;
+  logic [11:0] s2_velocity_low;
+  logic [16:0] s2_range;
+  logic [11:0] s2_difference_low;
+  logic [11:0] s2_reverse_low;
+  logic        s2_difference_carry;
+  logic        s2_reverse_carry;
+  logic [6:0]  s2_velocity_high;
   logic        s3_valid;
   logic        s3_pair_valid;
   logic [1:0]  s3_up;
   logic [1:0]  s3_down;
   logic [1:0]  s3_hypothesis;
-  logic [18:0] s3_cost;
-  logic [17:0] issue_offset;
+  logic [6:0]  difference_high;
+  logic [6:0]  reverse_high;
+  logic [18:0] s3_difference;
+  logic [18:0] s3_reverse;
+  logic        s3_negative;
+  logic        s3_within;
+  logic        s4_valid;
+  logic        s4_eligible;
+  logic [1:0]  s4_up;
+  logic [1:0]  s4_down;
+  logic [1:0]  s4_hypothesis;
+  logic [18:0] s4_cost;
+  logic [1:0]  issue_offset_top;
+  logic [6:0]  reference_high;
 
-  // h * 65536 in 18 bits for hypothesis index 0, 1, 2 (h = 0, -1, +1)
+  // top two bits of h * 65536 in 18 bits for hypothesis index 0, 1, 2 (h = 0, -1, +1)
   always_comb begin
     case (issue_hypothesis)
-      2'd1:    issue_offset = 18'h30000;
-      2'd2:    issue_offset = 18'h10000;
-      default: issue_offset = 18'h00000;
+      2'd1:    issue_offset_top = 2'b11;
+      2'd2:    issue_offset_top = 2'b01;
+      default: issue_offset_top = 2'b00;
     endcase
   end
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin
+      s0_valid <= 1'b0;
       s1_valid <= 1'b0;
       s2_valid <= 1'b0;
       s3_valid <= 1'b0;
+      s4_valid <= 1'b0;
     end else begin
-      s1_valid <= (state == ROUND);
+      s0_valid <= (state == ROUND);
+      s1_valid <= s0_valid;
       s2_valid <= s1_valid;
       s3_valid <= s2_valid;
+      s4_valid <= s3_valid;
     end
   end
 
+  // Range and velocity are formed in a lower and an upper half in consecutive
+  // stages, and so is the difference from the reference, both ways so that the
+  // magnitude needs no negation. No stage holds a carry chain of more than 13 bits.
+  assign velocity_low = {1'b0, s0_down_frequency[11:0]} - {1'b0, s0_up_frequency[11:0]};
+  assign range_low = {1'b0, s0_up_frequency[11:0]} + {1'b0, s0_down_frequency[11:0]};
+  assign velocity_high = {2'b00, s1_down_top} - {2'b00, s1_up_top} + {s1_offset_top, 4'h0} - 6'(s1_velocity_borrow);
+  assign range_high = {1'b0, s1_up_top} + {1'b0, s1_down_top} + {s1_offset_top[0], 4'h0} + 5'(s1_range_carry);
+  assign difference_low = {1'b0, s1_velocity_low} + {1'b0, ~reference_velocity[11:0]} + 13'd1;
+  assign reverse_low = {1'b0, reference_velocity[11:0]} + {1'b0, ~s1_velocity_low} + 13'd1;
+  assign reference_high = {reference_velocity[17], reference_velocity[17:12]};
+  assign difference_high = s2_velocity_high + ~reference_high + 7'(s2_difference_carry);
+  assign reverse_high = reference_high + ~s2_velocity_high + 7'(s2_reverse_carry);
+
   always_ff @(posedge gated_clk) begin
-    s1_pair_valid <= up_valid[issue_up] & down_valid[issue_down];
-    s1_up <= issue_up;
-    s1_down <= issue_down;
-    s1_hypothesis <= issue_hypothesis;
-    s1_velocity <= {2'b00, down_frequency[issue_down]} - {2'b00, up_frequency[issue_up]} + issue_offset;
-    s1_range <= {1'b0, up_frequency[issue_up]} + {1'b0, down_frequency[issue_down]} + {issue_offset[16], 16'h0000};
+    s0_pair_valid <= up_valid[issue_up] & down_valid[issue_down];
+    s0_up <= issue_up;
+    s0_down <= issue_down;
+    s0_hypothesis <= issue_hypothesis;
+    s0_up_frequency <= up_frequency[issue_up];
+    s0_down_frequency <= down_frequency[issue_down];
+    s0_offset_top <= issue_offset_top;
+
+    s1_pair_valid <= s0_pair_valid;
+    s1_up <= s0_up;
+    s1_down <= s0_down;
+    s1_hypothesis <= s0_hypothesis;
+    s1_velocity_low <= velocity_low[11:0];
+    s1_range_low <= range_low[11:0];
+    s1_velocity_borrow <= velocity_low[12];
+    s1_range_carry <= range_low[12];
+    s1_up_top <= s0_up_frequency[15:12];
+    s1_down_top <= s0_down_frequency[15:12];
+    s1_offset_top <= s0_offset_top;
 
     s2_pair_valid <= s1_pair_valid;
     s2_up <= s1_up;
     s2_down <= s1_down;
     s2_hypothesis <= s1_hypothesis;
-    s2_difference <= {s1_velocity[17], s1_velocity} - {reference_velocity[17], reference_velocity};
+    s2_difference_low <= difference_low[11:0];
+    s2_reverse_low <= reverse_low[11:0];
+    s2_difference_carry <= difference_low[12];
+    s2_reverse_carry <= reverse_low[12];
+    s2_velocity_high <= {velocity_high[5], velocity_high};
+    s2_velocity_low <= s1_velocity_low;
+    s2_range <= {range_high, s1_range_low};
 
     s3_pair_valid <= s2_pair_valid;
     s3_up <= s2_up;
     s3_down <= s2_down;
     s3_hypothesis <= s2_hypothesis;
-    s3_cost <= s2_difference[18] ? -s2_difference : s2_difference;
+    s3_difference <= {difference_high, s2_difference_low};
+    s3_reverse <= {reverse_high, s2_reverse_low};
+
+    s4_eligible <= s3_valid & s3_pair_valid & s3_within;
+    s4_up <= s3_up;
+    s4_down <= s3_down;
+    s4_hypothesis <= s3_hypothesis;
+    s4_cost <= s3_negative ? s3_reverse : s3_difference;
   end
+
+  // magnitude against the limit, both ways at once
+  (* keep *) logic [3:0] difference_part_greater;
+  (* keep *) logic [3:1] difference_part_equal;
+  (* keep *) logic [3:0] reverse_part_greater;
+  (* keep *) logic [3:1] reverse_part_equal;
+
+  for (genvar part = 0; part < 4; part++) begin : limit_parts
+    assign difference_part_greater[part] = part_of(s3_difference, part) > part_of(cost_limit, part);
+    assign reverse_part_greater[part] = part_of(s3_reverse, part) > part_of(cost_limit, part);
+  end
+
+  for (genvar part = 1; part < 4; part++) begin : limit_upper_parts
+    assign difference_part_equal[part] = part_of(s3_difference, part) == part_of(cost_limit, part);
+    assign reverse_part_equal[part] = part_of(s3_reverse, part) == part_of(cost_limit, part);
+  end
+
+  assign s3_negative = s3_difference[18];
+  assign s3_within = s3_negative ? ~greater_by_parts(reverse_part_greater, reverse_part_equal)
+                                 : ~greater_by_parts(difference_part_greater, difference_part_equal);
 
   // one-cycle compare and select against the assigned-peak mask
   logic [2:0]  mask_up;
   logic [2:0]  mask_down;
   logic [18:0] best_cost;
+  logic        cost_lower;
   logic        take;
 
-  assign take = s3_valid
-              & s3_pair_valid
-              & ~mask_up[s3_up]
-              & ~mask_down[s3_down]
-              & (s3_cost <= cost_limit)
-              & (~best_valid | (s3_cost < best_cost));
+  (* keep *) logic [3:0] best_part_greater;
+  (* keep *) logic [3:1] best_part_equal;
+
+  for (genvar part = 0; part < 4; part++) begin : best_parts
+    assign best_part_greater[part] = part_of(best_cost, part) > part_of(s4_cost, part);
+  end
+
+  for (genvar part = 1; part < 4; part++) begin : best_upper_parts
+    assign best_part_equal[part] = part_of(best_cost, part) == part_of(s4_cost, part);
+  end
+
+  assign cost_lower = greater_by_parts(best_part_greater, best_part_equal);
+
+  assign take = s4_eligible
+              & ~mask_up[s4_up]
+              & ~mask_down[s4_down]
+              & (~best_valid | cost_lower);
 
   always_ff @(posedge gated_clk) begin
     if (state == REFERENCE | state == MANTISSA) begin
       best_valid <= 1'b0;
     end else if (take) begin
       best_valid <= 1'b1;
-      best_cost <= s3_cost;
-      best_up <= s3_up;
-      best_down <= s3_down;
-      best_hypothesis <= s3_hypothesis;
+      best_cost <= s4_cost;
+      best_up <= s4_up;
+      best_down <= s4_down;
+      best_hypothesis <= s4_hypothesis;
     end
   end
 
@@ -283,15 +406,30 @@ module zalau_pairing #(
   logic [31:0] finish_minimum;
   logic [31:0] finish_down_power;
   logic [4:0]  finish_exponent;
+  logic        down_weaker;
+
+  // weaker power, compared by bytes
+  (* keep *) logic [3:0] power_byte_greater;
+  (* keep *) logic [3:1] power_byte_equal;
+
+  for (genvar part = 0; part < 4; part++) begin : power_bytes
+    assign power_byte_greater[part] = finish_minimum[8*part+:8] > finish_down_power[8*part+:8];
+  end
+
+  for (genvar part = 1; part < 4; part++) begin : power_upper_bytes
+    assign power_byte_equal[part] = finish_minimum[8*part+:8] == finish_down_power[8*part+:8];
+  end
+
+  assign down_weaker = greater_by_parts(power_byte_greater, power_byte_equal);
 
   always_ff @(posedge gated_clk) begin
     if (state == WINNER) begin
       finish_valid <= best_valid;
-      finish_hypothesis <= issue_offset[17:16];
+      finish_hypothesis <= issue_offset_top;
       finish_noconv <= up_noconv[issue_up] | down_noconv[issue_down];
       finish_minimum <= up_power[issue_up];
       finish_down_power <= down_power[issue_down];
-    end else if (state == MINIMUM & (finish_down_power < finish_minimum)) begin
+    end else if (state == MINIMUM & down_weaker) begin
       finish_minimum <= finish_down_power;
     end
   end
@@ -319,7 +457,7 @@ module zalau_pairing #(
   assign aligned = {finish_minimum, 8'h00} >> finish_exponent;
 
   assign record = finish_valid ? {1'b1, finish_hypothesis, finish_noconv, finish_exponent, aligned[7:0],
-                                  s1_velocity, s1_range} : 52'd0;
+                                  s2_velocity_high[5:0], s2_velocity_low, s2_range} : 52'd0;
 
   always_ff @(posedge gated_clk) begin
     if (state == MANTISSA) begin
@@ -387,7 +525,7 @@ module zalau_pairing #(
           end
         end
         DRAIN: begin
-          if (!s1_valid & !s2_valid & !s3_valid) begin
+          if (!s0_valid & !s1_valid & !s2_valid & !s3_valid & !s4_valid) begin
             state <= WINNER;
           end
         end

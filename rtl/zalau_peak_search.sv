@@ -21,6 +21,11 @@ module zalau_peak_search (
   localparam logic [8:0] LAST_READ = 9'd257;
   localparam int READ_LATENCY = 3;
 
+  // a 32-bit compare from its byte compares, most significant byte first
+  function automatic logic greater_by_bytes(input logic [3:0] greater, input logic [3:1] equal);
+    return greater[3] | (equal[3] & (greater[2] | (equal[2] & (greater[1] | (equal[1] & greater[0])))));
+  endfunction
+
   logic unit_clk;
   logic busy;
 
@@ -50,10 +55,18 @@ module zalau_peak_search (
   logic [31:0] bank_data [2];
   logic [31:0] read_data;
   logic [READ_LATENCY-1:0] read_delay;
+  logic        arrival_valid;
+  logic [31:0] arrival_power;
   logic [8:0]  receive_count;
-  logic [31:0] power_previous;
   logic [31:0] power_current;
   logic [31:0] power_next;
+  logic [3:0]  rising_greater;
+  logic [3:1]  rising_equal;
+  logic [3:0]  above_greater;
+  logic [3:1]  above_equal;
+  logic        rising_current;
+  logic        rising_next;
+  logic        above_current;
   logic        window_valid;
   logic [7:0]  window_bin;
   logic        local_maximum;
@@ -64,8 +77,9 @@ module zalau_peak_search (
   logic [7:0]  candidate_bin;
   logic [31:0] candidate_power;
   logic        search_done;
+  logic        list_done;
 
-  assign busy = start | in_valid | write_valid | pending_up | pending_down | searching | reset;
+  assign busy = start | in_valid | write_valid | pending_up | pending_down | searching | list_done | reset;
 
   zalau_clock_gate clock_gate (
     .clk_in      (clk),
@@ -186,8 +200,17 @@ module zalau_peak_search (
   always_ff @(posedge unit_clk) begin
     if (reset) begin
       read_delay <= '0;
+      arrival_valid <= 1'b0;
     end else begin
       read_delay <= {read_delay[READ_LATENCY-2:0], issuing};
+      arrival_valid <= read_delay[READ_LATENCY-1];
+    end
+  end
+
+  // the bank output is registered again beside the search logic
+  always_ff @(posedge unit_clk) begin
+    if (read_delay[READ_LATENCY-1]) begin
+      arrival_power <= read_data;
     end
   end
 
@@ -196,24 +219,38 @@ module zalau_peak_search (
       receive_count <= 9'd0;
       window_valid <= 1'b0;
     end else begin
-      window_valid <= read_delay[READ_LATENCY-1] & (receive_count >= 9'd2);
-      if (read_delay[READ_LATENCY-1]) begin
+      window_valid <= arrival_valid & (receive_count >= 9'd2);
+      if (arrival_valid) begin
         receive_count <= receive_count + 9'd1;
       end
     end
   end
 
+  // Each bin is compared byte by byte with its left neighbour and the threshold
+  // as it arrives, and the byte results are joined a cycle later, so that no
+  // stage holds a 32-bit carry chain.
   always_ff @(posedge unit_clk) begin
-    if (read_delay[READ_LATENCY-1]) begin
-      power_previous <= power_current;
+    if (arrival_valid) begin
       power_current <= power_next;
-      power_next <= read_data;
+      power_next <= arrival_power;
+      for (int part = 0; part < 4; part++) begin
+        rising_greater[part] <= arrival_power[8*part+:8] > power_next[8*part+:8];
+        above_greater[part] <= arrival_power[8*part+:8] > search_threshold[8*part+:8];
+      end
+      for (int part = 1; part < 4; part++) begin
+        rising_equal[part] <= arrival_power[8*part+:8] == power_next[8*part+:8];
+        above_equal[part] <= arrival_power[8*part+:8] == search_threshold[8*part+:8];
+      end
+      rising_current <= rising_next;
+      above_current <= greater_by_bytes(above_greater, above_equal);
       window_bin <= 8'(receive_count - 9'd2);
     end
   end
 
+  assign rising_next = greater_by_bytes(rising_greater, rising_equal);
+
   // strict on the left, so a flat run has one peak at its first bin
-  assign local_maximum = (power_current > power_previous) & (power_current >= power_next) & (power_current > search_threshold);
+  assign local_maximum = rising_current & ~rising_next & above_current;
 
   always_ff @(posedge unit_clk) begin
     if (reset) begin
@@ -242,31 +279,71 @@ module zalau_peak_search (
   logic [2:0]       lower;
   logic [40:0]      candidate_entry;
 
-  assign list = search_chirp ? down_list : up_list;
   assign candidate_entry = {1'b1, candidate_bin, candidate_power};
 
+  // The compare is built as a tree, from nibbles to bytes to halves to the word,
+  // and the results of each level are kept apart so that synthesis cannot fold
+  // it into one 32-bit carry chain, which would not fit the cycle.
+  (* keep *) logic [2:0][7:0] nibble_greater;
+  (* keep *) logic [2:0][7:1] nibble_equal;
+  (* keep *) logic [2:0][3:0] byte_greater;
+  (* keep *) logic [2:0][3:1] byte_equal;
+  (* keep *) logic [2:0][1:0] half_greater;
+  (* keep *) logic [2:0]      half_equal;
+
   for (genvar entry = 0; entry < 3; entry++) begin : ranks
-    assign lower[entry] = ~list[entry][40] | (list[entry][31:0] < candidate_power);
+    for (genvar part = 0; part < 8; part++) begin : nibbles
+      assign nibble_greater[entry][part] = candidate_power[4*part+:4] > list[entry][4*part+:4];
+    end
+    for (genvar part = 1; part < 8; part++) begin : upper_nibbles
+      assign nibble_equal[entry][part] = candidate_power[4*part+:4] == list[entry][4*part+:4];
+    end
+    for (genvar part = 0; part < 4; part++) begin : bytes
+      assign byte_greater[entry][part] = nibble_greater[entry][2*part+1]
+                                       | (nibble_equal[entry][2*part+1] & nibble_greater[entry][2*part]);
+    end
+    for (genvar part = 1; part < 4; part++) begin : upper_bytes
+      assign byte_equal[entry][part] = nibble_equal[entry][2*part+1] & nibble_equal[entry][2*part];
+    end
+    for (genvar part = 0; part < 2; part++) begin : halves
+      assign half_greater[entry][part] = byte_greater[entry][2*part+1]
+                                       | (byte_equal[entry][2*part+1] & byte_greater[entry][2*part]);
+    end
+    assign half_equal[entry] = byte_equal[entry][3] & byte_equal[entry][2];
+    assign lower[entry] = ~list[entry][40] | half_greater[entry][1] | (half_equal[entry] & half_greater[entry][0]);
   end
 
   assign inserted[0] = lower[0] ? candidate_entry : list[0];
   assign inserted[1] = lower[0] ? list[0] : (lower[1] ? candidate_entry : list[1]);
   assign inserted[2] = lower[1] ? list[1] : (lower[2] ? candidate_entry : list[2]);
 
+  // one working list for both chirps, so the chirp select stays out of the recurrence
+  always_ff @(posedge unit_clk) begin
+    if (search_begins) begin
+      list <= '0;
+    end else if (candidate_peak) begin
+      list <= inserted;
+    end
+  end
+
+  // the finished list is copied out a cycle after its last candidate
+  always_ff @(posedge unit_clk) begin
+    if (reset) begin
+      list_done <= 1'b0;
+    end else begin
+      list_done <= search_done;
+    end
+  end
+
   always_ff @(posedge unit_clk) begin
     if (reset) begin
       up_list <= '0;
       up_ready <= 1'b0;
     end else if (search_begins & ~next_chirp) begin
-      up_list <= '0;
       up_ready <= 1'b0;
-    end else if (~search_chirp & searching) begin
-      if (candidate_peak) begin
-        up_list <= inserted;
-      end
-      if (search_done) begin
-        up_ready <= 1'b1;
-      end
+    end else if (list_done & ~search_chirp) begin
+      up_list <= list;
+      up_ready <= 1'b1;
     end
   end
 
@@ -275,15 +352,10 @@ module zalau_peak_search (
       down_list <= '0;
       down_ready <= 1'b0;
     end else if (search_begins & next_chirp) begin
-      down_list <= '0;
       down_ready <= 1'b0;
-    end else if (search_chirp & searching) begin
-      if (candidate_peak) begin
-        down_list <= inserted;
-      end
-      if (search_done) begin
-        down_ready <= 1'b1;
-      end
+    end else if (list_done & search_chirp) begin
+      down_list <= list;
+      down_ready <= 1'b1;
     end
   end
 
