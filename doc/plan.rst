@@ -542,10 +542,10 @@ are generated. The transform, search and refinement rows are internal to the RTL
      - 800 to the next rotation
    * - up list ready
      - rotation
-     - 809
+     - 811
    * - down list ready
      - rotation
-     - 1,073, or 49 after the next rotation at the full rate
+     - 1,076, or 52 after the next rotation at the full rate
    * - refinement copies the up list
      - rotation
      - 0
@@ -554,10 +554,10 @@ are generated. The transform, search and refinement rows are internal to the RTL
      - 2 + 128 (p - 1) to 129 + 128 (p - 1)
    * - Newton step of a pass lands
      - last sample of the pass
-     - 51
+     - 94
    * - last Newton step lands
      - rotation
-     - 820
+     - 865
    * - pairing copies the refined lists and the tag
      - rotation
      - 0
@@ -572,7 +572,7 @@ are generated. The transform, search and refinement rows are internal to the RTL
      - 129, once the configuration has arrived
 
 At the full rate the rotations come exactly 1,024 cycles apart. The first down pass reads its first sample 130
-cycles after its rotation, 81 cycles after the down list is ready, and the last Newton step lands 204 cycles before
+cycles after its rotation, 78 cycles after the down list is ready, and the last Newton step lands 159 cycles before
 the rotation at which the pairing copies the refined lists.
 
 Register interface and crossings
