@@ -80,7 +80,17 @@ here is an estimate. Hold, overflow and DRC counts come only from routed runs, a
      - not run
      - 77,772
      - 10,019
+   * - place-4
+     - 4063595
+     - detailed placement with setup repair
+     - +36.3
+     - 0
+     - not run
+     - not run
+     - not run
+     - 65,840
+     - 9,417
 
 The cell counts of the synthesis runs are Yosys's, with buffers and ties. Those of the placement runs exclude the
-memories and the 3,963 tap cells. Records: trial_synthesis.rst (synth-e1 to synth-e3), placement.rst (place-1 to
-place-3).
+memories and the tap cells (3,963 and 3,974). Records: trial_synthesis.rst (synth-e1 to synth-e3), placement.rst (place-1 to
+place-3), rtl_timing.rst (place-4).

@@ -6,7 +6,7 @@ strongest peaks of each, refines their frequencies by a Newton step, pairs them 
 Doppler-folding hypotheses against the pixel above, and sends one 128-bit result. It runs at 1.125 GHz with an AHB-Lite
 register port at 400 MHz, and is hardened flat on ASAP7 as the level `zalau_dce` with nine SRAM macros.
 
-![Placed layout, run place-3](runs/layout_placed.png)
+![Placed layout, run place-4](runs/layout_placed.png)
 
 The specification is doc/plan.rst, the ports and registers are in doc/interface.rst, the review findings with their
 fixes and tests are in doc/design_review.rst, and doc/integration.rst gives the integration notes.
@@ -15,19 +15,19 @@ fixes and tests are in doc/design_review.rst, and doc/integration.rst gives the 
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput | 1,024 cycles per pixel | 1,024 (`FIGURE cycles_per_pixel`) | bench workload, 656172a |
+| throughput | 1,024 cycles per pixel | 1,024 (`FIGURE cycles_per_pixel`) | bench workload, 4063595 |
 | refinement engines | 1 to 3 after trial synthesis | 1 (nearest the planned 49,000 cells) | synth-e1 to synth-e3, dffcfe1 |
-| placed cells | about 49,000 | 77,772 (taps and memories excluded) | place-3, fe7d00a |
-| setup, func at SS | WNS >= 0 at sign-off; at placement no worse than -44 ps | -8.7 ps WNS, -20.7 ps TNS at detailed placement (estimate: ideal clocks, typical-only SRAM views) | place-3, fe7d00a |
+| placed cells | about 49,000 | 65,840 (taps and memories excluded) | place-4, 4063595 |
+| setup, func at SS | WNS >= 0 at sign-off; at placement no worse than -44 ps | +36.3 ps WNS, 0 TNS at detailed placement (estimate: ideal clocks, typical-only SRAM views) | place-4, 4063595 |
 | hold at SS and FF | >= 0 | not run (no clock tree yet) | |
-| outline | 1.5:1 at 53% starting utilisation | 190.35 x 126.90 um, 1.500:1, 52.88% | place-3, fe7d00a |
-| keep-out | 20 x 20 um south-east, no cells, no M1 to M5 | placement blockage and M1 to M5 obstructions, held by the floorplan check | place-3, fe7d00a |
-| SLVT share | at most 32% of cells | 13.4% | place-3, fe7d00a |
+| outline | 1.5:1 at 53% starting utilisation | 191.59 x 127.71 um, 1.500:1, 52.96% (not frozen) | place-4, 4063595 |
+| keep-out | 20 x 20 um south-east, no cells, no M1 to M5 | placement blockage and M1 to M5 obstructions, held by the floorplan check | place-4, 4063595 |
+| SLVT share | at most 32% of cells | 10.3% | place-4, 4063595 |
 | layers | signals M1 to M7, power on M8 and M9 | not routed yet | |
 | static IR drop | at most 3% per rail | not run | |
 | clock slew | at most 60 ps at every clock pin, built at SS | not run (no clock tree yet) | |
-| mutants | sign-off bars | passed | signoff --only mutants, dffcfe1 |
-| coverage | 90% of lines and branches | passed (the generated cosine table excluded, with its reason) | signoff --only coverage, a3cefef |
+| mutants | sign-off bars | passed | signoff --only mutants, 4063595 |
+| coverage | 90% of lines and branches | passed (the generated cosine table excluded, with its reason) | signoff --only coverage, 4063595 |
 
 ## Status
 
@@ -35,6 +35,12 @@ Closed: the full RTL at one engine with all nine macros, the bit-exact model and
 (twelve runs, all passing), mutants and coverage, constraints for both modes, and the flow through detailed placement
 with setup repair. Open: scan stitching, the clock trees, routing, GDS, the hand-off views and a whole sign-off run.
 Every open sign-off item stands in signoff/pending with its figure. The design is not signed off.
+
+Known weaknesses of the bench: mutants passes its bars, but six mutants survive (commit 4063595): the pairing's
+issue condition stuck at its round state, bit 3 of the engine's first weighted product stuck at 0, the counters'
+snapshot load no longer waiting for an idle request, the refinement's `stepping` never cleared, its stepped-entry
+match stuck at 1, and the pairing's `elapsed` counter starting 8 off. None of them is caught by a test yet. The window
+between 100 and 400 cycles after `rst_n` rises, in which frame-start acceptance begins, is not tested at its edge.
 
 The block is flat, so the sign-off rule on flat timing across a hierarchy does not apply to it.
 
