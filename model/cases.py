@@ -32,6 +32,10 @@ RESULT_GUARD = 48
 FRAME_GUARD = (100, 400)
 DEADLINE_SLACK = 1920
 
+# a result of a back-to-back stream at the specified rate enters the buffer 2,181 cycles after its pixel's last sample
+# and, with the buffer empty and res_ready high, leaves in the next cycle
+BACK_TO_BACK_LATENCY = 2182
+
 # stimulus operations
 OP_SAMPLE = 0
 OP_IDLE = 1
@@ -238,6 +242,7 @@ class Case:
         self.quiet = []
         self.bus_free = 0
         self.deadlines = True
+        self.back_to_back = False
         self.cursor = STREAM_START
         self.prestream = []
         self.choices = []
@@ -501,7 +506,7 @@ class Case:
             "stimulus.hex": [f"{word:016x}" for word in stimulus],
             "ahb.hex": bus,
             "expected.hex": [f"{word:032x}" for word in self.results],
-            "deadlines.hex": [f"{value:08x}" for value in deadlines],
+            "deadlines.hex": [f"{earliest:08x}{latest:08x}" for earliest, latest in deadlines],
             "alternatives.hex": [f"{word:032x}" for words in self.alternatives
                                  for word in words + [(1 << 128) - 1] * (ALTERNATIVES - len(words))],
             "counters.hex": [f"{value:08x}" for value in self.counters],
@@ -539,8 +544,25 @@ class Case:
 
     def deadline_values(self):
         if not self.deadlines:
-            return [0] * len(self.results)
-        return [cycle + DEADLINE_SLACK for cycle in self.simulation.sent_times]
+            return [(0, 0)] * len(self.results)
+        if self.back_to_back:
+            return [(cycle, cycle) for cycle in self.back_to_back_times()]
+        return [(0, cycle + DEADLINE_SLACK) for cycle in self.simulation.sent_times]
+
+    def back_to_back_times(self):
+        # whole pixels at the specified rate without a pause, every one processed, res_ready high and no reset
+        ordered = sorted(self.samples, key=lambda sample: sample.cycle)
+        cycles = [sample.cycle for sample in ordered]
+        starts = [index for index, sample in enumerate(ordered) if sample.pixel_start]
+        assert all(later - earlier == SAMPLE_GAP for earlier, later in zip(cycles, cycles[1:])), \
+            f"{self.name}: the stream is not back to back"
+        assert starts == list(range(0, len(cycles), 256)), f"{self.name}: a pixel is not whole"
+        assert not self.resets and all(mode == READY_HIGH for _, mode in self.ready_changes), \
+            f"{self.name}: a reset or res_ready low in a back-to-back stream"
+        times = [cycles[start + 255] + BACK_TO_BACK_LATENCY for start in starts]
+        assert times == self.simulation.sent_times, \
+            f"{self.name}: the model's results do not leave {BACK_TO_BACK_LATENCY} cycles after their last samples"
+        return times
 
 
 # a pixel whose result shows every configuration field
@@ -608,6 +630,7 @@ def workload(engines):
     case.opening()
     generator = case.random
     case.measure(True)
+    case.back_to_back = True
     for number in range(16):
         up, down = three_peak_pixel(generator)
         case.pixel(up, down, frame_start=number == 0)
@@ -697,6 +720,7 @@ def transform(engines):
     pixels = [entry + (0x7FFFF,) * (6 - len(entry)) for entry in pixels]
     first = pixels[0]
     case.opening(control=first[2], threshold_up=first[3], threshold_down=first[4])
+    case.back_to_back = True
     for number, (up, down, control, threshold_up, threshold_down, cost_limit) in enumerate(pixels):
         start, _ = case.pixel(up, down, frame_start=number == 0)
         if number + 1 < len(pixels):

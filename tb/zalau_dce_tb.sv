@@ -101,7 +101,7 @@ module zalau_dce_tb;
   logic [79:0] ahb_lines [AHB_DEPTH];
   logic [127:0] expected [RESULT_DEPTH];
   logic [127:0] alternatives [ALTERNATIVES * RESULT_DEPTH];
-  logic [31:0] deadlines [RESULT_DEPTH];
+  logic [63:0] deadlines [RESULT_DEPTH];
   logic [31:0] counters [4];
   int stimulus_count;
   int ahb_count;
@@ -435,6 +435,10 @@ module zalau_dce_tb;
             end
           end
         end
+        if (result_index < expected_count && stream_cycle < longint'(deadlines[result_index][63:32])) begin
+          report_error($sformatf("result %0d sent at cycle %0d, before cycle %0d", result_index, stream_cycle,
+                                 deadlines[result_index][63:32]));
+        end
         if (measuring) begin
           if (last_transfer >= 0) begin
             intervals++;
@@ -451,9 +455,9 @@ module zalau_dce_tb;
       res_ready = ready;
 
       // deadline of the next result, in cycles from the stream start
-      if (streaming && result_index < expected_count && deadlines[result_index] != 0
-          && stream_cycle > longint'(deadlines[result_index]) && !late_reported) begin
-        report_error($sformatf("result %0d not sent by cycle %0d", result_index, deadlines[result_index]));
+      if (streaming && result_index < expected_count && deadlines[result_index][31:0] != 0
+          && stream_cycle > longint'(deadlines[result_index][31:0]) && !late_reported) begin
+        report_error($sformatf("result %0d not sent by cycle %0d", result_index, deadlines[result_index][31:0]));
         late_reported = 1'b1;
       end
 
