@@ -36,11 +36,12 @@ Closed: the full RTL at one engine with all nine macros, the bit-exact model and
 with setup repair. Open: scan stitching, the clock trees, routing, GDS, the hand-off views and a whole sign-off run.
 Every open sign-off item stands in signoff/pending with its figure. The design is not signed off.
 
-Known weaknesses of the bench: mutants passes its bars, but six mutants survive (commit 4063595): the pairing's
-issue condition stuck at its round state, bit 3 of the engine's first weighted product stuck at 0, the counters'
-snapshot load no longer waiting for an idle request, the refinement's `stepping` never cleared, its stepped-entry
-match stuck at 1, and the pairing's `elapsed` counter starting 8 off. None of them is caught by a test yet. The window
-between 100 and 400 cycles after `rst_n` rises, in which frame-start acceptance begins, is not tested at its edge.
+Known weaknesses of the bench: five mutants survive (commit 4063595 and its bench): the pairing's issue condition
+stuck at its round state and bit 3 of the engine's first weighted product stuck at 0 change no output (scratch
+proofs, not committed); the refinement's `stepping` never cleared and its stepped-entry match stuck at 1 change no
+output at one engine and the specified timing; the counters' snapshot load no longer waiting for an idle request makes
+counter reads fresher, which the interface specification allows, so no test can reject it. The window between 100 and
+400 cycles after `rst_n` rises, in which frame-start acceptance begins, is not tested at its edge.
 
 The block is flat, so the sign-off rule on flat timing across a hierarchy does not apply to it.
 
