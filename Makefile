@@ -118,13 +118,13 @@ $(OUT)/3_3_detail_place.odb: $(OUT)/stamps/3_3_detail_place
 	$(call run,3_3_detail_place,env FLOW_INPUT=$(PLACED) $(OPENROAD) flow/lib/detail_place.tcl)
 
 # clock tree, then setup and hold repair at SS and FF
-$(OUT)/stamps/4_1_cts: $(OUT)/3_3_detail_place.odb flow/lib/cts.tcl flow/lib/corners.tcl flow/$(BLOCK)/clock.tcl $(COMMON) $(SDC) FORCE
+$(OUT)/stamps/4_1_cts: $(OUT)/3_3_detail_place.odb flow/lib/cts.tcl flow/lib/timing.tcl flow/$(BLOCK)/clock.tcl $(COMMON) $(SDC) FORCE
 	$(call stamp)
 $(OUT)/4_1_cts.odb: $(OUT)/stamps/4_1_cts
 	$(call run,4_1_cts,$(OPENROAD) flow/lib/cts.tcl)
 
 # routing
-$(OUT)/stamps/5_1_global_route: $(OUT)/4_1_cts.odb flow/lib/global_route.tcl flow/lib/corners.tcl flow/$(BLOCK)/clock.tcl $(COMMON) $(SDC) FORCE
+$(OUT)/stamps/5_1_global_route: $(OUT)/4_1_cts.odb flow/lib/global_route.tcl flow/lib/timing.tcl flow/$(BLOCK)/clock.tcl $(COMMON) $(SDC) FORCE
 	$(call stamp)
 $(OUT)/5_1_global_route.odb: $(OUT)/stamps/5_1_global_route
 	$(call run,5_1_global_route,$(OPENROAD) flow/lib/global_route.tcl)
@@ -145,7 +145,7 @@ $(OUT)/6_final.gds: $(OUT)/6_final.def flow/lib/stream.tcl flow/lib/stream.py $(
 	$(call run,6_stream,tclsh flow/lib/stream.tcl)
 
 # final timing of each mode at SS and FF
-$(OUT)/reports/timing_final_%.txt: $(OUT)/6_final.odb $(OUT)/6_final.spef flow/lib/final_timing.tcl flow/lib/corners.tcl $(COMMON) $(SDC)
+$(OUT)/reports/timing_final_%.txt: $(OUT)/6_final.odb $(OUT)/6_final.spef flow/lib/final_timing.tcl flow/lib/timing.tcl $(COMMON) $(SDC)
 	$(call run,6_timing_$*,env FLOW_MODE=$* $(OPENROAD) flow/lib/final_timing.tcl)
 
 # reports

@@ -45,6 +45,19 @@ proc dbu {microns} {
     return [expr {round($microns * [[block_db] getDbUnitsPerMicron])}]
 }
 
+proc centre {box} {
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
 # A constraint that names nothing is an error here, not a warning: the SDC must match the flat netlist.
 proc read_mode_constraints {mode} {
     global mode_sdc

@@ -75,3 +75,25 @@ set power_only_layers {M8 M9}
 
 # placement
 set place_density 0.62
+
+# clock tree
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx12_ASAP7_75t_L}
+set hold_margin 5
+
+# The tree is held to 54 ps at SS on the placement estimate, leaving 6 ps of the 60 ps limit to routing. Drivers
+# that miss it are upsized along these lists, and wires longer than the repeater distance get a repeater.
+set clock_slew_limit 54
+set clock_repeater_distance 40.0
+set clock_upsizes {
+    {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+    {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+}
+
+# Routing keeps M1 for the cells' own pins, and clocks on M4 and above, where the tree's wire estimate lies.
+set route_signal_layers M2-M7
+set route_clock_layers M4-M7
+set route_adjustment 0.25
+
+# filling
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

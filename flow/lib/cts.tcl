@@ -1,0 +1,183 @@
+source flow/lib/stage.tcl
+source flow/lib/timing.tcl
+
+open_stage_corners 3_3_detail_place
+read_flow_constraints
+source $kit_dir/setRC.tcl
+source flow/$block/clock.tcl
+set_dont_use $dont_use
+
+# The tree builder gives the memories a macro tree of their own, clocked well before the flops. Their clock pins
+# leave the tree here and join the register tree once it is built.
+set memory_clocks {}
+foreach inst [[block_db] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        set lib_pins [get_lib_pins -quiet */[$master getName]/[[$iterm getMTerm] getName]]
+        if {![llength $lib_pins] || ![get_property [lindex $lib_pins 0] is_clock] || [$iterm getNet] eq "NULL"} continue
+        lappend memory_clocks [list $iterm [$iterm getNet]]
+        $iterm disconnect
+    }
+}
+puts "cts: [llength $memory_clocks] memory clock pins held out of the tree"
+
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -sink_clustering_enable -repair_clock_nets
+detailed_placement
+
+# the nets of the register tree below a net, through clock buffers but not through clock gates
+proc register_leaves {net} {
+    set leaves {}
+    set clocks_flops 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set cell [$iterm getInst]
+        set master [[$cell getMaster] getName]
+        if {[regexp {^(BUF|INV)} $master]} {
+            set output [[$cell findITerm Y] getNet]
+            if {$output ne "NULL"} {
+                lappend leaves {*}[register_leaves $output]
+            }
+        } elseif {[string match SDF* $master]} {
+            set clocks_flops 1
+        }
+    }
+    if {$clocks_flops} {
+        lappend leaves $net
+    }
+    return $leaves
+}
+
+# Each memory gets a clock buffer of its own beside its clock pins, fed from the net that feeds the nearest leaf
+# buffer of its old clock, so that it is clocked with the flops of that leaf.
+set memories {}
+foreach pair $memory_clocks {
+    lassign $pair iterm root
+    dict lappend memories [[$iterm getInst] getName] $pair
+}
+set buffer_master [[ord::get_db] findMaster [lindex $clock_buffers end]]
+set index 0
+dict for {name pairs} $memories {
+    lassign [lindex $pairs 0] iterm root
+    lassign [centre [$iterm getBBox]] x y
+    set best ""
+    set best_distance 0
+    foreach leaf [register_leaves $root] {
+        set driver [net_driver $leaf]
+        lassign [centre [[$driver getInst] getBBox]] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $driver
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "no register tree below [$root getName] for $name"
+    }
+    set feed [[[$best getInst] findITerm A] getNet]
+    set net [odb::dbNet_create [block_db] clknet_memory_$index]
+    $net setSigType CLOCK
+    set buffer [odb::dbInst_create [block_db] $buffer_master clkbuf_memory_$index]
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    foreach pair $pairs {
+        [lindex $pair 0] connect $net
+    }
+    set macro [[lindex $pairs 0 0] getInst]
+    set box [$macro getBBox]
+    set buffer_x [expr {$x < ([$box xMin] + [$box xMax]) / 2 ? [$box xMin] - [$buffer_master getWidth] : [$box xMax]}]
+    $buffer setLocation $buffer_x [expr {$y - [$buffer_master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    puts [format "cts: %s clocked from %s beside leaf buffer %s, %.1f um away" $name [$feed getName] \
+        [[$best getInst] getName] [microns $best_distance]]
+    incr index
+}
+detailed_placement
+
+# The tree builder does not hold the SDC's clock slew limit. Each driver in a tree whose pins see more than the
+# limit is upsized along its list, and a clock port gets a buffer beside its pin. A driver at the top of its list
+# gets a repeater halfway to the loads that see the slow edge where they lie far off, since a long wire is then the
+# cause; near loads are left to the margin below the limit.
+proc repair_clock_slew {limit sizes} {
+    set largest [lindex $sizes 0 end]
+    set added 0
+    for {set pass 0} {$pass < 5} {incr pass} {
+        estimate_parasitics -placement
+        set slow {}
+        foreach clock {clk hclk} {
+            foreach item [clock_tree_pins $clock] {
+                lassign $item inst pin
+                if {[get_property [sta_pin $inst $pin] slew_max] <= $limit} continue
+                dict lappend slow [[[$inst findITerm $pin] getNet] getName] $item
+            }
+        }
+        if {![dict size $slow]} {
+            return
+        }
+        dict for {name items} $slow {
+            set net [[block_db] findNet $name]
+            set driver [net_driver $net]
+            if {$driver ne "NULL"} {
+                set inst [$driver getInst]
+                set master [[$inst getMaster] getName]
+                set upsized 0
+                foreach list $sizes {
+                    set index [lsearch -exact $list $master]
+                    if {$index >= 0 && $index < [llength $list] - 1} {
+                        $inst swapMaster [[ord::get_db] findMaster [lindex $list [expr {$index + 1}]]]
+                        puts "cts: [$inst getName] upsized from $master to [lindex $list [expr {$index + 1}]]"
+                        set upsized 1
+                    }
+                }
+                if {$upsized} continue
+                lassign [centre [$inst getBBox]] from_x from_y
+            } else {
+                set port [lindex [$net getBTerms] 0]
+                lassign [centre [$port getBBox]] x y
+                insert_buffer -buffer_cell $largest -net [get_nets $name] -location [list [microns $x] [microns $y]] \
+                    -buffer_name clkbuf_port_[$port getName] -net_name clknet_port_[$port getName]
+                puts "cts: clock port [$port getName] buffered beside its pin"
+                continue
+            }
+            set loads [lmap item $items { expr {[[[lindex $item 0] findITerm [lindex $item 1]] isInputSignal] ? $item : [continue]} }]
+            if {![llength $loads]} {
+                set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? [list [$iterm getInst] [[$iterm getMTerm] getName]] : [continue]} }]
+            }
+            set xs [lmap item $loads { lindex [centre [[lindex $item 0] getBBox]] 0 }]
+            set ys [lmap item $loads { lindex [centre [[lindex $item 0] getBBox]] 1 }]
+            set to_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+            set to_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+            if {abs($to_x - $from_x) + abs($to_y - $from_y) < [dbu $::clock_repeater_distance]} continue
+            set x [expr {($from_x + $to_x) / 2}]
+            set y [expr {($from_y + $to_y) / 2}]
+            insert_buffer -buffer_cell $largest -load_pins [lmap item $loads { sta_pin {*}$item }] \
+                -location [list [microns $x] [microns $y]] -buffer_name clkbuf_repeater_$added -net_name clknet_repeater_$added
+            puts [format "cts: %s gets a repeater at (%.1f, %.1f) um for %d loads" $name [microns $x] [microns $y] [llength $loads]]
+            incr added
+        }
+        detailed_placement
+    }
+}
+set_propagated_clock [all_clocks]
+repair_clock_slew $clock_slew_limit $clock_upsizes
+
+# Port budgets count from the registers' mean clock arrival, which the SDC reads once the tree stands.
+set ::clock_tree_built 1
+read_flow_constraints
+estimate_parasitics -placement
+report_clock_tree cts_built
+report_stage_timing cts_built
+
+repair_timing -setup -repair_tns 100 -max_utilization 80
+repair_timing -hold -hold_margin $hold_margin -max_utilization 80
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+check_supplies
+
+report_clock_tree cts
+report_stage_timing cts
+
+save_stage 4_1_cts

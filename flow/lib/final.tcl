@@ -1,0 +1,19 @@
+source flow/lib/stage.tcl
+
+open_stage 5_2_detail_route
+
+# every gap in the rows is filled after routing
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+check_supplies
+
+save_stage 6_final
+write_def $out/6_final.def
+set physical [concat $fill_cells [kit_cell TAPCELL [lindex $flavours 0]]]
+write_verilog -remove_cells $physical $out/6_final.v
+
+# Extraction drops the router's patches from the database, so it follows the writes above.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $out/6_final.spef
