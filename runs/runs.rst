@@ -5,7 +5,7 @@ Runs
 Every figure below comes from the run named in the first column, on the commit in the second. Timing is func at SS
 (0.63 V, 100 C) with 27 ps setup uncertainty, 5% derates on cells and nets and 10% on the memories, scan flops and
 clock gates in, ideal clocks and placement wire estimates. It rests on the memories' typical-only views, so every slack
-here is an estimate. Hold, overflow and DRC counts come only from routed runs, and no run has been routed yet.
+here is an estimate. Hold and overflow come from run route-1, a trial through global routing; no run has been routed in detail yet.
 
 .. list-table::
    :header-rows: 1
@@ -90,7 +90,16 @@ here is an estimate. Hold, overflow and DRC counts come only from routed runs, a
      - not run
      - 65,840
      - 9,417
-
+   * - route-1
+     - fe7d00a RTL, flow of 210726c
+     - global route (trial)
+     - -35.2
+     - -390.5
+     - +11.9 SS, +5.0 FF
+     - 0
+     - not run
+     - 83,050
+     - 
 The cell counts of the synthesis runs are Yosys's, with buffers and ties. Those of the placement runs exclude the
 memories and the tap cells (3,963 and 3,974). Records: trial_synthesis.rst (synth-e1 to synth-e3), placement.rst (place-1 to
-place-3), rtl_timing.rst (place-4).
+place-3), rtl_timing.rst (place-4), route_trial.rst (route-1).
