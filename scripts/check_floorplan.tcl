@@ -76,9 +76,10 @@ set faults {}
 if {abs($aspect - $aspect_ratio) > 0.005 * $aspect_ratio} {
     lappend faults [format "die %.3f x %.3f um is %.4f:1, not %.2f:1" $die_width $die_height $aspect $aspect_ratio]
 }
-# Placement removes the synthesis buffers and adds its own, and repair may add up to ten points before the tree.
-if {$measured < $utilisation - 0.01 || $measured > $utilisation + 0.10} {
-    lappend faults [format "utilisation %.2f%% lies outside %.0f%% less one to plus ten points" [expr {100 * $measured}] [expr {100 * $utilisation}]]
+# Global placement removes the synthesis buffers (1.1 points on this netlist) before adding its own, and repair may add
+# up to ten points before the tree, so the placed figure may lie two points under the starting 53%.
+if {$measured < $utilisation - 0.02 || $measured > $utilisation + 0.10} {
+    lappend faults [format "utilisation %.2f%% lies outside %.0f%% less two to plus ten points" [expr {100 * $measured}] [expr {100 * $utilisation}]]
 }
 verdict outline $faults [format "die %.3f x %.3f um (%.4f:1), utilisation %.2f%%" $die_width $die_height $aspect [expr {100 * $measured}]]
 
