@@ -104,7 +104,7 @@ $(OUT)/3_1_global_place.odb: $(OUT)/stamps/3_1_global_place
 # Scan chains are stitched by location between global and detailed placement, by the block's scan.tcl once it exists.
 ifneq ($(wildcard flow/$(BLOCK)/scan.tcl),)
 PLACED := 3_2_scan_stitch
-$(OUT)/stamps/3_2_scan_stitch: $(OUT)/3_1_global_place.odb flow/$(BLOCK)/scan.tcl flow/lib/scan.tcl flow/lib/scan_stitch.tcl $(COMMON) $(SDC) FORCE
+$(OUT)/stamps/3_2_scan_stitch: $(OUT)/3_1_global_place.odb flow/$(BLOCK)/scan.tcl flow/lib/scan.tcl flow/lib/scan_stitch.tcl flow/lib/timing.tcl $(COMMON) $(SDC) FORCE
 	$(call stamp)
 $(OUT)/3_2_scan_stitch.odb: $(OUT)/stamps/3_2_scan_stitch
 	$(call run,3_2_scan_stitch,$(OPENROAD) flow/$(BLOCK)/scan.tcl)

@@ -1,6 +1,7 @@
 source flow/lib/stage.tcl
 
-open_stage 5_1_global_route
+# The router needs no timing views, and leaving them out saves memory for its own.
+read_db $out/5_1_global_route.odb
 if {![grt::have_routes]} {
     error "the database holds no global route"
 }

@@ -3,14 +3,15 @@ source flow/lib/stage.tcl
 open_stage 5_2_detail_route
 
 # every gap in the rows is filled after routing
-filler_placement $fill_cells
+set fillers [concat {*}[lmap flavour $flavours { lmap cell $fill_cells { kit_cell $cell $flavour } }]]
+filler_placement $fillers
 check_placement -verbose
 global_connect
 check_supplies
 
 save_stage 6_final
 write_def $out/6_final.def
-set physical [concat $fill_cells [kit_cell TAPCELL [lindex $flavours 0]]]
+set physical [concat $fillers [kit_cell TAPCELL [lindex $flavours 0]]]
 write_verilog -remove_cells $physical $out/6_final.v
 
 # Extraction drops the router's patches from the database, so it follows the writes above.

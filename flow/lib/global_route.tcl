@@ -15,6 +15,7 @@ set_global_routing_layer_adjustment $route_signal_layers $route_adjustment
 pin_access
 global_route -congestion_report_file $out/reports/congestion_global_route.rpt -verbose
 estimate_parasitics -global_routing
+report_clock_tree global_route_built
 report_stage_timing global_route_built
 
 # repair on the routed estimate, with the moved and new cells' nets routed again

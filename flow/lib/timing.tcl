@@ -77,8 +77,8 @@ proc sta_pin {inst pin} {
     return [get_pins -quiet "[$inst getName]/$pin"]
 }
 
-# insertion delay, spread of the sinks' arrivals and clock slew, with the worst distance from a clock gate to
-# the flops that it clocks
+# Insertion delay, the spread of the sinks' arrivals and clock slew, with each clock gate's distance from the
+# flops that it clocks. report_clock_skew is left out, since it aborts on a tree with inserted repeaters.
 proc report_clock_tree {name} {
     global out corners
     set report [open $out/reports/clock_$name.txt w]
@@ -87,6 +87,7 @@ proc report_clock_tree {name} {
         set slews {}
         set arrivals {}
         set over 0
+        set untimed 0
         set gates {}
         foreach item $tree {
             lassign $item inst pin
@@ -100,7 +101,12 @@ proc report_clock_tree {name} {
             }
             set master [$inst getMaster]
             if {[$master isBlock] || ([string match SDF* [$master getName]] && $pin eq "CLK")} {
-                lappend arrivals [get_property $sta arrival_max_rise]
+                set arrival [get_property $sta arrival_max_rise]
+                if {abs($arrival) < 1e20} {
+                    lappend arrivals $arrival
+                } else {
+                    incr untimed
+                }
             }
             if {[string match ICG* [$master getName]] && $pin eq "CLK"} {
                 lappend gates $inst
@@ -110,6 +116,10 @@ proc report_clock_tree {name} {
         set line [format "%s: %d sinks, mean arrival %s, sink arrivals at the slow corner %.1f to %.1f ps, worst clock slew %.1f ps, %d pins over 60 ps" \
             $clock [llength $arrivals] [join $means {, }] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
             [tcl::mathfunc::max {*}$slews] $over]
+        # OpenSTA passes no edge through a clock gate whose test enable is held high, as in shift
+        if {$untimed} {
+            append line ", $untimed sinks untimed behind held clock gates"
+        }
         puts $report $line
         puts "clock tree at $name: $line"
         foreach gate $gates {
@@ -129,7 +139,6 @@ proc report_clock_tree {name} {
         }
     }
     close $report
-    report_clock_skew -setup -digits 1 >> $out/reports/clock_$name.txt
     report_clock_latency -digits 1 >> $out/reports/clock_$name.txt
 }
 
@@ -154,4 +163,90 @@ proc gated_flops {gate} {
         set nets [lmap net $next { expr {$net eq "NULL" ? [continue] : $net} }]
     }
     return $flops
+}
+
+# A clock buffer made in the database. The resizer's insert_buffer aborts on a tree once global route parasitics
+# are in use, so the tree's own buffers are made this way throughout.
+proc add_clock_buffer {net loads master x y name} {
+    set cell [[ord::get_db] findMaster $master]
+    set buffer [odb::dbInst_create [block_db] $cell $name]
+    set output [odb::dbNet_create [block_db] [string map {clkbuf clknet} $name]]
+    $output setSigType CLOCK
+    foreach item $loads {
+        set iterm [[lindex $item 0] findITerm [lindex $item 1]]
+        $iterm disconnect
+        $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation [expr {$x - [$cell getWidth] / 2}] [expr {$y - [$cell getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
+# The tree builder does not hold the SDC's clock slew limit, so each driver in a tree whose pins see more than the
+# limit is upsized along its list, and a clock port gets a buffer beside its pin. A driver at the top of its list
+# gets a repeater halfway to the loads that see the slow edge, which takes them off its net. Where those are all
+# its loads and they lie near, the repeater would only add a stage, so they are left to the margin below the limit.
+proc repair_clock_slew {limit sizes} {
+    set largest [lindex $sizes 0 end]
+    for {set pass 0} {$pass < 5} {incr pass} {
+        estimate_parasitics -placement
+        set slow {}
+        foreach clock {clk hclk} {
+            foreach item [clock_tree_pins $clock] {
+                lassign $item inst pin
+                if {[get_property [sta_pin $inst $pin] slew_max] <= $limit} continue
+                dict lappend slow [[[$inst findITerm $pin] getNet] getName] $item
+            }
+        }
+        if {![dict size $slow]} {
+            return
+        }
+        dict for {name items} $slow {
+            set net [[block_db] findNet $name]
+            set driver [net_driver $net]
+            if {$driver ne "NULL"} {
+                set inst [$driver getInst]
+                set master [[$inst getMaster] getName]
+                set upsized 0
+                foreach list $sizes {
+                    set index [lsearch -exact $list $master]
+                    if {$index >= 0 && $index < [llength $list] - 1} {
+                        $inst swapMaster [[ord::get_db] findMaster [lindex $list [expr {$index + 1}]]]
+                        puts "clock slew: [$inst getName] upsized from $master to [lindex $list [expr {$index + 1}]]"
+                        set upsized 1
+                    }
+                }
+                if {$upsized} continue
+                lassign [centre [$inst getBBox]] from_x from_y
+            } else {
+                set port [lindex [$net getBTerms] 0]
+                lassign [centre [$port getBBox]] x y
+                set loads [lmap iterm [$net getITerms] { list [$iterm getInst] [[$iterm getMTerm] getName] }]
+                add_clock_buffer $net $loads $largest $x $y clkbuf_port_[$port getName]
+                puts "clock slew: port [$port getName] buffered beside its pin"
+                continue
+            }
+            set loads [lmap item $items { expr {[[[lindex $item 0] findITerm [lindex $item 1]] isInputSignal] ? $item : [continue]} }]
+            if {![llength $loads]} {
+                set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? [list [$iterm getInst] [[$iterm getMTerm] getName]] : [continue]} }]
+            }
+            set xs [lmap item $loads { lindex [centre [[lindex $item 0] getBBox]] 0 }]
+            set ys [lmap item $loads { lindex [centre [[lindex $item 0] getBBox]] 1 }]
+            set to_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+            set to_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+            set all [llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? 1 : [continue]} }]]
+            if {[llength $loads] == $all && abs($to_x - $from_x) + abs($to_y - $from_y) < [dbu $::clock_repeater_distance]} continue
+            set x [expr {($from_x + $to_x) / 2}]
+            set y [expr {($from_y + $to_y) / 2}]
+            set index 0
+            while {[[block_db] findInst clkbuf_repeater_$index] ne "NULL"} {
+                incr index
+            }
+            add_clock_buffer $net $loads $largest $x $y clkbuf_repeater_$index
+            puts [format "clock slew: %s gets a repeater at (%.1f, %.1f) um for %d loads" $name [microns $x] [microns $y] [llength $loads]]
+        }
+        detailed_placement
+    }
 }

@@ -81,10 +81,11 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx12_ASAP7_75t_L}
 set hold_margin 5
 
-# The tree is held to 54 ps at SS on the placement estimate, leaving 6 ps of the 60 ps limit to routing. Drivers
-# that miss it are upsized along these lists, and wires longer than the repeater distance get a repeater.
-set clock_slew_limit 54
-set clock_repeater_distance 40.0
+# The tree is held to 47 ps at SS on the placement estimate, since the global route's estimate of the same tree
+# reads up to a quarter more and the SDC's limit is 60 ps. Drivers that miss it are upsized along these lists or
+# get repeaters.
+set clock_slew_limit 47
+set clock_repeater_distance 20.0
 set clock_upsizes {
     {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
     {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
@@ -95,5 +96,5 @@ set route_signal_layers M2-M7
 set route_clock_layers M4-M7
 set route_adjustment 0.25
 
-# filling
-set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# filling, in every threshold flavour, since a gap takes the filler of its neighbours' implant
+set fill_cells {FILLER FILLERxp5}

@@ -16,12 +16,4 @@ foreach master [lsort -unique [lmap inst [$block getInsts] { [$inst getMaster] g
 }
 write_verilog -remove_cells $physical $netlist
 
-# the masters that the netlist uses, for the cell models
-set channel [open [file rootname $netlist].masters w]
-foreach master [lsort -unique [lmap inst [$block getInsts] { [$inst getMaster] getName }]] {
-    if {$master ni $physical} {
-        puts $channel $master
-    }
-}
-close $channel
 puts "netlist: $netlist from $input"
