@@ -184,13 +184,45 @@ proc add_clock_buffer {net loads master x y name} {
     return $buffer
 }
 
+# A copy of a clock driver beside a share of its loads, its inputs on the driver's input nets, so that those loads
+# keep their level in the tree.
+proc split_clock_driver {inst loads name} {
+    set master [$inst getMaster]
+    set copy [odb::dbInst_create [block_db] $master $name]
+    set output [odb::dbNet_create [block_db] [string map {clkbuf clknet} $name]]
+    $output setSigType CLOCK
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+        }
+    }
+    foreach iterm [$copy getITerms] {
+        if {[$iterm isOutputSignal]} {
+            $iterm connect $output
+        }
+    }
+    foreach item $loads {
+        set iterm [[lindex $item 0] findITerm [lindex $item 1]]
+        $iterm disconnect
+        $iterm connect $output
+    }
+    set xs [lmap item $loads { lindex [centre [[lindex $item 0] getBBox]] 0 }]
+    set ys [lmap item $loads { lindex [centre [[lindex $item 0] getBBox]] 1 }]
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    $copy setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $copy setPlacementStatus PLACED
+    return $copy
+}
+
 # The tree builder does not hold the SDC's clock slew limit, so each driver in a tree whose pins see more than the
 # limit is upsized along its list, and a clock port gets a buffer beside its pin. A driver at the top of its list
-# gets a repeater halfway to the loads that see the slow edge, which takes them off its net. Where those are all
-# its loads and they lie near, the repeater would only add a stage, so they are left to the margin below the limit.
+# gets a repeater halfway to the loads that see the slow edge where they lie far off. Where they lie near, or are
+# all of its loads, a net of many loads is split in two along its longer side, and the half that lies further from
+# the driver gets a copy of the driver, so that no load changes its level in the tree.
 proc repair_clock_slew {limit sizes} {
     set largest [lindex $sizes 0 end]
-    for {set pass 0} {$pass < 5} {incr pass} {
+    for {set pass 0} {$pass < 6} {incr pass} {
         estimate_parasitics -placement
         set slow {}
         foreach clock {clk hclk} {
@@ -228,24 +260,44 @@ proc repair_clock_slew {limit sizes} {
                 puts "clock slew: port [$port getName] buffered beside its pin"
                 continue
             }
+            set all [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? [list [$iterm getInst] [[$iterm getMTerm] getName]] : [continue]} }]
             set loads [lmap item $items { expr {[[[lindex $item 0] findITerm [lindex $item 1]] isInputSignal] ? $item : [continue]} }]
             if {![llength $loads]} {
-                set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? [list [$iterm getInst] [[$iterm getMTerm] getName]] : [continue]} }]
+                set loads $all
             }
             set xs [lmap item $loads { lindex [centre [[lindex $item 0] getBBox]] 0 }]
             set ys [lmap item $loads { lindex [centre [[lindex $item 0] getBBox]] 1 }]
             set to_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
             set to_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-            set all [llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? 1 : [continue]} }]]
-            if {[llength $loads] == $all && abs($to_x - $from_x) + abs($to_y - $from_y) < [dbu $::clock_repeater_distance]} continue
-            set x [expr {($from_x + $to_x) / 2}]
-            set y [expr {($from_y + $to_y) / 2}]
+            if {[llength $loads] < [llength $all] && abs($to_x - $from_x) + abs($to_y - $from_y) >= [dbu $::clock_repeater_distance]} {
+                set x [expr {($from_x + $to_x) / 2}]
+                set y [expr {($from_y + $to_y) / 2}]
+                set index 0
+                while {[[block_db] findInst clkbuf_repeater_$index] ne "NULL"} {
+                    incr index
+                }
+                add_clock_buffer $net $loads $largest $x $y clkbuf_repeater_$index
+                puts [format "clock slew: %s gets a repeater at (%.1f, %.1f) um for %d loads" $name [microns $x] [microns $y] [llength $loads]]
+                continue
+            }
+            # A net of few loads that is slow has a slow input or a long wire, which a split does not mend.
+            if {[llength $all] < $::clock_split_loads} continue
+            # split along the longer side of the loads' box, at the median
+            set xs [lmap item $all { lindex [centre [[lindex $item 0] getBBox]] 0 }]
+            set ys [lmap item $all { lindex [centre [[lindex $item 0] getBBox]] 1 }]
+            set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+            set sorted [lsort -integer -index 1 [lmap item $all { list $item [lindex [centre [[lindex $item 0] getBBox]] $axis] }]]
+            set half [expr {[llength $sorted] / 2}]
+            set low [lmap pair [lrange $sorted 0 [expr {$half - 1}]] { lindex $pair 0 }]
+            set high [lmap pair [lrange $sorted $half end] { lindex $pair 0 }]
+            set middle [lindex $sorted $half 1]
+            set far [expr {[lindex [list $from_x $from_y] $axis] < $middle ? $high : $low}]
             set index 0
-            while {[[block_db] findInst clkbuf_repeater_$index] ne "NULL"} {
+            while {[[block_db] findInst clkbuf_split_$index] ne "NULL"} {
                 incr index
             }
-            add_clock_buffer $net $loads $largest $x $y clkbuf_repeater_$index
-            puts [format "clock slew: %s gets a repeater at (%.1f, %.1f) um for %d loads" $name [microns $x] [microns $y] [llength $loads]]
+            split_clock_driver $inst $far clkbuf_split_$index
+            puts [format "clock slew: %s split, %d of its %d loads to a copy of %s" $name [llength $far] [llength $all] [$inst getName]]
         }
         detailed_placement
     }

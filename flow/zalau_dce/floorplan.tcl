@@ -34,9 +34,17 @@ set site [find_site $kit_site]
 set row_height [microns [$site getHeight]]
 set site_width [microns [$site getWidth]]
 set rows [expr {int(ceil(($height - 2 * $m) / $row_height))}]
-set die_height [expr {2 * $m + $rows * $row_height}]
-set columns [expr {round(($a * $die_height - 2 * $m) / $site_width)}]
-set die_width [expr {2 * $m + $columns * $site_width}]
+set sized_height [expr {2 * $m + $rows * $row_height}]
+set columns [expr {round(($a * $sized_height - 2 * $m) / $site_width)}]
+set sized_width [expr {2 * $m + $columns * $site_width}]
+
+# the fixed outline once the RTL is frozen, else the sized one
+if {[info exists die_outline]} {
+    lassign $die_outline die_width die_height
+} else {
+    set die_width $sized_width
+    set die_height $sized_height
+}
 
 initialize_floorplan -site $kit_site \
     -die_area [list 0 0 $die_width $die_height] \
@@ -46,6 +54,7 @@ source $kit_dir/openRoad/make_tracks.tcl
 set usable [expr {($die_width - 2 * $m) * ($die_height - 2 * $m) - pow($keepout_size - $m, 2)}]
 set report [open $out/reports/floorplan.txt w]
 puts $report [format "die %.3f x %.3f um, aspect %.4f" $die_width $die_height [expr {$die_width / $die_height}]]
+puts $report [format "sized at %.0f%%: %.3f x %.3f um" [expr {100 * $utilisation}] $sized_width $sized_height]
 puts $report [format "cells %.1f um2, macros %.1f um2, core less keep-out %.1f um2" $cell_area $macro_area $usable]
 puts $report [format "utilisation %.2f%%" [expr {100 * ($cell_area + $macro_area) / $usable}]]
 close $report

@@ -26,6 +26,9 @@ set mode_sdc(shift) {
 set synth_clock_period 888.889
 
 # floorplan
+# The outline is fixed at RTL freeze: 53% starting utilisation at 1.5:1 on the frozen netlist gave this die, in um.
+# The floorplan still reports the outline that the utilisation would give, so that a later netlist's drift shows.
+set die_outline {191.592 127.710}
 set utilisation 0.53
 set aspect_ratio 1.5
 set core_margin 1.08
@@ -81,10 +84,13 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx12_ASAP7_75t_L}
 set hold_margin 5
 
-# The tree is held to 47 ps at SS on the placement estimate, since the global route's estimate of the same tree
-# reads up to a quarter more and the SDC's limit is 60 ps. Drivers that miss it are upsized along these lists or
+# The SDC's clock slew limit is 60 ps. The global route's estimate of the tree reads more than the placement's, by
+# 1.4 times on a net of 18 leaf buffers (48.7 ps against 68.7 ps, run route-2), so the tree is held to 40 ps at SS
+# on the placement estimate, and a slow net of at least 12 loads is split between its driver and a copy of it
+# (56.9 ps worst at global route, run cts-40). Other drivers that miss the limit are upsized along these lists or
 # get repeaters.
-set clock_slew_limit 47
+set clock_slew_limit 40
+set clock_split_loads 12
 set clock_repeater_distance 20.0
 set clock_upsizes {
     {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
