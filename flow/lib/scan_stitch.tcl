@@ -166,6 +166,11 @@ proc drive_scan_output {block port net} {
         return
     }
     $port disconnect
+    # The tie's net may bear the port's name, which a written netlist would read as the port itself, joining the
+    # tie to the chain's output: it takes a name of its own.
+    if {[$port_net getName] eq [$port getName]} {
+        $port_net rename "[string map {[ _ ] {}} [$port getName]]_tie"
+    }
     set port_net [odb::dbNet_create $block "[string map {[ _ ] {}} [$port getName]]_port"]
     $port connect $port_net
     port_buffer $block $port $net $port_net
