@@ -66,7 +66,10 @@ has not run on the design.
      - serious
      - Each gate's enable includes its domain's reset.
      - compute_reset, ``rst_n`` with the buffer full and ``res_ready`` low and ``rst_n`` early and late in the
-       transform's idle cycles. The four-state simulation is planned.
+       transform's idle cycles. The four-state simulation (``make check-xprop``) requires every compute clock
+       gate's enable to be 1 from four cycles into each reset, at power-up and with the buffer full and
+       ``res_ready`` low, and known after it; it fails with the reset taken out of the gates' enables (bad-input
+       case xprop-gates, ``make check-bad-inputs``).
    * - R7
      - A transfer in the first cycle after ``hresetn`` rises meets a slave still held by a reset synchroniser and is
        answered OKAY and lost.

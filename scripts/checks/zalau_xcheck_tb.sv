@@ -8,6 +8,8 @@ module zalau_xcheck_tb;
   localparam real RST_N_MINIMUM_NS = 40.0;
   localparam int HRESETN_MINIMUM_CYCLES = 16;
   localparam int RESET_EFFECT_CYCLES = 4;
+  localparam int ENGINE_GATES = 1;
+  localparam int GATES = 8 + ENGINE_GATES;
   localparam int SETTLE_CYCLES = 400;
   localparam int SAMPLE_SPACING = 4;
   localparam int SAMPLES_PER_PIXEL = 256;
@@ -94,6 +96,7 @@ module zalau_xcheck_tb;
   bit stale_window;
   int compute_reset_cycles;
   logic [15:0] results_dropped_read;
+  string reset_name;
 
   task automatic report_error(input string message);
     error_count++;
@@ -151,6 +154,67 @@ module zalau_xcheck_tb;
     end
     if (stale_window && res_valid !== 1'b0) begin
       report_error($sformatf("res_valid is %b after the compute reset, with no new pixel", res_valid));
+    end
+  end
+
+  // compute clock gates, one for each unit of the clocking plan
+  logic [GATES-1:0] gate_enable;
+  string gate_name [GATES];
+
+`define XCHECK_GATE(index, path) \
+  assign gate_enable[index] = path.enable; \
+  initial gate_name[index] = `"path`";
+
+  `XCHECK_GATE(0, dut.framer.clock_gate)
+  `XCHECK_GATE(1, dut.fft.gate_1)
+  `XCHECK_GATE(2, dut.fft.gate_2)
+  `XCHECK_GATE(3, dut.fft.gate_3)
+  `XCHECK_GATE(4, dut.fft.gate_4)
+  `XCHECK_GATE(5, dut.peak_search.clock_gate)
+  `XCHECK_GATE(6, dut.pairing.gate)
+  `XCHECK_GATE(7, dut.result_buffer.gate)
+`undef XCHECK_GATE
+
+  for (genvar engine = 0; engine < ENGINE_GATES; engine++) begin : gen_engine_gate
+    assign gate_enable[8 + engine] = dut.refine.gen_engine[engine].gate.enable;
+    initial gate_name[8 + engine] = $sformatf("dut.refine.gen_engine[%0d].gate", engine);
+  end
+
+  // Every gate must be open while the compute reset is held, so that its flops see real
+  // edges. The gate model passes an unknown enable as an unknown clock, and a 0 to x step
+  // counts as a rising edge, so the flops behind a shut gate would still reset here.
+  int rst_n_low_cycles;
+  bit gate_reported [GATES];
+  int gate_resets;
+
+  always @(negedge rst_n) begin
+    rst_n_low_cycles = 0;
+    for (int gate = 0; gate < GATES; gate++) begin
+      gate_reported[gate] = 1'b0;
+    end
+  end
+
+  always @(negedge clk) begin
+    if (rst_n === 1'b0) begin
+      rst_n_low_cycles++;
+      if (rst_n_low_cycles == RESET_EFFECT_CYCLES) begin
+        gate_resets++;
+      end
+      for (int gate = 0; gate < GATES; gate++) begin
+        if (rst_n_low_cycles >= RESET_EFFECT_CYCLES && gate_enable[gate] !== 1'b1 && !gate_reported[gate]) begin
+          gate_reported[gate] = 1'b1;
+          report_error($sformatf("clock gate %s has enable %b %0d cycles into the %s", gate_name[gate],
+                                 gate_enable[gate], rst_n_low_cycles, reset_name));
+        end
+      end
+    end else if (compute_checking) begin
+      for (int gate = 0; gate < GATES; gate++) begin
+        if ($isunknown(gate_enable[gate]) && !gate_reported[gate]) begin
+          gate_reported[gate] = 1'b1;
+          report_error($sformatf("clock gate %s has enable %b after the %s", gate_name[gate], gate_enable[gate],
+                                 reset_name));
+        end
+      end
     end
   end
 
@@ -324,6 +388,7 @@ module zalau_xcheck_tb;
     compute_reset_window = 1'b0;
     stale_window = 1'b0;
     compute_reset_cycles = 0;
+    gate_resets = 0;
     scan_en = 1'b0;
     scan_in = 'x;
     res_ready = 1'bx;
@@ -334,7 +399,13 @@ module zalau_xcheck_tb;
     smp_pixel_start = 1'bx;
     smp_frame_start = 1'bx;
 
+    if (dut.ENGINES != ENGINE_GATES) begin
+      report_error($sformatf("the design has %0d engines, and this bench checks the clock gates of %0d",
+                             dut.ENGINES, ENGINE_GATES));
+    end
+
     // power-up with every flop and memory unknown, both resets at their minimum length
+    reset_name = "power-up reset";
     rst_n = 1'b0;
     #(RST_N_MINIMUM_NS);
     rst_n = 1'b1;
@@ -361,6 +432,7 @@ module zalau_xcheck_tb;
     end
 
     // compute reset alone, at its minimum length, with the buffer full and res_ready low
+    reset_name = "compute reset with the result buffer full";
     rst_n = 1'b0;
     compute_reset_window = 1'b1;
     compute_reset_cycles = 0;
@@ -388,9 +460,13 @@ module zalau_xcheck_tb;
     if (reads_checked == 0) begin
       report_error("no bus read was checked");
     end
+    if (gate_resets != 2) begin
+      report_error($sformatf("the clock gates were checked in %0d resets, not 2", gate_resets));
+    end
     if (error_count == 0) begin
-      $display("PASS xcheck: no unknown control output in %0d clk cycles from power-up, %0d results taken, %0d bus reads",
-               clk_cycle, results_seen, reads_checked);
+      $display("PASS xcheck: no unknown control output in %0d clk cycles from power-up, %0d results taken,", clk_cycle,
+               results_seen, " %0d bus reads, %0d clock gates open in %0d resets", reads_checked, GATES,
+               gate_resets);
     end else begin
       $display("FAIL xcheck: %0d errors in %0d clk cycles", error_count, clk_cycle);
     end
