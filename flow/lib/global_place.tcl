@@ -11,6 +11,14 @@ set_dont_use $dont_use
 remove_buffers
 buffer_ports
 
+# Each load of a constant gets a tie cell of its own beside it. One tie per constant drove some 120 memory and flop
+# inputs across the die with an 8 ns edge (signoff electrical, run route-2).
+foreach {cell pin} {TIELOx1 L TIEHIx1 H} {
+    set master [kit_cell $cell [lindex $flavours 0]]
+    set library [get_name [get_property [lindex [get_lib_cells $master] 0] library]]
+    repair_tie_fanout -separation 0.5 $library/$master/$pin
+}
+
 global_placement -density $place_density -timing_driven -routability_driven
 place_registers_at_macros $macro_row_halo
 
