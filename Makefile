@@ -152,6 +152,18 @@ $(OUT)/reports/timing_final_%.txt: $(OUT)/6_final.odb $(OUT)/6_final.spef flow/l
 $(OUT)/reports/layout.png: $(OUT)/3_3_detail_place.odb flow/lib/picture.py
 	$(call run,picture,klayout -zz -r flow/lib/picture.py -rd flow_home=$(FLOW_HOME) -rd def_file=$(OUT)/3_3_detail_place.def -rd image=$@)
 
+$(OUT)/reports/layout_routed.png: $(OUT)/6_final.def flow/lib/picture.py
+	$(call run,picture_routed,klayout -zz -r flow/lib/picture.py -rd flow_home=$(FLOW_HOME) -rd def_file=$(OUT)/6_final.def -rd routed=1 -rd image=$@)
+
+# The whole sign-off from a clean checkout: the flow to GDS, the final timing, the hand-off views, the memories' power
+# views, the sign-off command and the project's own checks. Both of the last two run, and either failing fails it.
+.PHONY: signoff
+signoff: gds timing views power-views $(OUT)/reports/layout_routed.png
+	@status=0; \
+	signoff run signoff/$(BLOCK).toml || status=1; \
+	$(MAKE) --no-print-directory signoff-own || status=1; \
+	exit $$status
+
 check-floorplan: $(OUT)/3_3_detail_place.odb
 	env CHECK_INPUT=$(OUT)/3_3_detail_place.odb openroad -no_init -exit -threads $(THREADS) scripts/check_floorplan.tcl
 

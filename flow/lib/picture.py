@@ -9,7 +9,9 @@ lefdef = options.lefdef_config
 lefdef.lef_files = [f"{kit}/lef/asap7_tech_1x_201209.lef", *sorted(glob.glob(f"{kit}/lef/asap7sc7p5t_28_*_1x_220121a.lef"))]
 lefdef.lef_files += sorted(glob.glob(f"{kit}/lef/fakeram7_*.lef") + glob.glob(f"{kit}/lef/fakeregfile_*.lef"))
 lefdef.produce_labels = False
-lefdef.produce_routing = False
+# A routed picture (-rd routed=1) shows the signal and clock wires of M2 to M7 under the cells.
+show_routing = globals().get("routed", "0") == "1"
+lefdef.produce_routing = show_routing
 lefdef.produce_special_routing = False
 lefdef.produce_via_geometry = False
 lefdef.produce_obstructions = True
@@ -36,6 +38,15 @@ styles = {
     "M4.PIN": (0xffe000, 0xffe000, 0),
     "M5.PIN": (0xffe000, 0xffe000, 0),
 }
+if show_routing:
+    styles.update({
+        "M2": (0x203050, 0x203050, 0),
+        "M3": (0x204030, 0x204030, 0),
+        "M4": (0x303070, 0x303070, 0),
+        "M5": (0x505020, 0x505020, 0),
+        "M6": (0x502050, 0x502050, 0),
+        "M7": (0x205050, 0x205050, 0),
+    })
 for index in layout.layer_indexes():
     name = layout.get_info(index).name
     if name not in styles:
