@@ -134,10 +134,11 @@ power or drop run has been made yet. The chip's own drop from the package to the
 block's, so the chip grid must be budgeted for it.
 
 The drop run feeds the grid at points that model the receiver's bumps. Each rail is assumed to have a bump on a
-regular 50 um square lattice centred on the outline, with the ``VSS`` lattice offset from the ``VDD`` lattice by 25 um
-in x and in y. Each bump is one source point on the nearest M9 strap of its rail. On the current outline of
-190.35 x 126.90 um, which is not fixed until RTL freeze, this gives the points below, in um from the south-west
-corner. When the outline is fixed the lattices are centred on it again with the same pitch.
+regular 50 um square lattice. The ``VDD`` lattice is centred on the fixed outline of 191.592 x 127.710 um (its points
+lie symmetrically about the centre); the ``VSS`` lattice is the ``VDD`` lattice moved by 25 um in x and in y, with the
+points that fall inside the die kept. Each bump is one source point on the centre line of the nearest M9 strap of its
+rail. scripts/bump_points.tcl prints the points from the database with the power grid, and signoff/zalau_dce.toml
+holds them. In um from the south-west corner:
 
 .. list-table::
    :header-rows: 1
@@ -147,13 +148,13 @@ corner. When the outline is fixed the lattices are centred on it again with the 
      - y
      - Points
    * - ``VDD``
-     - 20.18, 70.18, 120.18, 170.18
-     - 38.45, 88.45
-     - 8
+     - 29.880, 73.080, 116.280, 181.080
+     - 13.855, 63.855, 113.855
+     - 12
    * - ``VSS``
-     - 45.18, 95.18, 145.18
-     - 13.45, 63.45, 113.45
-     - 9
+     - 48.280, 91.480, 156.280
+     - 38.855, 88.855
+     - 6
 
 If the receiver's bumps over the block are sparser than this, the drop must be run again with the real positions
 before the block is accepted.

@@ -778,13 +778,21 @@ The outline is a 1.5:1 rectangle, wider than high, at 53% starting utilisation. 
 with scan flops and macros, before repair, over the core less the keep-out. The core is inset 1.08 um (four rows) from
 the outline on all sides. Data flows west to east along the long side.
 
-The floorplan script sizes the outline from the synthesised netlist after the scan flops have replaced the plain ones.
+The floorplan script sized the outline from the synthesised netlist after the scan flops had replaced the plain ones.
 It adds the keep-out's 358 um\ :sup:`2` of core (18.92 um square) to the area that puts the cells and macros at 53%,
 solves for a 1.5:1 outline with that core, and rounds the height up to whole rows. The first estimate of 168 x 112 um
-assumed the planned cell count, far below the one-engine netlist (Units and pipeline). The netlist of run place-3 gives
-an outline of 190.35 x 126.90 um, with the cells and macros at 52.88% of the 23,116.9 um\ :sup:`2` of core outside the
-keep-out. The outline follows the netlist until RTL freeze, which has not been declared, so it is not yet fixed, and the
-sizes below are those of that run.
+assumed the planned cell count, far below the one-engine netlist (Units and pipeline).
+
+RTL freeze
+----------
+
+The RTL is frozen as it stands at commit 4063595 (no file under rtl/ has changed since). On the frozen netlist the
+sizing gives a die of 191.592 x 127.710 um (1.5002:1), 24,468.2 um\ :sup:`2`, with a core of 189.432 x 125.550 um
+(23,783.2 um\ :sup:`2`, 23,425.2 um\ :sup:`2` outside the keep-out) and the cells and macros at 52.96% of it
+(9,671.7 um\ :sup:`2` of standard cells with scan flops, 2,733.9 um\ :sup:`2` of macros). The outline is now fixed:
+the floorplan script takes these two sizes from the block's settings and only reports the outline that the
+utilisation would give, so that a drift of the netlist shows. A later RTL change needs a reason from a report, a
+review or a failing test, and is recorded with it.
 
 Each macro has its signal pins on M4 along its west long side in R0. M4 runs horizontally, so only R0, MX, MY and R180
 are usable, and all macros stand 16.8 to 42 um tall. A sample or spectrum bank is 42 um tall, a third of the 124.74 um
