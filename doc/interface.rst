@@ -151,7 +151,7 @@ edge at which its domain is in reset.
      - 0 in the RTL
 
 ``scan_en`` is 0 in mode ``func``. ``scan_out`` is tied low in the RTL and becomes the last flop of each chain when the
-chains are stitched after placement.
+chains are stitched after placement; in mode ``func`` its value is then that flop's, and is not specified.
 
 Sample stream
 =============

@@ -321,9 +321,6 @@ module zalau_dce_tb;
       end
 
       if (cycle > RESET_EFFECT_CYCLES) begin
-        if (scan_out !== 8'h00) begin
-          report_error($sformatf("scan_out is 0x%h", scan_out));
-        end
         if (valid !== 1'b1 && valid !== 1'b0) begin
           report_error("res_valid is unknown");
         end
@@ -563,9 +560,6 @@ module zalau_dce_tb;
         end
         if (hresp !== 1'b0) begin
           report_error($sformatf("hresp is %b", hresp));
-        end
-        if (scan_out !== 8'h00) begin
-          report_error($sformatf("scan_out is 0x%h", scan_out));
         end
         if (read_pending) begin
           reads_checked++;
