@@ -140,7 +140,9 @@ proc wire_segments {wire} {
             set last $point
         } elseif {$opcode in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
             set via [expr {$opcode == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+            # a via's metal shapes count; its cut lies between two of them
             foreach shape [$via getBoxes] {
+                if {[[$shape getTechLayer] getType] ne "ROUTING"} continue
                 if {[llength $last]} {
                     lappend segments [list [[$shape getTechLayer] getName] {*}$last {*}$last]
                 }

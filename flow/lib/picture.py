@@ -9,7 +9,7 @@ lefdef = options.lefdef_config
 lefdef.lef_files = [f"{kit}/lef/asap7_tech_1x_201209.lef", *sorted(glob.glob(f"{kit}/lef/asap7sc7p5t_28_*_1x_220121a.lef"))]
 lefdef.lef_files += sorted(glob.glob(f"{kit}/lef/fakeram7_*.lef") + glob.glob(f"{kit}/lef/fakeregfile_*.lef"))
 lefdef.produce_labels = False
-# A routed picture (-rd routed=1) shows the signal and clock wires of M2 to M7 under the cells.
+# A routed picture (-rd routed=1) shows the wires of M4 to M7 over the cells; M2 and M3 would cover them.
 show_routing = globals().get("routed", "0") == "1"
 lefdef.produce_routing = show_routing
 lefdef.produce_special_routing = False
@@ -40,8 +40,6 @@ styles = {
 }
 if show_routing:
     styles.update({
-        "M2": (0x203050, 0x203050, 0),
-        "M3": (0x204030, 0x204030, 0),
         "M4": (0x303070, 0x303070, 0),
         "M5": (0x505020, 0x505020, 0),
         "M6": (0x502050, 0x502050, 0),
