@@ -59,15 +59,17 @@ $(CHECKS_CLOCK_SESSIONS): clock-tree-%:
 		CHECK_MODE=$(word 1,$(subst -, ,$*)) CHECK_CORNER=$(word 2,$(subst -, ,$*)) \
 		$(CHECKS_OPENROAD) -threads 1 scripts/checks/clock_tree.tcl
 
-# shift through every chain of the final netlist, with cell models made from the kit's Liberty
+# shift through every chain of the final netlist, with cell models made from the kit's Liberty, and read every flop
 check-scan-shift:
 	$(call checks_step,scan-shift,$(CHECKS_SCAN)/netlist.log,env CHECK_INPUT=$(CHECKS_DB) CHECK_NETLIST=$(CHECKS_SCAN)/final.v \
 		$(CHECKS_OPENROAD) -threads $(CHECKS_THREADS) scripts/checks/scan_netlist.tcl)
+	$(call checks_step,scan-shift,$(CHECKS_SCAN)/flops.log,env CHECK_CHAINS=$(CHECKS_SCAN_REPORT) \
+		CHECK_NETLIST=$(CHECKS_SCAN)/final.v CHECK_FLOPS=$(CHECKS_SCAN)/scan_flops.svh tclsh scripts/checks/scan_flops.tcl)
 	$(call checks_step,scan-shift,$(CHECKS_SCAN)/cells.log,env BLOCK=$(BLOCK) CHECK_CELLS=$(CHECKS_SCAN)/cells.v \
 		yosys -q -c scripts/checks/scan_cells.tcl)
 	$(call checks_step,scan-shift,$(CHECKS_SCAN)/verilator.log,verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
 		--timescale 1ns/1ps -j $(CHECKS_THREADS) --top-module zalau_scan_tb -Mdir $(CHECKS_SCAN)/obj -o ../Vzalau_scan_tb \
-		$(CHECKS_SCAN)/cells.v $(CHECKS_MODELS) $(CHECKS_SCAN)/final.v scripts/checks/zalau_scan_tb.sv)
+		+incdir+$(CHECKS_SCAN) $(CHECKS_SCAN)/cells.v $(CHECKS_MODELS) $(CHECKS_SCAN)/final.v scripts/checks/zalau_scan_tb.sv)
 	@$(CHECKS_RUN) scan-shift $(CHECKS_SCAN)/run.log $(CHECKS_SCAN)/Vzalau_scan_tb +verilator+rand+reset+2 \
 		+verilator+seed+7 +chains=$(CHECKS_SCAN_REPORT)
 

@@ -24,14 +24,21 @@ step() {
     fi
 }
 
+# the memories' run-time Liberty copies, which the sign-off configuration names
+step power-views make power-views
+
 step signoff-bench signoff run signoff/zalau_dce.toml --only lock,design,bench,mutants,coverage -j $threads --out "$out/signoff"
 
 # Each stage fails on an unconstrained endpoint, a constraint that names nothing, an illegal macro or a loose supply pin.
-step flow make THREADS=$threads global-place
+# The flow runs through the clock tree, whose database the bad-input test below needs.
+step flow make THREADS=$threads cts
 
 placed=build/zalau_dce/3_1_global_place.odb
 step signoff-early signoff run signoff/zalau_dce.toml --early "$placed" -j $threads --out "$out/signoff-early"
 step floorplan-check env CHECK_INPUT="$placed" openroad -no_init -exit -threads $threads scripts/check_floorplan.tcl
+
+# each of the project's own checks, on a copy of its input with one fault put in, must reject it for that fault
+step bad-inputs make check-bad-inputs CHECKS_DB=build/zalau_dce/4_1_cts.odb CHECKS_PARASITICS=placement CHECKS_THREADS=3
 
 echo "$passed passed, $failed failed"
 ((failed == 0))

@@ -6,6 +6,8 @@ module zalau_scan_tb;
   localparam int MARGIN = 64;
   localparam int WINDOW = 512;
   localparam int MAXIMUM_CYCLES = 16384;
+  localparam int SNAPSHOTS = 24;
+  localparam int SHOWN = 8;
   localparam real PERIOD_NS = 10.0;
 
   logic clk;
@@ -67,9 +69,16 @@ module zalau_scan_tb;
   int expected_length [CHAINS];
   int expected_inverts [CHAINS];
   int listed_flops [CHAINS];
+  string flop_names [CHAINS][$];
   bit pattern [CHAINS][MAXIMUM_CYCLES];
   bit observed [CHAINS][MAXIMUM_CYCLES];
+  bit outputs [CHAINS][MAXIMUM_CYCLES];
+  bit [SNAPSHOTS-1:0] held [CHAINS][MAXIMUM_CYCLES];
+  int place_of [bit [SNAPSHOTS-1:0]];
   int failures;
+
+  // LISTED_FLOPS, and the output of each chain's flop N on outputs[chain][N], from the report and the netlist
+  `include "scan_flops.svh"
 
   task automatic fail(input string message);
     failures++;
@@ -85,10 +94,12 @@ module zalau_scan_tb;
     string line;
     string clock;
     string inverts;
+    string flop;
     for (int index = 0; index < CHAINS; index++) begin
       expected_length[index] = -1;
       expected_inverts[index] = -1;
       listed_flops[index] = 0;
+      flop_names[index].delete();
     end
     descriptor = $fopen(path, "r");
     if (descriptor == 0) begin
@@ -108,6 +119,11 @@ module zalau_scan_tb;
         current = chain;
       end else if (line.len() > 4 && line.substr(0, 3) == "    " && current >= 0) begin
         listed_flops[current]++;
+        flop = line.substr(4, line.len() - 1);
+        if (flop.getc(flop.len() - 1) == 8'h0a) begin
+          flop = flop.substr(0, flop.len() - 2);
+        end
+        flop_names[current].push_back(flop);
       end else if (line.len() > 1) begin
         fail($sformatf("chain report line not understood: %s", line));
       end
@@ -119,6 +135,9 @@ module zalau_scan_tb;
       end else if (listed_flops[index] != expected_length[index]) begin
         fail($sformatf("chain %0d: the report counts %0d flops and lists %0d", index, expected_length[index],
                        listed_flops[index]));
+      end else if (listed_flops[index] != LISTED_FLOPS[index]) begin
+        fail($sformatf("chain %0d: the report lists %0d flops, but the netlist references were made for %0d", index,
+                       listed_flops[index], LISTED_FLOPS[index]));
       end else if (expected_inverts[index] != expected_length[index] % 2) begin
         fail($sformatf("chain %0d: %0d links that each invert, but the report says inverts %0d", index,
                        expected_length[index], expected_inverts[index]));
@@ -136,6 +155,85 @@ module zalau_scan_tb;
     end
     return 1'b1;
   endfunction
+
+  // A maximal-length 16-bit sequence holds every 16-bit window once a period. Its four taps make the complement
+  // break the recurrence, so 17 or more successive bits tell every place of the period from every other place and
+  // from its complement.
+  function automatic bit [15:0] next_state(input bit [15:0] state);
+    return {state[0] ^ state[2] ^ state[3] ^ state[5], state[15:1]};
+  endfunction
+
+  // what flop POSITION holds in the snapshots from cycle FIRST on, with an inversion at every link
+  function automatic bit [SNAPSHOTS-1:0] expected_bits(input int chain, input int position, input int first);
+    bit [SNAPSHOTS-1:0] bits;
+    for (int snapshot = 0; snapshot < SNAPSHOTS; snapshot++) begin
+      bits[snapshot] = pattern[chain][first + snapshot - position] ^ 1'(position % 2);
+    end
+    return bits;
+  endfunction
+
+  function automatic void read_flops(input int snapshot);
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      for (int position = 1; position <= LISTED_FLOPS[chain]; position++) begin
+        held[chain][position][snapshot] = outputs[chain][position];
+      end
+    end
+  endfunction
+
+  // every place of every chain by the bits that it holds, which must differ for the order to be told
+  task automatic map_places(input int first, input int reach);
+    bit [SNAPSHOTS-1:0] bits;
+    int place;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      for (int position = 1; position <= reach; position++) begin
+        bits = expected_bits(chain, position, first);
+        if (place_of.exists(bits)) begin
+          place = place_of[bits];
+          fail($sformatf("chain %0d flop %0d and chain %0d flop %0d hold the same bits", place / MAXIMUM_CYCLES,
+                         place % MAXIMUM_CYCLES, chain, position));
+          return;
+        end
+        place_of[bits] = chain * MAXIMUM_CYCLES + position;
+      end
+    end
+  endtask
+
+  // each flop's bits against its place in the report, and the place whose bits it holds where they differ
+  task automatic check_order(input int chain, input int first);
+    bit [SNAPSHOTS-1:0] bits;
+    int misplaced;
+    int place;
+    string name;
+    misplaced = 0;
+    for (int position = 1; position <= expected_length[chain]; position++) begin
+      bits = held[chain][position];
+      if (bits == expected_bits(chain, position, first)) begin
+        continue;
+      end
+      misplaced++;
+      if (misplaced > SHOWN) begin
+        continue;
+      end
+      name = flop_names[chain][position - 1];
+      if (!place_of.exists(bits)) begin
+        fail($sformatf("chain %0d: flop %0d of %0d, %s, holds bits of no place in a chain", chain, position,
+                       expected_length[chain], name));
+        continue;
+      end
+      place = place_of[bits];
+      if (place / MAXIMUM_CYCLES == chain) begin
+        fail($sformatf("chain %0d: flop %0d of %0d, %s, holds the bits of flop %0d", chain, position,
+                       expected_length[chain], name, place % MAXIMUM_CYCLES));
+      end else begin
+        fail($sformatf("chain %0d: flop %0d of %0d, %s, holds the bits of flop %0d of chain %0d", chain, position,
+                       expected_length[chain], name, place % MAXIMUM_CYCLES, place / MAXIMUM_CYCLES));
+      end
+    end
+    if (misplaced > 0) begin
+      fail($sformatf("chain %0d: %0d of %0d flops hold other bits than their place in the report gives", chain,
+                     misplaced, expected_length[chain]));
+    end
+  endtask
 
   initial begin
     real half;
@@ -157,6 +255,10 @@ module zalau_scan_tb;
     int inverts;
     int found_inverts;
     int seed;
+    int first;
+    int failures_before;
+    int differing;
+    bit [15:0] state;
 
     failures = 0;
     scan_en = 1'b1;
@@ -200,22 +302,42 @@ module zalau_scan_tb;
       fail($sformatf("a chain of %0d flops is longer than this bench can shift", longest));
       $finish;
     end
-    for (int cycle = 0; cycle < cycles; cycle++) begin
-      for (int index = 0; index < CHAINS; index++) begin
-        pattern[index][cycle] = 1'($urandom);
+    if (CHAINS * cycles >= 65535) begin
+      fail($sformatf("%0d chains of %0d cycles overrun one period of the pattern", CHAINS, cycles));
+      $finish;
+    end
+
+    // each chain takes the next stretch of one sequence, so no two places anywhere hold the same bits
+    state = 16'($urandom) | 16'h0001;
+    for (int index = 0; index < CHAINS; index++) begin
+      for (int cycle = 0; cycle < cycles; cycle++) begin
+        pattern[index][cycle] = state[0];
+        state = next_state(state);
       end
     end
 
-    // shift at 100 MHz: scan_out is read and scan_in set at each falling edge
+    // shift at 100 MHz: scan_out is read and scan_in set at each falling edge, and the flops read in the last cycles
+    first = cycles - SNAPSHOTS;
     for (int cycle = 0; cycle < cycles; cycle++) begin
       @(negedge clk);
       for (int index = 0; index < CHAINS; index++) begin
         observed[index][cycle] = scan_out[index];
         scan_in[index] = pattern[index][cycle];
       end
+      if (cycle >= first) begin
+        read_flops(cycle - first);
+      end
     end
 
+    map_places(first, longest + MARGIN);
+    if (failures != 0) begin
+      $display("FAIL scan-shift: the pattern cannot tell every place in the chains apart");
+      $finish;
+    end
+
+    differing = 0;
     for (int index = 0; index < CHAINS; index++) begin
+      failures_before = failures;
       measured = -1;
       found_inverts = 0;
       for (int delay = 1; delay <= longest + MARGIN && measured < 0; delay++) begin
@@ -234,13 +356,19 @@ module zalau_scan_tb;
         $display("scan-shift: chain %0d: %0d flops, %0d shift cycles from scan_in to scan_out, inverts %0d", index,
                  expected_length[index], measured, found_inverts);
       end
+      check_order(index, first);
+      if (failures == failures_before) begin
+        $display("scan-shift: chain %0d: every flop holds the bits of its place in the report", index);
+      end else begin
+        differing++;
+      end
     end
 
     if (failures == 0) begin
-      $display("PASS scan-shift: %0d chains shifted %0d cycles at 100 MHz, every length and inversion as stitched",
-               CHAINS, cycles);
+      $display("PASS scan-shift: %0d chains shifted %0d cycles at 100 MHz, %0s", CHAINS, cycles,
+               "every length, inversion and flop place as stitched");
     end else begin
-      $display("FAIL scan-shift: %0d chains differ from the stitching", failures);
+      $display("FAIL scan-shift: %0d of %0d chains differ from the stitching", differing, CHAINS);
     end
     $finish;
   end

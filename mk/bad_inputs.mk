@@ -1,0 +1,12 @@
+# each own check on a copy of its input with one fault put in, which it must reject for that fault
+BAD_INPUTS_BUILD ?= build/bad-inputs
+BAD_INPUTS_CASES ?= xprop xprop-gates slvt clock-tree scan-shift scan-order scan-missing final-floorplan
+# checks that also run on the unmodified input (all for every one)
+BAD_INPUTS_GOOD ?= xprop slvt clock-tree final-floorplan
+
+.PHONY: check-bad-inputs
+
+check-bad-inputs:
+	@env CHECKS_DB=$(CHECKS_DB) CHECKS_SCAN_REPORT=$(CHECKS_SCAN_REPORT) CHECKS_PARASITICS=$(CHECKS_PARASITICS) \
+		CHECKS_RTL="$(CHECKS_RTL)" CHECKS_THREADS=$(CHECKS_THREADS) BAD_INPUTS_BUILD=$(BAD_INPUTS_BUILD) \
+		BAD_INPUTS_GOOD="$(BAD_INPUTS_GOOD)" bash tests/checks/bad_inputs.sh $(BAD_INPUTS_CASES)

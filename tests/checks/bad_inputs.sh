@@ -1,0 +1,243 @@
+#!/usr/bin/env bash
+set -u
+cd "$(dirname "$0")/../.."
+
+if [[ -z "${CHECKS_DB:-}" ]]; then
+    echo "FAIL bad-inputs: no CHECKS_DB given (make check-bad-inputs sets it)"
+    exit 1
+fi
+database=$CHECKS_DB
+chains=${CHECKS_SCAN_REPORT:-$(dirname "$database")/reports/scan_chains.txt}
+parasitics=${CHECKS_PARASITICS:-}
+threads=${CHECKS_THREADS:-3}
+build=${BAD_INPUTS_BUILD:-build/bad-inputs}
+good_checks=${BAD_INPUTS_GOOD:-xprop slvt clock-tree final-floorplan}
+if [[ -n "${CHECKS_RTL:-}" ]]; then
+    rtl=$CHECKS_RTL
+else
+    rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') || exit 1
+fi
+
+# The good and bad inputs start from one copy, so that a flow run in the meantime changes neither.
+mkdir -p "$build"
+if ! cp "$database" "$build/input.odb"; then
+    echo "FAIL bad-inputs: cannot copy $database"
+    exit 1
+fi
+database=$build/input.odb
+if [[ -f $chains ]]; then
+    cp "$chains" "$build/scan_chains.txt"
+    chains=$build/scan_chains.txt
+fi
+
+cases=("$@")
+if ((${#cases[@]} == 0)); then
+    cases=(xprop xprop-gates slvt clock-tree scan-shift scan-order scan-missing final-floorplan)
+fi
+
+# the chain whose link is changed, and the SLVT share that the swapped database reaches
+scan_chain=3
+slvt_share=36
+
+# one check through make, in a build folder of its own; the caller's make flags stay out of it
+run_check() {
+    local check=$1 folder=$2 input=$3 sources=$4
+    env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make --no-print-directory "check-$check" \
+        CHECKS_BUILD="$folder" CHECKS_DB="$input" CHECKS_RTL="$sources" CHECKS_SCAN_REPORT="$chains" \
+        CHECKS_PARASITICS="$parasitics" CHECKS_THREADS="$threads" > "$folder.log" 2>&1
+}
+
+odb_edit() {
+    local script=$1 output=$2
+    shift 2
+    env BAD_INPUT="$database" BAD_OUTPUT="$output" "$@" openroad -no_init -exit -threads 1 "$script"
+}
+
+rtl_edit() {
+    tclsh tests/checks/edit_rtl.tcl "$@"
+}
+
+# A bad input is made in the case's folder. It sets the check, its input, and what the check must print: for
+# each log, a text that the line holds as written (or nothing) and an expression that it matches. A crash or a
+# failure for another reason has neither, so it does not count.
+make_bad_input() {
+    local name=$1 folder=$2 output
+    case $name in
+        xprop | xprop-gates)
+            check=xprop
+            input=$database
+            mkdir -p "$folder/rtl"
+            sources=""
+            for file in $rtl; do
+                cp "$file" "$folder/rtl/" || return 1
+                sources+="$folder/rtl/$(basename "$file") "
+            done
+            local copy=$folder/rtl
+            if [[ $name == xprop ]]; then
+                echo "BAD INPUT: res_valid left without reset in zalau_result_buffer"
+                rtl_edit "$copy/zalau_result_buffer.sv" "(if \(reset\) begin\n)\s*res_valid <= 1'b0;\n" '\1' || return 1
+                expected=("$folder/bad/xcheck/run.log" "" "^FAIL xcheck: at [0-9.]+ ns, res_valid is x$")
+            else
+                echo "BAD INPUT: the compute reset taken out of every clock gate's enable (design review R6)"
+                rtl_edit "$copy/zalau_fft.sv" '(\.enable\s*\([^()\n]*) \| reset\)' '\1)' 4 || return 1
+                rtl_edit "$copy/zalau_pairing.sv" '(\.enable\s*\([^()\n]*) \| reset\)' '\1)' || return 1
+                rtl_edit "$copy/zalau_result_buffer.sv" '(\.enable\s*\([^()\n]*) \| reset\)' '\1)' || return 1
+                rtl_edit "$copy/zalau_refine.sv" '(assign engine_enable\[engine\] = [^;]*) \| reset;' '\1;' || return 1
+                rtl_edit "$copy/zalau_framer.sv" '(assign busy = [^;]*) \| reset;' '\1;' || return 1
+                rtl_edit "$copy/zalau_peak_search.sv" '(assign busy = [^;]*) \| reset;' '\1;' || return 1
+                expected=("$folder/bad/xcheck/run.log" ""
+                    "^FAIL xcheck: at [0-9.]+ ns, clock gate [^ ]+ has enable [0x] [0-9]+ cycles into the power-up reset$"
+                    "$folder/bad/xcheck/run.log" "clock gate dut.result_buffer.gate has enable "
+                    " cycles into the compute reset with the result buffer full$")
+            fi
+            ;;
+        slvt)
+            check=slvt
+            sources=$rtl
+            input=$folder/slvt.odb
+            odb_edit tests/checks/slvt_swap.tcl "$input" BAD_SHARE=$slvt_share || return 1
+            expected=("$folder/bad/slvt.log" ""
+                "^FAIL slvt: [0-9]+ of [0-9]+ placed cells SLVT \([0-9.]+%, limit 32%\)")
+            ;;
+        clock-tree)
+            check=clock-tree
+            sources=$rtl
+            input=$folder/clock.odb
+            output=$(odb_edit tests/checks/weak_clock_buffer.tcl "$input") || { echo "$output"; return 1; }
+            echo "$output"
+            local buffer mode corner
+            buffer=$(sed -n 's/^WEAK BUFFER //p' <<< "$output")
+            expected=()
+            for mode in func shift; do
+                for corner in SS TT FF; do
+                    expected+=("$folder/bad/clock/$mode-$corner.log" ""
+                        "^FAIL clock-tree $mode/$corner: h?clk: [0-9]+ clock pins over 60 ps"
+                        "$folder/bad/clock/${mode}_$corner.txt" " ps at $buffer/Y (repeater)" "^slew [0-9.]+ ps at ")
+                done
+            done
+            ;;
+        scan-shift | scan-order | scan-missing)
+            check=scan-shift
+            sources=$rtl
+            input=$folder/scan.odb
+            local change=cut length first first_name second second_name
+            [[ $name == scan-order ]] && change=swap
+            [[ $name == scan-missing ]] && change=remove
+            output=$(odb_edit tests/checks/scan_link.tcl "$input" BAD_CHAINS="$chains" BAD_CHAIN=$scan_chain \
+                BAD_CHANGE=$change) || { echo "$output"; return 1; }
+            echo "$output"
+            length=$(sed -n 's/^CHAIN LENGTH //p' <<< "$output")
+            read -r first first_name <<< "$(sed -n 's/^FLOP //p' <<< "$output" | sed -n 1p)"
+            read -r second second_name <<< "$(sed -n 's/^FLOP //p' <<< "$output" | sed -n 2p)"
+            local prefix="^FAIL scan-shift: chain $scan_chain:"
+            if [[ $change == cut ]]; then
+                expected=("$folder/bad/scan/run.log" ""
+                    "$prefix $length flops in the report \(inverts [01]\), $((length - 1)) shift cycles measured")
+            elif [[ $change == swap ]]; then
+                expected=("$folder/bad/scan/run.log" "flop $first of $length, $first_name, "
+                    "$prefix flop $first of $length, .+, holds the bits of flop $second$"
+                    "$folder/bad/scan/run.log" "flop $second of $length, $second_name, "
+                    "$prefix flop $second of $length, .+, holds the bits of flop $first$")
+            else
+                expected=("$folder/bad/scan/flops.log" "flop $first of $length, $first_name, "
+                    "$prefix flop $first of $length, .+, is not in the netlist$")
+            fi
+            ;;
+        final-floorplan)
+            check=final-floorplan
+            sources=$rtl
+            input=$folder/floorplan.odb
+            output=$(odb_edit tests/checks/turn_macro.tcl "$input" BAD_MACRO=sample_banks) || { echo "$output"; return 1; }
+            echo "$output"
+            local macro
+            macro=$(sed -n 's/^TURNED MACRO //p' <<< "$output")
+            expected=("$folder/bad/floorplan.log" "    $macro has its pins "
+                "has its pins (east|west), away from its [0-9]+ cells")
+            ;;
+        *)
+            echo "BAD INPUT NOT MADE: no case $name"
+            return 1
+            ;;
+    esac
+}
+
+find_line() {
+    local log=$1 text=$2 pattern=$3
+    [[ -f $log ]] || return 0
+    grep -F -- "$text" "$log" | grep -E -m 1 -- "$pattern"
+}
+
+first_fault() {
+    grep -h -m 1 '^FAIL ' "$@" 2> /dev/null | head -1
+}
+
+failed_cases=()
+for name in "${cases[@]}"; do
+    folder=$build/$name
+    rm -rf "$folder"
+    mkdir -p "$folder"
+    check=""
+    input=""
+    sources=""
+    expected=()
+
+    if ! make_bad_input "$name" "$folder" > "$folder/make.log" 2>&1; then
+        echo "bad-inputs $name: NOT MADE, $(grep -m 1 'BAD INPUT NOT MADE' "$folder/make.log" || tail -1 "$folder/make.log")"
+        failed_cases+=("$name")
+        continue
+    fi
+    fault=$(grep -m 1 '^BAD INPUT: ' "$folder/make.log")
+    fault=${fault#BAD INPUT: }
+
+    # the bad input
+    start=$SECONDS
+    run_check "$check" "$folder/bad" "$input" "$sources"
+    status=$?
+    bad_seconds=$((SECONDS - start))
+    missing=""
+    shown=""
+    for ((index = 0; index < ${#expected[@]}; index += 3)); do
+        line=$(find_line "${expected[@]:index:3}")
+        if [[ -z $line ]]; then
+            missing="/${expected[index + 2]}/ in ${expected[index]}"
+            break
+        fi
+        [[ -z $shown ]] && shown=$line
+    done
+    if ((status == 0)); then
+        verdict="MISSED, the check passed: $(grep -h -m 1 '^PASS ' "$folder/bad.log")"
+    elif [[ -n $missing ]]; then
+        verdict="WRONG REASON, no line $missing; it printed: $(first_fault "$folder/bad.log")"
+    else
+        verdict="rejected as expected: $(sed 's/^ *//' <<< "$shown")"
+    fi
+
+    # the same check on the unmodified input where asked for; the fault's lines must not appear there
+    good=""
+    if [[ " $good_checks " == *" $check "* || " $good_checks " == *" all "* ]]; then
+        start=$SECONDS
+        run_check "$check" "$folder/good" "$database" "$rtl"
+        good_status=$?
+        good_seconds=$((SECONDS - start))
+        if ((good_status == 0)); then
+            good="; good input passed (${good_seconds} s)"
+        else
+            good="; good input failed too (${good_seconds} s): $(first_fault "$folder/good.log")"
+        fi
+        for ((index = 0; index < ${#expected[@]}; index += 3)); do
+            log=${expected[index]/"$folder/bad/"/"$folder/good/"}
+            if [[ $verdict == rejected* && -n $(find_line "$log" "${expected[@]:index + 1:2}") ]]; then
+                verdict="NOT SPECIFIC, the good input prints the same fault in $log"
+            fi
+        done
+    fi
+
+    echo "bad-inputs $name: $verdict (${bad_seconds} s); fault: $fault$good"
+    [[ $verdict == rejected* ]] || failed_cases+=("$name")
+done
+
+if ((${#failed_cases[@]})); then
+    echo "FAIL bad-inputs: ${#failed_cases[@]} of ${#cases[@]} cases not rejected for their fault: ${failed_cases[*]}"
+    exit 1
+fi
+echo "PASS bad-inputs: all ${#cases[@]} cases rejected for their fault"
