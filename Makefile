@@ -26,7 +26,7 @@ SDC := $(sort $(wildcard constraints/*.sdc constraints/*/*.sdc))
 
 .DEFAULT_GOAL := flow
 .DELETE_ON_ERROR:
-.PHONY: flow synth floorplan macros pins taps pdn global-place detail-place cts global-route detail-route final gds \
+.PHONY: flow synth floorplan macros pins taps pdn global-place detail-place cts global-route detail-route eco final gds \
 	timing picture check-floorplan early times clean-flow FORCE
 
 flow: detail-place picture
@@ -41,6 +41,7 @@ detail-place: $(OUT)/3_3_detail_place.odb
 cts: $(OUT)/4_1_cts.odb
 global-route: $(OUT)/5_1_global_route.odb
 detail-route: $(OUT)/5_2_detail_route.odb
+eco: $(OUT)/5_3_eco.odb
 final: $(OUT)/6_final.odb
 gds: $(OUT)/6_final.gds
 timing: $(OUT)/reports/timing_final_func.txt $(OUT)/reports/timing_final_shift.txt
@@ -134,8 +135,15 @@ $(OUT)/stamps/5_2_detail_route: $(OUT)/5_1_global_route.odb flow/lib/detail_rout
 $(OUT)/5_2_detail_route.odb: $(OUT)/stamps/5_2_detail_route
 	$(call run,5_2_detail_route,$(OPENROAD) flow/lib/detail_route.tcl)
 
+# clock slew on the extracted wires, mended by an ECO that routes the touched nets again
+$(OUT)/stamps/5_3_eco: $(OUT)/5_2_detail_route.odb flow/lib/eco.tcl flow/lib/timing.tcl flow/$(BLOCK)/clock.tcl $(COMMON) $(SDC) FORCE
+	$(call stamp)
+$(OUT)/5_3_eco.odb: $(OUT)/stamps/5_3_eco
+	$(call run,5_3_eco_measure,env ECO_STEP=measure $(OPENROAD) flow/lib/eco.tcl)
+	$(call run,5_3_eco,env ECO_STEP=repair $(OPENROAD) flow/lib/eco.tcl)
+
 # fill, the final database, its DEF and netlist, and the extracted wires
-$(OUT)/stamps/6_final: $(OUT)/5_2_detail_route.odb flow/lib/final.tcl $(COMMON) FORCE
+$(OUT)/stamps/6_final: $(OUT)/5_3_eco.odb flow/lib/final.tcl $(COMMON) FORCE
 	$(call stamp)
 $(OUT)/6_final.odb: $(OUT)/stamps/6_final
 	$(call run,6_final,$(OPENROAD) flow/lib/final.tcl)

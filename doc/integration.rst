@@ -162,42 +162,40 @@ before the block is accepted.
 Hand-off views
 ==============
 
-None of the hand-off views has been built yet. The flow runs from a clean checkout through detailed placement, and no
-clock tree, routing, final database, GDS, power or drop run exists.
+``make views`` builds the hand-off views from the final database into build/zalau_dce/views/, after the flow to the
+GDS where that has not run. Each view is rebuilt only when the content of its inputs changes.
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - File
      - Contents
-     - State
    * - GDS
-     - layout with the kit cells and the SRAM macros merged
-     - not built, since ``make gds`` needs routing and the final stage, which have not run
+     - ``zalau_dce.gds``
+     - the layout with the kit cells merged; the memories' cells are empty, since the kit ships no layout for them
    * - LEF
-     - abstract with pins, the power pins on M9 and the obstructions, none on M1 to M5 in the keep-out
-     - not built, and no make target yet
+     - ``zalau_dce.lef``
+     - abstract with the signal pins, the power pins on M9 and obstructions bloated from the layout's shapes by ten
+       pitches; the keep-out is open on M1 to M5, where only M6 to M9 straps cross it
    * - Liberty
-     - timing model at each sign-off corner, SS and FF
-     - not built, and no make target yet
+     - ``zalau_dce_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - timing models, each written in an OpenROAD session with that corner alone, from the func constraints without
+       their driving cells, so that no arc counts the port's driver; ``write_timing_model`` leaves out the
+       constraints' derates, so the chip applies its own to the block's arcs
    * - netlist
-     - final Verilog netlist with scan stitched
-     - not built, since the final stage that writes it has not run
+     - ``zalau_dce.v``
+     - the final Verilog netlist with the scan chains stitched, without supply pins, fill or taps
    * - SPEF
-     - extracted parasitics at each corner
-     - not built, since the final stage that writes it has not run
+     - ``zalau_dce.spef``
+     - wires extracted with the kit's rules; one set serves every corner
    * - SDC
-     - constraints for modes ``func`` and ``shift``
-     - the constraints that the flow reads are in constraints/, by mode and shared between them, with no hand-off
-       copy for the final netlist yet
+     - ``zalau_dce.sdc``
+     - the func constraints as read on the final layout and written out, with the port budgets' reference registers
+       fixed to this layout; the shift constraints are in constraints/shift/
 
-``make flow`` now runs synthesis, the floorplan with the scan flops swapped in, macro and pin placement, taps, the
-power grid, global placement and detailed placement with setup repair, one database a stage under build/zalau_dce/.
-It writes the synthesised netlist, the DEF of the detailed placement, reports of the outline and of timing at detailed
-placement, and the layout picture. The scan chains are not stitched yet, so ``scan_out`` stays tied low. Timing at
-this stage rests on ideal clocks, placement wire estimates and the typical-only SRAM views, so it is an estimate, and
-runs/runs.rst gives its figures. Make also names the later stages (clock tree, routing, the final database with its
-DEF, netlist and SPEF, GDS and final timing), but none of them has run.
+``make power-views`` writes, under build/views/power/, run-time copies of the five memory views without internal
+power and leakage, which the sign-off run's power and drop checks read so that each memory counts 1.2 mW alone.
 
 The SRAM macros are the kit's ``fakeram7`` and ``fakeregfile`` parts, so the chip needs their own views. Their timing
 and power views are typical only, and figures taken from them are estimates.

@@ -1,6 +1,6 @@
 source flow/lib/stage.tcl
 
-open_stage 5_2_detail_route
+open_stage 5_3_eco
 
 # every gap in the rows is filled after routing
 set fillers [concat {*}[lmap flavour $flavours { lmap cell $fill_cells { kit_cell $cell $flavour } }]]
