@@ -4,15 +4,19 @@ source flow/lib/timing.tcl
 # Clock slew on the routed layout. The tree is built and repaired on estimates, and a net whose extracted wires still
 # give a clock pin more than the ECO's limit gets its driver upsized or, at the top of its list, a copy of its driver
 # for the half of its loads that lies further off. Only the touched nets are routed again.
-# Extraction drops the router's patches from the database, so the nets are found in a session of their own
-# (ECO_STEP=measure, which writes them to reports/eco_nets.txt) and mended in another (ECO_STEP=repair).
+# Hold is then repaired on the same extracted wires, where an endpoint misses it at any corner.
+# Extraction drops the router's patches from the database, so the wires are extracted in a session of their own
+# (ECO_STEP=measure, which writes the slow nets to reports/eco_nets.txt and the wires to reports/eco_measure.spef)
+# and mended in another (ECO_STEP=repair).
 open_stage_corners 5_2_detail_route
 set ::clock_tree_built 1
 read_flow_constraints
 set_propagated_clock [all_clocks]
 
 # The SDC's limit is 60 ps; the project's clock-tree check reads the same extraction, and the ECO leaves 2 ps.
+# Hold is repaired to 3 ps, since sign-off reads the same extraction with its own timer.
 set eco_clock_slew_limit 58.0
+set eco_hold_margin 3.0
 
 # The timer reads extracted wires only from a SPEF.
 proc extract {} {
@@ -75,12 +79,18 @@ foreach line [split [string trim [read $channel]] \n] {
 }
 close $channel
 
+foreach corner $corners {
+    read_spef -corner $corner $out/reports/eco_measure.spef
+}
+set hold_wns [tcl::mathfunc::min {*}[lmap corner $corners { sta::worst_slack -corner $corner -min }]]
+puts [format "eco: %d clock nets to mend, hold WNS %.1f ps on the extracted wires" [dict size $slow] $hold_wns]
+
 set touched {}
-if {[dict size $slow]} {
+set moved {}
+if {[dict size $slow] || $hold_wns < $eco_hold_margin} {
     set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
     set_global_routing_layer_adjustment $route_signal_layers $route_adjustment
     global_route -start_incremental
-    set moved {}
     dict for {name worst} $slow {
         set net [[block_db] findNet $name]
         set driver [net_driver $net]
@@ -126,6 +136,18 @@ if {[dict size $slow]} {
         puts [format "eco: %s split, %d of its %d loads to %s" $name [llength $far] [llength $loads] clkbuf_eco_$index]
     }
 
+    # hold, with the cells that the repair adds found by name
+    set existing {}
+    foreach inst [[block_db] getInsts] {
+        dict set existing [$inst getName] 1
+    }
+    repair_timing -hold -hold_margin $eco_hold_margin -max_utilization 80
+    foreach inst [[block_db] getInsts] {
+        if {![dict exists $existing [$inst getName]]} {
+            lappend moved $inst
+        }
+    }
+
     # Only the new and resized cells move in legalisation; the others keep their places and wires.
     set locked {}
     foreach inst [[block_db] getInsts] {
@@ -156,6 +178,6 @@ if {[dict size $slow]} {
     check_supplies
 }
 
-puts "eco: [dict size $slow] clock nets mended, [llength $touched] nets routed again"
+puts "eco: [dict size $slow] clock nets mended, [llength $moved] cells added or resized, [llength $touched] nets routed again"
 
 save_stage 5_3_eco
