@@ -15,7 +15,7 @@ CHECKS_OPENROAD := openroad -no_init -exit
 CHECKS_CLOCK := $(CHECKS_BUILD)/clock
 CHECKS_SCAN := $(CHECKS_BUILD)/scan
 CHECKS_CLOCK_SESSIONS := $(foreach mode,$(CHECKS_MODES),$(foreach corner,$(CHECKS_CORNERS),clock-tree-$(mode)-$(corner)))
-SIGNOFF_OWN := xprop slvt clock-tree scan-shift final-floorplan
+SIGNOFF_OWN := xprop slvt clock-tree scan-shift final-floorplan recurrences
 
 .PHONY: signoff-own $(addprefix check-,$(SIGNOFF_OWN)) $(CHECKS_CLOCK_SESSIONS)
 
@@ -77,3 +77,14 @@ check-scan-shift:
 check-final-floorplan:
 	@$(CHECKS_RUN) floorplan $(CHECKS_BUILD)/floorplan.log env CHECK_INPUT=$(CHECKS_DB) \
 		$(CHECKS_OPENROAD) -threads $(CHECKS_THREADS) scripts/check_floorplan.tcl
+
+# setup slack of every one-cycle recurrence at SS in func, on parasitics of its own
+CHECKS_RECURRENCES := $(CHECKS_BUILD)/recurrences
+
+check-recurrences:
+	$(call checks_step,recurrences,$(CHECKS_RECURRENCES)/parasitics.log,env BLOCK=$(BLOCK) FLOW_OUT=$(CHECKS_RECURRENCES) \
+		CHECK_INPUT=$(CHECKS_DB) CHECK_SPEF=$(CHECKS_RECURRENCES)/parasitics.spef CHECK_PARASITICS=$(CHECKS_PARASITICS) \
+		$(CHECKS_OPENROAD) -threads $(CHECKS_THREADS) scripts/checks/clock_parasitics.tcl)
+	@$(CHECKS_RUN) recurrences $(CHECKS_RECURRENCES)/run.log env BLOCK=$(BLOCK) FLOW_OUT=$(CHECKS_RECURRENCES) \
+		CHECK_INPUT=$(CHECKS_DB) CHECK_SPEF=$(CHECKS_RECURRENCES)/parasitics.spef \
+		$(CHECKS_OPENROAD) -threads $(CHECKS_THREADS) scripts/checks/recurrences.tcl

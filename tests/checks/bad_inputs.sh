@@ -32,7 +32,7 @@ fi
 
 cases=("$@")
 if ((${#cases[@]} == 0)); then
-    cases=(xprop xprop-gates slvt clock-tree scan-shift scan-order scan-missing final-floorplan)
+    cases=(xprop xprop-gates slvt clock-tree scan-shift scan-order scan-missing final-floorplan recurrences)
 fi
 
 # the chain whose link is changed, and the SLVT share that the swapped database reaches
@@ -153,6 +153,59 @@ make_bad_input() {
             macro=$(sed -n 's/^TURNED MACRO //p' <<< "$output")
             expected=("$folder/bad/floorplan.log" "    $macro has its pins "
                 "has its pins (east|west), away from its [0-9]+ cells")
+            ;;
+        recurrences)
+            check=recurrences
+            sources=$rtl
+            input=$folder/recurrences.odb
+            # A chain of hold buffers goes in front of the data pin of one of the pairing's best-cost registers,
+            # so that this recurrence alone misses the cycle. The new nets have no wires, so the check's
+            # extraction gives them no parasitics.
+            cat > "$folder/slow_loop.tcl" << 'EOF'
+read_db $::env(BAD_INPUT)
+set db [ord::get_db]
+set block [ord::get_db_block]
+set stages 4
+
+set registers [lsort [lmap inst [$block getInsts] {
+    expr {[regexp {^pairing\.best_cost\\?\[0\\?\]} [$inst getName]] ? [$inst getName] : [continue]}
+}]]
+set master [$db findMaster HB4xp67_ASAP7_75t_R]
+if {![llength $registers] || $master eq "NULL"} {
+    puts "BAD INPUT NOT MADE: no register pairing.best_cost\[0\] or no cell HB4xp67_ASAP7_75t_R"
+    exit 1
+}
+set register [$block findInst [lindex $registers 0]]
+set data [$register findITerm D]
+set net [$data getNet]
+lassign [$register getLocation] x y
+$data disconnect
+for {set stage 0} {$stage < $stages} {incr stage} {
+    set buffer [odb::dbInst_create $block $master bad_input_delay_$stage]
+    set output [odb::dbNet_create $block bad_input_delay_net_$stage]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net $output
+}
+$data connect $net
+
+write_db $::env(BAD_OUTPUT)
+set name [string map {\\ ""} [$register getName]]
+puts "BAD INPUT: $stages hold buffers HB4xp67_ASAP7_75t_R in front of $name/D"
+puts "SLOW REGISTER $name"
+EOF
+            output=$(odb_edit "$folder/slow_loop.tcl" "$input") || { echo "$output"; return 1; }
+            echo "$output"
+            local register
+            register=$(sed -n 's/^SLOW REGISTER //p' <<< "$output")
+            expected=("$folder/bad/recurrences/run.log" ""
+                "^FAIL recurrences: [0-9]+ of [0-9]+ one-cycle recurrences fail at SS with OCV, worst slack -[0-9.]+ ps"
+                "$folder/bad/recurrences/run.log" " to $register/D"
+                "^    pairing best-cost compare and select: slack -[0-9.]+ ps from "
+                "$folder/bad/recurrences/recurrences.txt" " to $register/D"
+                "^pairing best-cost compare and select: [0-9]+ registers, .* worst slack -[0-9.]+ ps")
             ;;
         *)
             echo "BAD INPUT NOT MADE: no case $name"
