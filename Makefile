@@ -135,7 +135,7 @@ $(OUT)/stamps/5_2_detail_route: $(OUT)/5_1_global_route.odb flow/lib/detail_rout
 $(OUT)/5_2_detail_route.odb: $(OUT)/stamps/5_2_detail_route
 	$(call run,5_2_detail_route,$(OPENROAD) flow/lib/detail_route.tcl)
 
-# clock slew on the extracted wires, mended by an ECO that routes the touched nets again
+# clock slew and hold on the extracted wires, mended by an ECO whose cells are then routed in with the rest
 $(OUT)/stamps/5_3_eco: $(OUT)/5_2_detail_route.odb flow/lib/eco.tcl flow/lib/timing.tcl flow/$(BLOCK)/clock.tcl $(COMMON) $(SDC) FORCE
 	$(call stamp)
 $(OUT)/5_3_eco.odb: $(OUT)/stamps/5_3_eco

@@ -3,7 +3,7 @@ source flow/lib/timing.tcl
 
 # Clock slew on the routed layout. The tree is built and repaired on estimates, and a net whose extracted wires still
 # give a clock pin more than the ECO's limit gets its driver upsized or, at the top of its list, a copy of its driver
-# for the half of its loads that lies further off. Only the touched nets are routed again.
+# for the half of its loads that lies further off.
 # Hold is then repaired on the same extracted wires, where an endpoint misses it at any corner.
 # Extraction drops the router's patches from the database, so the wires are extracted in a session of their own
 # (ECO_STEP=measure, which writes the slow nets to reports/eco_nets.txt and the wires to reports/eco_measure.spef)
@@ -167,17 +167,19 @@ if {[dict size $slow] || $hold_wns < $eco_hold_margin} {
         }
     }
     set touched [lsort -unique $touched]
-    foreach net $touched {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
     global_route -end_incremental
+
+    # A detailed route of the touched nets alone stopped on a pin that it left without access (DRT-1231 on an
+    # untouched scan enable pin, run route-3), so every signal wire is routed again on the global route's guides.
+    foreach net [[block_db] getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+    }
     detailed_route -output_drc $out/reports/drc_eco.rpt -verbose 1
     global_connect
     check_supplies
 }
 
-puts "eco: [dict size $slow] clock nets mended, [llength $moved] cells added or resized, [llength $touched] nets routed again"
+puts "eco: [dict size $slow] clock nets mended, [llength $moved] cells added or resized, [llength $touched] nets touched"
 
 save_stage 5_3_eco
