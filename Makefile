@@ -147,7 +147,9 @@ $(OUT)/stamps/6_final: $(OUT)/5_3_eco.odb flow/lib/final.tcl $(COMMON) FORCE
 	$(call stamp)
 $(OUT)/6_final.odb: $(OUT)/stamps/6_final
 	$(call run,6_final,$(OPENROAD) flow/lib/final.tcl)
+# written by the final stage; the empty recipe makes make read their new dates
 $(OUT)/6_final.def $(OUT)/6_final.v $(OUT)/6_final.spef: $(OUT)/6_final.odb
+	@:
 
 $(OUT)/6_final.gds: $(OUT)/6_final.def flow/lib/stream.tcl flow/lib/stream.py $(SETTINGS)
 	$(call run,6_stream,tclsh flow/lib/stream.tcl)
