@@ -721,7 +721,10 @@ Timing
 
 The one-cycle recurrences are the engines' complex accumulators and phase accumulators, the pairing's running
 best-cost compare and select with its mask, and the peak search's top-three list. They stay one cycle, and no register
-is moved across them. Synthesis does not retime.
+is moved across them. Synthesis does not retime. Other registers that feed themselves within one cycle are the Newton
+step's accumulator halves with its division flag, the candidate frequency update, the transform's last delay of one
+and the pairing's weaker-power select. ``make check-recurrences`` times all ten at SS with the func constraints'
+derates on the extracted wires and fails on a negative slack.
 
 Everything else is pipelined for 888.889 ps at SS. The period less 27 ps of uncertainty, about 45 ps of OCV derate and
 about 115 ps of clock-to-output, setup and skew leaves about 700 ps of logic between flops. SRAM outputs take about 240

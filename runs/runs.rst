@@ -4,8 +4,9 @@ Runs
 
 Every figure below comes from the run named in the first column, on the commit in the second. Timing is func at SS
 (0.63 V, 100 C) with 27 ps setup uncertainty, 5% derates on cells and nets and 10% on the memories, scan flops and
-clock gates in, ideal clocks and placement wire estimates. It rests on the memories' typical-only views, so every slack
-here is an estimate. Hold and overflow come from run route-1, a trial through global routing; no run has been routed in detail yet.
+clock gates in. Up to place-4 the clocks are ideal and the wires estimated from placement; route-1 and cts-40 give the
+global route's estimate with the built tree; route-2 and later give sign-off's figures on the extracted layout, hold
+at the worse of SS and FF. Every slack rests on the memories' typical-only views, so it is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -100,6 +101,37 @@ here is an estimate. Hold and overflow come from run route-1, a trial through gl
      - not run
      - 83,050
      - 
+   * - route-2
+     - ea3c246 (RTL of 4063595)
+     - detailed route, final, GDS (first routed run)
+     - +10.6 (sign-off, extracted)
+     - 0
+     - +1.6 FF (sign-off)
+     - 0
+     - 0 (sign-off, 52 windows)
+     - 70,702
+     - 10,005
+   * - cts-40
+     - e3f5212 (RTL of 4063595)
+     - clock tree and global route on route-2's placement (trial)
+     - +4.0 (global route)
+     - 0
+     - +15.1 SS, +5.0 FF (global route)
+     - 0
+     - not run
+     - 
+     - 
+   * - route-3
+     - d101323 (RTL of 4063595)
+     - whole flow with the ECO, GDS, views, whole sign-off run
+     - +6.0 (sign-off, extracted)
+     - 0
+     - +1.95 FF (sign-off)
+     - 0
+     - 0 (sign-off, 52 windows)
+     - 70,792
+     - 10,004
 The cell counts of the synthesis runs are Yosys's, with buffers and ties. Those of the placement runs exclude the
 memories and the tap cells (3,963 and 3,974). Records: trial_synthesis.rst (synth-e1 to synth-e3), placement.rst (place-1 to
-place-3), rtl_timing.rst (place-4), route_trial.rst (route-1).
+place-3), rtl_timing.rst (place-4), route_trial.rst (route-1), route_first.rst (route-2 and cts-40), signoff_first.rst (route-3), checks_first.rst (the own checks on route-2). From route-2 on,
+the cell count is sign-off's placed_cells and the area its cell_area_um2 (fill, decap and taps excluded).

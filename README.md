@@ -6,7 +6,7 @@ strongest peaks of each, refines their frequencies by a Newton step, pairs them 
 Doppler-folding hypotheses against the pixel above, and sends one 128-bit result. It runs at 1.125 GHz with an AHB-Lite
 register port at 400 MHz, and is hardened flat on ASAP7 as the level `zalau_dce` with nine SRAM macros.
 
-![Placed layout, run place-4](runs/layout_placed.png)
+![Routed layout, run route-3: memories in blue, M4 to M7 wires, the keep-out hatched](runs/layout_routed.png)
 
 The specification is doc/plan.rst, the ports and registers are in doc/interface.rst, the review findings with their
 fixes and tests are in doc/design_review.rst, and doc/integration.rst gives the integration notes.
@@ -15,35 +15,48 @@ fixes and tests are in doc/design_review.rst, and doc/integration.rst gives the 
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput | 1,024 cycles per pixel | 1,024 (`FIGURE cycles_per_pixel`) | bench workload, 4063595 |
+| throughput | 1,024 cycles per pixel | 1,024 (`bench_cycles_per_pixel`) | route-3 sign-off, d101323 |
 | refinement engines | 1 to 3 after trial synthesis | 1 (nearest the planned 49,000 cells) | synth-e1 to synth-e3, dffcfe1 |
-| placed cells | about 49,000 | 65,840 (taps and memories excluded) | place-4, 4063595 |
-| setup, func at SS | WNS >= 0 at sign-off; at placement no worse than -44 ps | +36.3 ps WNS, 0 TNS at detailed placement (estimate: ideal clocks, typical-only SRAM views) | place-4, 4063595 |
-| hold at SS and FF | >= 0 | +11.9 ps at SS, +5.0 ps at FF after global route, on the RTL of fe7d00a (estimate, trial) | route-1, 210726c |
-| outline | 1.5:1 at 53% starting utilisation | 191.59 x 127.71 um, 1.500:1, 52.96% (not frozen) | place-4, 4063595 |
-| keep-out | 20 x 20 um south-east, no cells, no M1 to M5 | placement blockage and M1 to M5 obstructions, held by the floorplan check | place-4, 4063595 |
-| SLVT share | at most 32% of cells | 10.3% | place-4, 4063595 |
-| layers | signals M1 to M7, power on M8 and M9 | global route on M1 to M7 without overflow; no detailed route yet | route-1, 210726c |
-| static IR drop | at most 3% per rail | not run | |
-| clock slew | at most 60 ps at every clock pin, built at SS | 55.1 ps worst at SS, about 300 ps insertion, after the tree (trial, old RTL) | route-1, 210726c |
-| mutants | sign-off bars | passed | signoff --only mutants, 4063595 |
-| coverage | 90% of lines and branches | passed (the generated cosine table excluded, with its reason) | signoff --only coverage, 4063595 |
+| placed cells | about 49,000 | 70,792 (taps, fill and memories excluded), 10,004 um2 | route-3 sign-off, d101323 |
+| setup, func at SS | WNS >= 0 | +6.0 ps (estimate: typical-only SRAM views) | route-3 sign-off, d101323 |
+| hold at SS and FF | >= 0 | +17.1 ps at SS, +1.95 ps at FF, func and shift (estimate) | route-3 sign-off, d101323 |
+| outline | 1.5:1 at 53% starting utilisation, fixed at RTL freeze | 191.592 x 127.710 um (1.5002:1, 24,468.2 um2), 52.96% at the start, 54.0% routed; fixed | route-3, d101323 |
+| ports | samples west, results east, AHB-Lite north | as specified, held by the floorplan check | route-3 own checks, d101323 |
+| keep-out | 20 x 20 um south-east, no cells, no routing on M1 to M5 | clear of cells, pins and M1 to M5 shapes | route-3 own checks, d101323 |
+| SLVT share | at most 32% of cells | 10.15% | route-3 own checks, d101323 |
+| layers | signals M1 to M7, power on M8 and M9 | signals on M2 to M7, M8 and M9 VDD and VSS only; 0 router violations, DRC and LVS passed | route-3 sign-off and own checks, d101323 |
+| clock slew | at most 60 ps at every clock-tree pin, built at SS | under 60 ps at every pin in func and shift at SS, TT and FF (50.5 ps worst on the extracted wires before the ECO) | route-3 own checks, d101323 |
+| one-cycle recurrences | non-negative slack at SS with OCV | all ten met, worst +47.7 ps (Newton step) (estimate) | route-3 own checks, d101323 |
+| power | with 1.2 mW for each SRAM | 39.43 mW at TT on the workload, of which the memories 10.81 mW (9 x 1.2) | route-3 sign-off, d101323 |
+| static IR drop | at most 3% per rail | VSS 4.57%, VDD 3.33%: missed, in signoff/pending | route-3 sign-off, d101323 |
+| equivalence | no register moved across a recurrence | final against synthesised netlist proved; final against RTL open (signoff/pending) | route-3 sign-off, d101323 |
+| mutants, coverage | sign-off bars, 90% of lines and branches | passed (the generated cosine table excluded, with its reason) | route-3 sign-off, d101323 |
 
 ## Status
 
-Closed: the full RTL at one engine with all nine macros, the bit-exact model and its self-test, the top-level bench
-(twelve runs, all passing), mutants and coverage, constraints for both modes, and the flow through detailed placement
-with setup repair. Open: the detailed route, GDS, the hand-off views, the project's own checks on a final database
-and a whole sign-off run. The scan stitch, clock tree and global route stages exist and have run once as a trial on
-older RTL (runs/route_trial.rst). The RTL is not frozen and the outline is not fixed.
-Every open sign-off item stands in signoff/pending with its figure. The design is not signed off.
+The RTL is frozen at the RTL of commit 4063595, and the outline is fixed at 191.592 x 127.710 um (24,468.2 um2, 1.5:1;
+the cells and macros of the frozen netlist at 52.96% of the core outside the keep-out; doc/plan.rst, RTL freeze).
+A later RTL change needs a reason from a report, a review or a failing test.
+
+The design has been taken from the frozen RTL to a routed, filled and streamed layout with a whole sign-off run
+(runs/signoff_first.rst): 25 checks pass, among them timing in both modes at SS, TT and FF, DRC, LVS, routing, power,
+crossings and the gate-level bench, and the project's own checks all pass. Two items stay open: the static drop
+(VSS 4.57% and VDD 3.33% against 3%, at the south-west corner, far from the assumed feed points) and the comparison
+of the final netlist with the RTL (runs/signoff_first.rst gives both). Every open sign-off item stands in signoff/pending with its figure. The design is
+not signed off.
 
 Known weaknesses of the bench: five mutants survive (commit 4063595 and its bench): the pairing's issue condition
 stuck at its round state and bit 3 of the engine's first weighted product stuck at 0 change no output (scratch
 proofs, not committed); the refinement's `stepping` never cleared and its stepped-entry match stuck at 1 change no
 output at one engine and the specified timing; the counters' snapshot load no longer waiting for an idle request makes
 counter reads fresher, which the interface specification allows, so no test can reject it. The window between 100 and
-400 cycles after `rst_n` rises, in which frame-start acceptance begins, is not tested at its edge.
+400 cycles after `rst_n` rises, in which frame-start acceptance begins, is not tested at its edge. The bench no longer
+checks `scan_out`, which the interface specification leaves free in mode func once the chains are stitched.
+
+Known weaknesses of the project's own checks: the four-state check names its nine clock gates in a list, so a gate
+added to the RTL must be added there; it watches the gates' enables, not the gated clocks. The scan shift check shifts
+with `scan_en` high only, assumes one inversion a link, and does not check capture or each flop's clock against its
+chain's. The clock-tree check has no limit on insertion delay and applies the skew limit at the port registers only.
 
 The block is flat, so the sign-off rule on flat timing across a hierarchy does not apply to it.
 
@@ -55,13 +68,18 @@ installed, with the ASAP7 platform of OpenROAD-flow-scripts.
 
 | command | does |
 |---|---|
-| `make test` | the project's test, as CI runs it: sign-off's lock, design, bench, mutants and coverage checks, the flow through global placement, `signoff run --early` on the placed database, and the floorplan check |
+| `make test` | the project's test, as CI runs it: the memories' power views, sign-off's lock, design, bench, mutants and coverage checks, the flow through the clock tree, `signoff run --early` on the placed database, the floorplan check and the bad-input test of the project's own checks |
+| `make signoff` | from a clean checkout: the flow to the GDS, the final timing, the hand-off views, the power views and the routed picture, then `signoff run signoff/zalau_dce.toml` and `make signoff-own`; it fails if either fails |
 | `make bench` | builds the testbench with Verilator and runs its twelve runs |
 | `make cases` | regenerates tests/cases/ from the model |
 | `make tables` | regenerates the cosine and Hann tables in rtl/ |
 | `make model-test` | the model's self-test |
 | `make flow` | synthesis to detailed placement, one database a stage under build/zalau_dce/ |
+| `make gds`, `make timing` | the flow on to the clock tree, global and detailed routing, the clock-slew and hold ECO (`make eco`), fill, extraction, the GDS, and the final timing of each mode at SS and FF |
+| `make views` | the hand-off views under build/zalau_dce/views/: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC |
+| `make power-views` | the memories' Liberty without internal power and leakage, which the power and drop checks read |
+| `make signoff-own` | the project's own checks on the final database: four-state simulation, SLVT share, clock slew at every clock-tree pin in each mode and corner with skew and insertion delay at the registers, scan shift simulation with each flop's place, floorplan, layers and pins |
+| `make check-bad-inputs` | each own check on a copy of its input with one fault put in, which it must reject for that fault |
 | `make check-floorplan` | the floorplan and scan target check on the placed database |
-| `make signoff-own` | the project's own checks on the final database: four-state simulation, SLVT share, clock slew and skew, scan shift simulation, floorplan |
 
 runs/ holds the table of runs and a record of each run that decided something.
