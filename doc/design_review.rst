@@ -129,27 +129,29 @@ has not run on the design.
      - none
      - Not a fault, since the budgets count from the mean clock arrival and about 460 ps remain. Outputs still come
        from flops at the pins.
-     - sign-off timing of the output budgets at SS after routing (planned). The placement runs time them with ideal
-       clocks only.
+     - sign-off timing of the output budgets at SS after routing: met in run route-3 (runs/signoff_first.rst).
    * - R15
      - A clock tree built for 60 ps of slew at TT shows about 91 ps at SS, while the SDC limit holds at every corner.
      - serious
      - The tree is built for 60 ps at SS, and the slew is measured at each clock-tree pin in each corner and mode.
-     - the clock slew script (planned), since no clock tree has been built
+     - ``make check-clock-tree`` (in ``make signoff``): on run route-2 it failed at 63.5 ps on one net's leaf
+       buffers, which led to the split of such nets; on run route-3 every clock-tree pin is under 60 ps in func and
+       shift at SS, TT and FF (runs/checks_first.rst, runs/signoff_first.rst)
    * - R16
      - The SRAM views charge their own clock power and leakage on top of the specified 1.2 mW a macro, and the drop
        run would rest on 29 to 47 mW of SRAM power instead of 10.8 mW.
      - serious
      - The power and drop runs read run-time copies of the SRAM views without internal power and leakage.
-     - the power run, macro power shown as 9 x 1.2 mW (planned)
+     - the power run of run route-3: macro power 10.81 mW, that is 9 x 1.2 mW (runs/signoff_first.rst)
    * - R17
      - The views ask 50 ps of hold against about 30 ps of FF clock-to-output, which costs about 850 hold buffers and
        about 60 ps of setup on the delay macro loops.
      - minor
      - Macro inputs come from flops at the macro, hold buffers are budgeted in the pin-side channels, and the loops
        are budgeted at about 615 ps of logic.
-     - hold at FF and sign-off timing after routing (planned). So far only setup at SS has been timed, at detailed
-       placement with ideal clocks, as an estimate (run place-3).
+     - hold at FF and setup at SS in sign-off timing after routing: met in run route-3 (+1.95 ps and +6.0 ps, an
+       estimate on the typical-only views), with 2,534 hold buffers at the tree and 56 more after it
+       (runs/signoff_first.rst)
    * - S1
      - With the window output filling 16 bits, a full-scale tone grows past the 16-bit butterflies of stage 1 and
        wraps.

@@ -129,9 +129,11 @@ Power
 
 The block has one supply pair, ``VDD`` and ``VSS``, with its pins on M9 straps over the whole area. M8 and M9 carry
 power only, and signals use M1 to M7. The block's static drop is to be held to 3% per rail at the typical corner, from
-the feed points to the cells, on the power of the sustained workload with 1.2 mW for each of the nine SRAM macros. No
-power or drop run has been made yet. The chip's own drop from the package to the feed points comes on top of the
-block's, so the chip grid must be budgeted for it.
+the feed points to the cells, on the power of the sustained workload with 1.2 mW for each of the nine SRAM macros. On
+run route-3 the workload drew 39.43 mW at TT, of which the memories 10.81 mW, and the drop was 4.57% on ``VSS`` and
+3.33% on ``VDD``, worst at the south-west corner, far from the feed points below: the block misses its 3% there
+(runs/signoff_first.rst). The chip's own drop from the package to the feed points comes on top of the block's, so the
+chip grid must be budgeted for it.
 
 The drop run feeds the grid at points that model the receiver's bumps. Each rail is assumed to have a bump on a
 regular 50 um square lattice. The ``VDD`` lattice is centred on the fixed outline of 191.592 x 127.710 um (its points

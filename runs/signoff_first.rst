@@ -74,6 +74,14 @@ Diagnosis and what followed
 slack: the pending row was written for the flow's own shift hold figure, which sign-off does not share; the row went
 and slack passes.
 
+With signoff/pending holding only the two misses below (commit 0aa398a), the whole run was made again on the same
+layout, without ``--record``::
+
+    SIGNOFF OPEN zalau_dce (not signed off): 27 passed; open: rtl, ir; not applicable: frozen, antenna, rebuilt,
+        levels, faults
+
+The record check then compared the run's figures with runs/signoff.csv and passed.
+
 ir: the worst drop lies at the south-west, 32 um from the nearest VSS feed point and 21 um from the nearest VDD one.
 The assumed bump lattice (doc/integration.rst, Power) gives VSS 6 points and VDD 12 on this die, none of VSS in the
 west 48 um, and the M8 and M9 straps at a 21.6 um pitch do not spread the current far enough. The miss stands in

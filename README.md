@@ -39,8 +39,9 @@ the cells and macros of the frozen netlist at 52.96% of the core outside the kee
 A later RTL change needs a reason from a report, a review or a failing test.
 
 The design has been taken from the frozen RTL to a routed, filled and streamed layout with a whole sign-off run
-(runs/signoff_first.rst): 25 checks pass, among them timing in both modes at SS, TT and FF, DRC, LVS, routing, power,
-crossings and the gate-level bench, and the project's own checks all pass. Two items stay open: the static drop
+(runs/signoff_first.rst), whose verdict is SIGNOFF OPEN: 27 checks pass, among them timing in both modes at SS, TT and
+FF, DRC, LVS, routing, power, crossings, equivalence with the synthesised netlist and the gate-level bench, and the
+project's own checks all pass. Two items stay open: the static drop
 (VSS 4.57% and VDD 3.33% against 3%, at the south-west corner, far from the assumed feed points) and the comparison
 of the final netlist with the RTL (runs/signoff_first.rst gives both). Every open sign-off item stands in signoff/pending with its figure. The design is
 not signed off.
