@@ -2,7 +2,7 @@ source flow/lib/stage.tcl
 source flow/lib/timing.tcl
 
 # The func constraints as read on the final layout, at SS and FF as the flow times them. Written out, every query,
-# loop and mean-arrival reference register is resolved, so the file stands without the sign-off tool's helpers.
+# loop and mean-arrival reference register is resolved, so the file stands without the sign-off tool's SDC procedures.
 open_stage_corners 6_final
 foreach corner $corners {
     read_spef -corner $corner $out/6_final.spef
