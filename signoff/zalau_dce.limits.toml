@@ -77,3 +77,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_cycles_per_pixel"
 max = 1024
+
+# fixed outline at RTL freeze: 191.592 x 127.710 um, 1.5:1 at 53% starting utilisation
+[[goal]]
+figure = "die_area_um2"
+max = 24468.3

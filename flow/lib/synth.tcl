@@ -25,6 +25,19 @@ hierarchy -check -top $design
 yosys proc
 flatten
 opt_dff
+
+# Flop arrays and case tables are mapped to flops here, ahead of synth's own memory passes, which would rename the
+# delay-line flops and move a table's index flops behind the table. That would be retiming, which the specification
+# rules out, and the netlist would no longer match the RTL register by register.
+memory_collect
+memory_map
+opt_clean
+
+# The two read-bank delays of the sample banks hold equal values, but the RTL keeps them apart.
+select -set bank_delays w:sample_banks.*_bank_delay* %ci2 {t:$*dff*} %i
+techmap @bank_delays
+select -set bank_delays w:sample_banks.*_bank_delay* %ci2 {t:$_*DFF*} %i
+setattr -set keep 1 @bank_delays
 set memories [lmap master $macro_masters { string cat t: $master }]
 select -set memories {*}$memories {*}[lrepeat [expr {[llength $memories] - 1}] %u]
 setattr -set keep 1 @memories %ci2 {t:$*dff*} %i
