@@ -789,13 +789,24 @@ assumed the planned cell count, far below the one-engine netlist (Units and pipe
 RTL freeze
 ----------
 
-The RTL is frozen as it stands at commit 4063595 (no file under rtl/ has changed since). On the frozen netlist the
+The RTL is frozen as it stands at commit 4063595, with the changes listed below. On the frozen netlist the
 sizing gives a die of 191.592 x 127.710 um (1.5002:1), 24,468.2 um\ :sup:`2`, with a core of 189.432 x 125.550 um
 (23,783.2 um\ :sup:`2`, 23,425.2 um\ :sup:`2` outside the keep-out) and the cells and macros at 52.96% of it
 (9,671.7 um\ :sup:`2` of standard cells with scan flops, 2,733.9 um\ :sup:`2` of macros). The outline is now fixed:
 the floorplan script takes these two sizes from the block's settings and only reports the outline that the
 utilisation would give, so that a drift of the netlist shows. A later RTL change needs a reason from a report, a
 review or a failing test, and is recorded with it.
+
+.. list-table:: RTL changes after the freeze
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - The counter snapshot receiver copies only a request that it has seen low since ``hresetn`` ended, and
+       acknowledges an older one without a copy (one flop, ``request_fresh``).
+     - The bench run reset_crossing found counter reads after ``hresetn`` up to 12.6 ns over the 50 ns age bound
+       with the minimum fabric reset, and 97.6 ns over with a 64-cycle one, because the fabric copied a snapshot
+       taken before or during the reset (Reset behaviour, ``hresetn`` falls during a counter snapshot).
 
 Each macro has its signal pins on M4 along its west long side in R0. M4 runs horizontally, so only R0, MX, MY and R180
 are usable, and all macros stand 16.8 to 42 um tall. A sample or spectrum bank is 42 um tall, a third of the 124.74 um

@@ -56,6 +56,7 @@ KIND_READ_OR_ZERO = 3
 KIND_MASK = 4
 KIND_IDLE = 5
 KIND_RESET = 6
+KIND_SENT_AGE = 7
 BEFORE_STREAMING = 0xFFFF
 
 NOT_SELECTED = 8
@@ -351,6 +352,9 @@ class Case:
                         line["counter"] = COUNTERS.index(address)
                         line["or_zero"] = or_zero
                 lines.append(line)
+                slot += 1
+            elif kind == "sent_age":
+                lines.append(dict(kind=KIND_SENT_AGE, variant=0, address=RESULTS_SENT, data=int(operation[1])))
                 slot += 1
             elif kind == "idle":
                 lines.append(dict(kind=KIND_IDLE, variant=0, address=0, data=operation[1]))
@@ -918,6 +922,16 @@ def reset_release(engines):
             case.idle(400)
         case.read_counters()
         case.idle(200)
+
+    # frame starts in the cycle before, at and after each edge of the acceptance window, which the generator
+    # otherwise keeps clear of
+    for offset in (128, 129, 130, 199, 200, 201):
+        release = case.compute_reset()
+        case.guards.remove((release + FRAME_GUARD[0], release + FRAME_GUARD[1], "frame acceptance after reset"))
+        case.pixel(*three_peak_pixel(generator), frame_start=True, start=release + offset)
+        case.idle(3 * PIXEL)
+        case.read_counters()
+        case.idle(200)
     return case
 
 
@@ -979,6 +993,24 @@ def reset_crossing(engines):
                 case.idle(1300)
             case.read_counters()
             case.idle(200)
+
+    # hresetn across the counter snapshot with a result sent just before it falls. A first fabric reset fixes
+    # the handshake's phase, and the second falls one hclk cycle later in each trial, so that the trials cover
+    # every cycle of a snapshot transfer. The registers hold their reset values apart from enable, which acts
+    # only at a frame start, so the resets change no pixel.
+    case.configure(control=0x3, threshold_up=RESET_REGISTERS[THRESHOLD_UP],
+                   threshold_down=RESET_REGISTERS[THRESHOLD_DOWN], cost_limit=RESET_REGISTERS[COST_LIMIT])
+    case.idle(400)
+    lasts = [case.pixel(probe.up, probe.down, frame_start=number == 0)[1] for number in range(19)]
+    trials = [(offset, FABRIC_RESET_CYCLES, -5) for offset in range(16)] + [(0, 64, 30)]
+    for (offset, length, handshake), last in zip(trials, lasts):
+        second = FABRIC_RESET_CYCLES + 20 + offset
+        fall = last + BACK_TO_BACK_LATENCY - handshake
+        reads = [("read", RESULTS_SENT, 0, 0xFFFFFFFF, False)] + [("sent_age", True)] * 20 + [("sent_age", False)] * 12
+        case.bus([("reset", True, False, FABRIC_RESET_CYCLES, True), ("idle", 20 + offset),
+                  ("reset", True, False, length, True)] + reads, cycle=int(round(fall - HCLK * (second + 1))),
+                 guard=False)
+    case.idle(4 * PIXEL)
     return case
 
 

@@ -182,6 +182,18 @@ module zalau_registers #(
     end
   end
 
+  // A request that is already high when hresetn ends carries a snapshot taken before or during the reset, which can
+  // be older than the read bound. It is acknowledged without a copy, and only a request seen low first is copied.
+  logic request_fresh;
+
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      request_fresh <= 1'b0;
+    end else if (!request_sync) begin
+      request_fresh <= 1'b1;
+    end
+  end
+
   always_ff @(posedge hclk) begin
     if (!hresetn | in_reset_sync) begin
       marker_errors <= 16'd0;
@@ -189,7 +201,7 @@ module zalau_registers #(
       results_dropped <= 16'd0;
       results_sent <= 16'd0;
       config_received <= 1'b0;
-    end else if (request_sync) begin
+    end else if (request_sync & request_fresh) begin
       marker_errors <= snapshot_marker_errors;
       pixels_discarded <= snapshot_pixels_discarded;
       results_dropped <= snapshot_results_dropped;

@@ -16,6 +16,7 @@ module zalau_dce_tb;
   localparam int CYCLES_PER_PIXEL_GOAL = 1024;
   localparam real HCLK_PERIOD_NS = 2.5;
   localparam real RST_N_MINIMUM_NS = 40.0;
+  localparam real COUNTER_AGE_NS = 50.0;
 
   // stimulus line: [63:48] gap, [47:44] operation, [42:40] markers, [31:0] argument or sample
   localparam logic [3:0] OP_SAMPLE = 4'h0;
@@ -32,6 +33,7 @@ module zalau_dce_tb;
   localparam logic [15:0] KIND_MASK = 16'd4;
   localparam logic [15:0] KIND_IDLE = 16'd5;
   localparam logic [15:0] KIND_RESET = 16'd6;
+  localparam logic [15:0] KIND_SENT_AGE = 16'd7;
   localparam logic [15:0] KIND_END = 16'hFFFF;
   localparam logic [15:0] BEFORE_STREAMING = 16'hFFFF;
 
@@ -136,6 +138,20 @@ module zalau_dce_tb;
   int result_index;
   int reads_checked;
   int samples_sent;
+
+  // result handshakes since the last compute reset, each at the rising edge that takes it
+  real handshake_edges [$];
+
+  function automatic int sent_count_at(input real moment);
+    int count;
+    count = 0;
+    foreach (handshake_edges[index]) begin
+      if (handshake_edges[index] <= moment) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
 
   task automatic report_error(input string message);
     error_count++;
@@ -316,6 +332,7 @@ module zalau_dce_tb;
       data = res_data;
       if (rst_n === 1'b0) begin
         low_count++;
+        handshake_edges.delete();
       end else begin
         low_count = 0;
       end
@@ -432,6 +449,7 @@ module zalau_dce_tb;
             end
           end
         end
+        handshake_edges.push_back($realtime + clk_period_ns / 2.0);
         if (result_index < expected_count && stream_cycle < longint'(deadlines[result_index][63:32])) begin
           report_error($sformatf("result %0d sent at cycle %0d, before cycle %0d", result_index, stream_cycle,
                                  deadlines[result_index][63:32]));
@@ -519,6 +537,7 @@ module zalau_dce_tb;
     int final_read;
     bit read_pending;
     bit read_or_zero;
+    bit read_sent_age;
     bit write_pending;
     bit issued;
     bit accepted;
@@ -532,6 +551,9 @@ module zalau_dce_tb;
     logic [3:0] variant;
     logic [31:0] argument;
     logic [31:0] observed;
+    real address_edge;
+    int oldest;
+    int newest;
 
     cycle = 0;
     index = 0;
@@ -541,6 +563,8 @@ module zalau_dce_tb;
     final_step = 0;
     read_pending = 1'b0;
     read_or_zero = 1'b0;
+    read_sent_age = 1'b0;
+    address_edge = 0.0;
     write_pending = 1'b0;
     next_mask = '1;
     read_mask = '1;
@@ -563,7 +587,22 @@ module zalau_dce_tb;
         end
         if (read_pending) begin
           reads_checked++;
-          if (read_or_zero) begin
+          if (read_sent_age) begin
+            oldest = sent_count_at(address_edge - COUNTER_AGE_NS);
+            newest = sent_count_at(address_edge);
+            if (!(read_or_zero && observed === '0)
+                && (observed < 32'(oldest) || observed > 32'(newest) || $isunknown(observed))) begin
+              if (observed < 32'(oldest)) begin
+                report_error($sformatf("read 0x%h returned %0d, a count last valid %0.3f ns before its address phase, over the %0.0f ns bound by %0.3f ns (counts %0d to %0d allowed)",
+                                       read_address, observed, address_edge - handshake_edges[observed],
+                                       COUNTER_AGE_NS, address_edge - handshake_edges[observed] - COUNTER_AGE_NS,
+                                       oldest, newest));
+              end else begin
+                report_error($sformatf("read 0x%h returned 0x%h, outside the counts %0d to %0d of the last %0.0f ns",
+                                       read_address, observed, oldest, newest, COUNTER_AGE_NS));
+              end
+            end
+          end else if (read_or_zero) begin
             if (observed !== read_expected && observed !== '0) begin
               report_error($sformatf("read 0x%h returned 0x%h, expected 0x%h or zero", read_address, observed,
                                      read_expected));
@@ -621,7 +660,7 @@ module zalau_dce_tb;
         variant = entry[47:44];
         argument = entry[31:0];
         case (kind)
-          KIND_WRITE, KIND_READ, KIND_READ_OR_ZERO: begin
+          KIND_WRITE, KIND_READ, KIND_READ_OR_ZERO, KIND_SENT_AGE: begin
             issued = 1'b1;
             hsel = !variant[3];
             htrans = variant[2] ? 2'b01 : 2'b10;
@@ -636,7 +675,9 @@ module zalau_dce_tb;
             end
             if (accepted && kind != KIND_WRITE) begin
               read_pending = 1'b1;
-              read_or_zero = (kind == KIND_READ_OR_ZERO);
+              read_or_zero = (kind == KIND_READ_OR_ZERO) || (kind == KIND_SENT_AGE && argument[0]);
+              read_sent_age = (kind == KIND_SENT_AGE);
+              address_edge = $realtime + HCLK_PERIOD_NS / 2.0;
               read_expected = argument;
               read_mask = next_mask;
               read_address = entry[43:32];
@@ -700,6 +741,7 @@ module zalau_dce_tb;
             haddr = (final_read == 0) ? ADDRESS_STATUS : ADDRESS_MARKER_ERRORS + 12'(4 * (final_read - 1));
             read_pending = 1'b1;
             read_or_zero = 1'b0;
+            read_sent_age = 1'b0;
             read_expected = (final_read == 0) ? STATUS_IDLE : counters[final_read - 1];
             read_mask = '1;
             read_address = haddr;
