@@ -20,7 +20,9 @@ export FLOW_INC := $(DESIGN_INC)
 
 OPENROAD := openroad -no_init -exit -threads $(THREADS)
 YOSYS := yosys -q
-SETTINGS := flow/lib/kit.tcl flow/$(BLOCK)/setup.tcl
+KIT_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+KIT_VIEWS := $(foreach flavour,L R SL,$(foreach corner,SS TT FF,build/kit/asap7sc7p5t_SEQ_$(flavour)VT_$(corner)_nldm_220123.lib))
+SETTINGS := flow/lib/kit.tcl flow/$(BLOCK)/setup.tcl $(KIT_VIEWS)
 COMMON := $(SETTINGS) flow/lib/stage.tcl
 SDC := $(sort $(wildcard constraints/*.sdc constraints/*/*.sdc))
 
@@ -63,6 +65,17 @@ define run
 	if ! $(2) > $(OUT)/logs/$(1).log 2>&1; then tail -40 $(OUT)/logs/$(1).log; exit 1; fi; \
 	echo "$(1) $$(( $$(date +%s) - start )) s" | tee $(OUT)/logs/$(1).time
 endef
+
+# Run-time copies of the kit's sequential views without the when condition on the clock gates' CLK to GCLK arcs
+# (flow/lib/kit.tcl says why). Each copy is rebuilt only when its content would change.
+.PHONY: kit-views
+kit-views: $(KIT_VIEWS)
+build/kit/%.lib: FORCE
+	@mkdir -p $(@D)
+	@awk '/^ *when : "\(ENA\) \+ \(!ENA \* SE\)";$$/ && previous ~ /timing_type : combinational/ { sub(/when.*/, "") } \
+		{ print; previous = $$0 }' $(KIT_NLDM)/$*.lib > $@.new
+	@test $$(diff $(KIT_NLDM)/$*.lib $@.new | grep -c '^<') -eq 10 || { echo "$@: expected 10 clock-gate conditions"; exit 1; }
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # synthesis
 $(OUT)/stamps/1_synth: $(RTL) flow/lib/synth.tcl $(SETTINGS) FORCE

@@ -14,9 +14,10 @@ read_flow_constraints
 set_propagated_clock [all_clocks]
 
 # The SDC's limit is 60 ps; the project's clock-tree check reads the same extraction, and the ECO leaves 2 ps.
-# Hold is repaired to 3 ps, since sign-off reads the same extraction with its own timer.
+# Hold is repaired to 5 ps, the flow's own margin: repaired to 3 ps, run route-3 ended at +1.95 ps at FF once the
+# new cells were routed in.
 set eco_clock_slew_limit 58.0
-set eco_hold_margin 3.0
+set eco_hold_margin 5.0
 
 # The timer reads extracted wires only from a SPEF.
 proc extract {} {
