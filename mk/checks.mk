@@ -37,10 +37,18 @@ signoff-own:
 	[ $$failed -eq 0 ]
 
 # four-state power-up and compute reset with the result buffer full, on the RTL with the bench models
+# (or a netlist with cell models); the clock gates are the design's instances of the wrapper
+CHECKS_XCHECK := $(CHECKS_BUILD)/xcheck
+CHECKS_GATE_WRAPPER ?= rtl/zalau_clock_gate.sv
+
 check-xprop:
-	$(call checks_step,xcheck,$(CHECKS_BUILD)/xcheck/compile.log,iverilog -g2012 -s zalau_xcheck_tb \
-		-o $(CHECKS_BUILD)/xcheck/xcheck.vvp $(CHECKS_RTL) $(CHECKS_MODELS) scripts/checks/zalau_xcheck_tb.sv)
-	@$(CHECKS_RUN) xcheck $(CHECKS_BUILD)/xcheck/run.log vvp -n $(CHECKS_BUILD)/xcheck/xcheck.vvp
+	$(call checks_step,xcheck,$(CHECKS_XCHECK)/design.log,iverilog -g2012 -s $(BLOCK) \
+		-o $(CHECKS_XCHECK)/design.vvp $(CHECKS_RTL) $(CHECKS_MODELS))
+	$(call checks_step,xcheck,$(CHECKS_XCHECK)/gates.log,env CHECK_DESIGN=$(CHECKS_XCHECK)/design.vvp \
+		CHECK_WRAPPER=$(CHECKS_GATE_WRAPPER) CHECK_GATES=$(CHECKS_XCHECK)/xcheck_gates.svh tclsh scripts/checks/xcheck_gates.tcl)
+	$(call checks_step,xcheck,$(CHECKS_XCHECK)/compile.log,iverilog -g2012 -s zalau_xcheck_tb -I $(CHECKS_XCHECK) \
+		-o $(CHECKS_XCHECK)/xcheck.vvp $(CHECKS_RTL) $(CHECKS_MODELS) scripts/checks/zalau_xcheck_tb.sv)
+	@$(CHECKS_RUN) xcheck $(CHECKS_XCHECK)/run.log vvp -n $(CHECKS_XCHECK)/xcheck.vvp
 
 check-slvt:
 	@$(CHECKS_RUN) slvt $(CHECKS_BUILD)/slvt.log env CHECK_INPUT=$(CHECKS_DB) \

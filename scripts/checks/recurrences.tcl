@@ -12,74 +12,70 @@ proc give_up {message} {
     exit 1
 }
 
-# One-cycle recurrences, each a group of registers by their RTL names, with the section of the ZALAU-DCE
-# specification that holds it. A name matches the flat registers of that name, one a bit, or one bit where it
-# names the bit. ENGINE stands for each engine's index. Every name must match a register and every group must
-# have a path back to itself, so that a name that the netlist no longer holds fails the check.
+# The one-cycle recurrences that the ZALAU-DCE specification names in its section Timing. Each entry gives the
+# section that defines the recurrence, its register count from the RTL's widths and the patterns of its RTL
+# registers. A pattern is matched against register names less the cell's suffix, with brackets taken literally,
+# * and ? as wildcards, and ENGINE standing for each engine's index. A pattern that matches no register, or a
+# count that differs, fails the recurrence, so a register that the netlist renamed or merged away shows here.
 set recurrences {}
 
-# phase accumulator, Refinement and Timing
-lappend recurrences "engine ENGINE phase accumulator" {
-    refine.gen_engine[ENGINE].engine_unit.tone.phase
+# phase accumulator
+lappend recurrences "engine ENGINE phase accumulator" Refinement 16 {
+    refine.gen_engine[ENGINE].engine_unit.tone.phase[*]
 }
 
-# complex accumulators A0, A1 and A2, Refinement and Timing
-lappend recurrences "engine ENGINE accumulator A0" {
-    refine.gen_engine[ENGINE].engine_unit.accumulate.sum_real
-    refine.gen_engine[ENGINE].engine_unit.accumulate.sum_imag
+# complex accumulators
+lappend recurrences "engine ENGINE accumulator A0" Refinement 44 {
+    refine.gen_engine[ENGINE].engine_unit.accumulate.sum_real[*]
+    refine.gen_engine[ENGINE].engine_unit.accumulate.sum_imag[*]
 }
-lappend recurrences "engine ENGINE accumulator A1" {
-    refine.gen_engine[ENGINE].engine_unit.accumulate.weighted_sum_real
-    refine.gen_engine[ENGINE].engine_unit.accumulate.weighted_sum_imag
+lappend recurrences "engine ENGINE accumulator A1" Refinement 56 {
+    refine.gen_engine[ENGINE].engine_unit.accumulate.weighted_sum_real[*]
+    refine.gen_engine[ENGINE].engine_unit.accumulate.weighted_sum_imag[*]
 }
-lappend recurrences "engine ENGINE accumulator A2" {
-    refine.gen_engine[ENGINE].engine_unit.accumulate.square_sum_real
-    refine.gen_engine[ENGINE].engine_unit.accumulate.square_sum_imag
+lappend recurrences "engine ENGINE accumulator A2" Refinement 68 {
+    refine.gen_engine[ENGINE].engine_unit.accumulate.square_sum_real[*]
+    refine.gen_engine[ENGINE].engine_unit.accumulate.square_sum_imag[*]
 }
 
-# Newton step, Refinement. The products and the division share two accumulator halves, and bit 2 of the flags
+# The products and the division share two accumulator halves with a carry between them, and bit 2 of the flags
 # is the division's add or subtract, taken from the sign of the last high half.
-lappend recurrences "engine ENGINE Newton accumulator and division" {
-    refine.gen_engine[ENGINE].engine_unit.newton.accumulator_low
-    refine.gen_engine[ENGINE].engine_unit.newton.accumulator_high
+lappend recurrences "engine ENGINE Newton accumulator and division" Refinement 68 {
+    refine.gen_engine[ENGINE].engine_unit.newton.accumulator_low[*]
+    refine.gen_engine[ENGINE].engine_unit.newton.accumulator_high[*]
     refine.gen_engine[ENGINE].engine_unit.newton.carry
     refine.gen_engine[ENGINE].engine_unit.newton.addend_flags[2]
 }
 
-# candidate frequency plus the Newton step, Refinement
-lappend recurrences "candidate frequency update" {
-    refine.candidate_stepped[0]
-    refine.candidate_stepped[1]
-    refine.candidate_stepped[2]
-    refine.candidate_stepped[3]
-    refine.candidate_stepped[4]
-    refine.candidate_stepped[5]
+# candidate frequency plus the Newton step
+lappend recurrences "candidate frequency update" Refinement 96 {
+    refine.candidate_stepped[*][*]
 }
 
-# delay of one in the second butterfly of stage 4, FFT
-lappend recurrences "FFT stage 4 delay of one" {
-    fft.stage_4.butterfly_two.delay.flop_delay.line[0]
+# delay of one in the second butterfly of stage 4
+lappend recurrences "FFT stage 4 delay of one" FFT 40 {
+    fft.stage_4.butterfly_two.delay.flop_delay.line[0][*]
 }
 
-# running top three, Peak search and Timing
-lappend recurrences "peak search top-three list" {
-    peak_search.list
+# running top three
+lappend recurrences "peak search top-three list" "Peak search" 123 {
+    peak_search.list[*]
 }
 
-# running best cost with the assigned-peak mask, Pairing and Timing
-lappend recurrences "pairing best-cost compare and select" {
+# running best cost with the assigned-peak mask
+lappend recurrences "pairing best-cost compare and select" Pairing 32 {
     pairing.best_valid
-    pairing.best_cost
-    pairing.best_up
-    pairing.best_down
-    pairing.best_hypothesis
-    pairing.mask_up
-    pairing.mask_down
+    pairing.best_cost[*]
+    pairing.best_up[*]
+    pairing.best_down[*]
+    pairing.best_hypothesis[*]
+    pairing.mask_up[*]
+    pairing.mask_down[*]
 }
 
-# weaker peak's power, Pairing
-lappend recurrences "pairing weaker power" {
-    pairing.finish_minimum
+# weaker peak's power
+lappend recurrences "pairing weaker power" Pairing 32 {
+    pairing.finish_minimum[*]
 }
 
 foreach file [list $input $spef [file rootname $spef].source] {
@@ -101,59 +97,77 @@ read_mode_constraints $mode
 set_propagated_clock [all_clocks]
 read_spef $spef
 
-# registers by name less the cell's suffix, with and without the bit index
+# registers by name less the cell's suffix
 set registers {}
 set engines {}
 foreach cell [all_registers -cells] {
     set name [get_full_name $cell]
     regsub {\$_[A-Z0-9_]*$} $name {} name
     dict lappend registers $name $cell
-    if {[regsub {\[[0-9]+\]$} $name {} word]} {
-        dict lappend registers $word $cell
-    }
     if {[regexp {^refine\.gen_engine\[([0-9]+)\]\.} $name -> engine]} {
         dict set engines $engine 1
     }
 }
 set engines [lsort -integer [dict keys $engines]]
+
+# Without an engine register the engine entries stay in once, with a wildcard, and fail for want of a match.
 if {![llength $engines]} {
-    give_up "no engine register found in $input"
+    set engines {*}
 }
 
 # one group a recurrence and engine
 set groups {}
-foreach {label names} $recurrences {
+foreach {label section count patterns} $recurrences {
     if {[string match *ENGINE* $label]} {
         foreach engine $engines {
-            lappend groups [string map [list ENGINE $engine] $label] [string map [list ENGINE $engine] $names]
+            lappend groups [string map [list ENGINE $engine] $label] $section $count \
+                [string map [list ENGINE $engine] $patterns]
         }
     } else {
-        lappend groups $label $names
+        lappend groups $label $section $count $patterns
     }
+}
+
+proc rtl_name {pin} {
+    set name [get_full_name [get_cells -of_objects $pin]]
+    regsub {\$_[A-Z0-9_]*$} $name {} name
+    return $name
 }
 
 set report_path $out/recurrences.txt
 set report [open $report_path w]
-puts $report "setup at $corner, mode $mode, with the mode's OCV derates; parasitics $parasitics"
-puts $report "worst path from each group's registers back to the group's registers\n"
+puts $report "One-cycle recurrences of the ZALAU-DCE specification (Timing), setup at $corner in mode $mode with the\
+    mode's OCV derates, parasitics $parasitics, database $input\n"
 set faults {}
 set worst ""
 set worst_label ""
 set details {}
-foreach {label names} $groups {
+foreach {label section count patterns} $groups {
+    puts $report "$label (specification, $section)"
+
     set cells {}
-    set unmatched {}
-    foreach name $names {
-        if {[dict exists $registers $name]} {
-            lappend cells {*}[dict get $registers $name]
-        } else {
-            lappend unmatched $name
+    foreach pattern $patterns {
+        set glob [string map {[ \\[ ] \\]} $pattern]
+        set matched {}
+        dict for {name found} $registers {
+            if {[string match $glob $name]} {
+                lappend matched {*}$found
+            }
         }
+        puts $report [format "    %4d  %s" [llength $matched] $pattern]
+        if {![llength $matched]} {
+            dict lappend faults $label "pattern $pattern matches no register"
+        }
+        lappend cells {*}$matched
     }
     set cells [lsort -unique $cells]
-    if {[llength $unmatched]} {
-        dict lappend faults $label "no register named [join $unmatched {, }]"
-        puts $report "$label: no register named [join $unmatched {, }]"
+    puts $report [format "    %4d  registers, %d from the RTL's widths" [llength $cells] $count]
+    if {[llength $cells] != $count} {
+        dict lappend faults $label "[llength $cells] registers match, the RTL's widths give $count"
+    }
+    if {![llength $cells]} {
+        puts "$check: $label: no register matches [join $patterns {, }]"
+        puts $report ""
         continue
     }
 
@@ -163,7 +177,8 @@ foreach {label names} $groups {
         -group_path_count [llength $data_pins] -endpoint_path_count 1 -unique_paths_to_endpoint]
     if {![llength $paths]} {
         dict lappend faults $label "no path from its [llength $cells] registers back to them"
-        puts $report "$label: [llength $cells] registers, no path back to them"
+        puts "$check: $label: [llength $cells] registers, no path back to them"
+        puts $report "    no path back to the group\n"
         continue
     }
     set reached {}
@@ -172,12 +187,30 @@ foreach {label names} $groups {
     }
     set path [lindex $paths 0]
     set slack [get_property $path slack]
-    set start [get_full_name [get_property $path startpoint]]
-    set end [get_full_name [get_property $path endpoint]]
-    set line [format "%s: %d registers, %d reached from the group, worst slack %.1f ps, from %s to %s" \
-        $label [llength $cells] [dict size $reached] $slack $start $end]
-    puts "$check: $line"
-    puts $report $line
+    set start [rtl_name [get_property $path startpoint]]
+    set end [rtl_name [get_property $path endpoint]]
+
+    # logic depth: the cells between the two registers, buffers counted apart
+    set depth 0
+    set buffers 0
+    foreach point [lrange [get_property $path points] 1 end] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] eq "output"} {
+            incr depth
+            if {[regexp {^(BUF|HB)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+                incr buffers
+            }
+        }
+    }
+
+    set buffer_word [expr {$buffers == 1 ? "buffer" : "buffers"}]
+    set line [format "%d registers, worst path %s to %s, depth %d cells (%d %s), slack %.1f ps" \
+        [llength $cells] $start $end $depth $buffers $buffer_word $slack]
+    puts "$check: $label: $line"
+    puts $report "    worst path from $start to $end"
+    puts $report "    logic depth $depth cells, $buffers $buffer_word among them"
+    puts $report [format "    slack %.1f ps, %d of %d registers reached from the group\n" \
+        $slack [dict size $reached] [llength $cells]]
     lappend details $label [list $cells $data_pins]
 
     if {![string is double -strict $slack] || abs($slack) > 1e20} {
@@ -208,7 +241,7 @@ foreach {label pins} $details {
         -digits 1 >> $report_path
 }
 
-set count [expr {[llength $groups] / 2}]
+set count [expr {[llength $groups] / 4}]
 if {[dict size $faults]} {
     if {$worst eq ""} {
         set measured "no slack measured"

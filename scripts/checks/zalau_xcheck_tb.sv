@@ -8,8 +8,6 @@ module zalau_xcheck_tb;
   localparam real RST_N_MINIMUM_NS = 40.0;
   localparam int HRESETN_MINIMUM_CYCLES = 16;
   localparam int RESET_EFFECT_CYCLES = 4;
-  localparam int ENGINE_GATES = 1;
-  localparam int GATES = 8 + ENGINE_GATES;
   localparam int SETTLE_CYCLES = 400;
   localparam int SAMPLE_SPACING = 4;
   localparam int SAMPLES_PER_PIXEL = 256;
@@ -86,6 +84,9 @@ module zalau_xcheck_tb;
     .scan_out(scan_out)
   );
 
+  // compute clock gates, every instance of the clock-gate wrapper as found in the elaborated design
+  `include "xcheck_gates.svh"
+
   int error_count;
   int results_seen;
   int reads_checked;
@@ -142,7 +143,8 @@ module zalau_xcheck_tb;
       end else if (!res_valid && res_data !== '0) begin
         report_error($sformatf("res_data is %h while res_valid is 0", res_data));
       end
-      if ($isunknown(scan_out)) begin
+      // Once the chains are stitched, scan_out comes from flops without reset, which mode func leaves free.
+      if (!FLAT_NETLIST && $isunknown(scan_out)) begin
         report_error($sformatf("scan_out is %b", scan_out));
       end
       if (res_valid === 1'b1 && res_ready === 1'b1) begin
@@ -155,29 +157,6 @@ module zalau_xcheck_tb;
     if (stale_window && res_valid !== 1'b0) begin
       report_error($sformatf("res_valid is %b after the compute reset, with no new pixel", res_valid));
     end
-  end
-
-  // compute clock gates, one for each unit of the clocking plan
-  logic [GATES-1:0] gate_enable;
-  string gate_name [GATES];
-
-`define XCHECK_GATE(index, path) \
-  assign gate_enable[index] = path.enable; \
-  initial gate_name[index] = `"path`";
-
-  `XCHECK_GATE(0, dut.framer.clock_gate)
-  `XCHECK_GATE(1, dut.fft.gate_1)
-  `XCHECK_GATE(2, dut.fft.gate_2)
-  `XCHECK_GATE(3, dut.fft.gate_3)
-  `XCHECK_GATE(4, dut.fft.gate_4)
-  `XCHECK_GATE(5, dut.peak_search.clock_gate)
-  `XCHECK_GATE(6, dut.pairing.gate)
-  `XCHECK_GATE(7, dut.result_buffer.gate)
-`undef XCHECK_GATE
-
-  for (genvar engine = 0; engine < ENGINE_GATES; engine++) begin : gen_engine_gate
-    assign gate_enable[8 + engine] = dut.refine.gen_engine[engine].gate.enable;
-    initial gate_name[8 + engine] = $sformatf("dut.refine.gen_engine[%0d].gate", engine);
   end
 
   // Every gate must be open while the compute reset is held, so that its flops see real
@@ -233,7 +212,7 @@ module zalau_xcheck_tb;
       if ($isunknown(hresp)) begin
         report_error($sformatf("hresp is %b", hresp));
       end
-      if ($isunknown(scan_out)) begin
+      if (!FLAT_NETLIST && $isunknown(scan_out)) begin
         report_error($sformatf("scan_out is %b", scan_out));
       end
       if (read_pending) begin
@@ -398,11 +377,6 @@ module zalau_xcheck_tb;
     smp_chirp_start = 1'bx;
     smp_pixel_start = 1'bx;
     smp_frame_start = 1'bx;
-
-    if (dut.ENGINES != ENGINE_GATES) begin
-      report_error($sformatf("the design has %0d engines, and this bench checks the clock gates of %0d",
-                             dut.ENGINES, ENGINE_GATES));
-    end
 
     // power-up with every flop and memory unknown, both resets at their minimum length
     reset_name = "power-up reset";

@@ -32,7 +32,9 @@ fi
 
 cases=("$@")
 if ((${#cases[@]} == 0)); then
-    cases=(xprop xprop-gates slvt clock-tree scan-shift scan-order scan-missing final-floorplan recurrences)
+    cases=(xprop xprop-gates xprop-no-gates slvt clock-tree scan-shift scan-order scan-missing final-floorplan
+        floorplan-utilisation floorplan-keep-out floorplan-pins floorplan-layers floorplan-scan recurrences
+        recurrences-missing)
 fi
 
 # the chain whose link is changed, and the SLVT share that the swapped database reaches
@@ -63,7 +65,7 @@ rtl_edit() {
 make_bad_input() {
     local name=$1 folder=$2 output
     case $name in
-        xprop | xprop-gates)
+        xprop | xprop-gates | xprop-no-gates)
             check=xprop
             input=$database
             mkdir -p "$folder/rtl"
@@ -77,6 +79,16 @@ make_bad_input() {
                 echo "BAD INPUT: res_valid left without reset in zalau_result_buffer"
                 rtl_edit "$copy/zalau_result_buffer.sv" "(if \(reset\) begin\n)\s*res_valid <= 1'b0;\n" '\1' || return 1
                 expected=("$folder/bad/xcheck/run.log" "" "^FAIL xcheck: at [0-9.]+ ns, res_valid is x$")
+            elif [[ $name == xprop-no-gates ]]; then
+                echo "BAD INPUT: the clock-gate wrapper zalau_clock_gate renamed, so that the design holds no instance of it"
+                local file
+                for file in "$copy"/*.sv; do
+                    grep -q '\<zalau_clock_gate\>' "$file" || continue
+                    rtl_edit "$file" '\mzalau_clock_gate\M' zalau_gate_cell \
+                        "$(grep -o '\<zalau_clock_gate\>' "$file" | wc -l)" || return 1
+                done
+                expected=("$folder/bad/xcheck/gates.log" ""
+                    "^FAIL xcheck: no instance of the clock-gate wrapper zalau_clock_gate in the design$")
             else
                 echo "BAD INPUT: the compute reset taken out of every clock gate's enable (design review R6)"
                 rtl_edit "$copy/zalau_fft.sv" '(\.enable\s*\([^()\n]*) \| reset\)' '\1)' 4 || return 1
@@ -154,6 +166,38 @@ make_bad_input() {
             expected=("$folder/bad/floorplan.log" "    $macro has its pins "
                 "has its pins (east|west), away from its [0-9]+ cells")
             ;;
+        floorplan-*)
+            check=final-floorplan
+            sources=$rtl
+            input=$folder/floorplan.odb
+            local item=${name#floorplan-}
+            output=$(odb_edit tests/checks/floorplan_fault.tcl "$input" BAD_ITEM=$item BAD_CHAINS="$chains") \
+                || { echo "$output"; return 1; }
+            echo "$output"
+            local log=$folder/bad/floorplan.log
+            case $item in
+                utilisation)
+                    expected=("$log" "" "^FAIL outline \([0-9]+\):$"
+                        "$log" "    utilisation " "^    utilisation [0-9.]+% lies outside [0-9]+% less two to plus ten points$")
+                    ;;
+                keep-out)
+                    expected=("$log" "" "^FAIL keep-out \([0-9]+\):$"
+                        "$log" "    instance $(sed -n 's/^MOVED INSTANCE //p' <<< "$output") lies in the keep-out" "")
+                    ;;
+                pins)
+                    expected=("$log" "" "^FAIL pins \([0-9]+\):$"
+                        "$log" "    port smp_valid at " "is off the left edge between [0-9.]+ and [0-9.]+ um$")
+                    ;;
+                layers)
+                    expected=("$log" "" "^FAIL layers \([0-9]+\):$"
+                        "$log" "    $(sed -n 's/^M8 NET //p' <<< "$output") has a wire on M8" "")
+                    ;;
+                scan)
+                    expected=("$log" "" "^FAIL scan \([0-9]+\):$"
+                        "$log" "" "^    chain 0 is clocked by (clk hclk|hclk clk), not clk alone$")
+                    ;;
+            esac
+            ;;
         recurrences)
             check=recurrences
             sources=$rtl
@@ -200,12 +244,45 @@ EOF
             echo "$output"
             local register
             register=$(sed -n 's/^SLOW REGISTER //p' <<< "$output")
+            register=${register%\$_*}
             expected=("$folder/bad/recurrences/run.log" ""
-                "^FAIL recurrences: [0-9]+ of [0-9]+ one-cycle recurrences fail at SS with OCV, worst slack -[0-9.]+ ps"
-                "$folder/bad/recurrences/run.log" " to $register/D"
+                "^FAIL recurrences: 1 of [0-9]+ one-cycle recurrences fail at SS with OCV, worst slack -[0-9.]+ ps"
+                "$folder/bad/recurrences/run.log" " to $register"
                 "^    pairing best-cost compare and select: slack -[0-9.]+ ps from "
-                "$folder/bad/recurrences/recurrences.txt" " to $register/D"
-                "^pairing best-cost compare and select: [0-9]+ registers, .* worst slack -[0-9.]+ ps")
+                "$folder/bad/recurrences/run.log" " to $register, depth "
+                "^recurrences: pairing best-cost compare and select: 32 registers, .*, slack -[0-9.]+ ps$")
+            ;;
+        recurrences-missing)
+            check=recurrences
+            sources=$rtl
+            input=$folder/recurrences.odb
+            # The weaker-power registers are renamed, as a synthesis that renamed or merged them would leave the
+            # netlist, so that this recurrence of the specification has no register.
+            cat > "$folder/rename.tcl" << 'EOF'
+read_db $::env(BAD_INPUT)
+set renamed 0
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[regexp {^pairing\.finish_minimum} $name]} {
+        $inst rename [string map {finish_minimum weaker_power} $name]
+        incr renamed
+    }
+}
+if {!$renamed} {
+    puts "BAD INPUT NOT MADE: no instance pairing.finish_minimum"
+    exit 1
+}
+write_db $::env(BAD_OUTPUT)
+puts "BAD INPUT: the $renamed registers pairing.finish_minimum renamed pairing.weaker_power"
+EOF
+            output=$(odb_edit "$folder/rename.tcl" "$input") || { echo "$output"; return 1; }
+            echo "$output"
+            expected=("$folder/bad/recurrences/run.log" ""
+                "^FAIL recurrences: 1 of [0-9]+ one-cycle recurrences fail at SS with OCV, worst slack [0-9.]+ ps"
+                "$folder/bad/recurrences/run.log" ""
+                "^    pairing weaker power: pattern pairing\.finish_minimum\[\*\] matches no register$"
+                "$folder/bad/recurrences/run.log" ""
+                "^recurrences: pairing weaker power: no register matches pairing\.finish_minimum\[\*\]$")
             ;;
         *)
             echo "BAD INPUT NOT MADE: no case $name"

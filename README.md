@@ -54,10 +54,16 @@ counter reads fresher, which the interface specification allows, so no test can 
 400 cycles after `rst_n` rises, in which frame-start acceptance begins, is not tested at its edge. The bench no longer
 checks `scan_out`, which the interface specification leaves free in mode func once the chains are stitched.
 
-Known weaknesses of the project's own checks: the four-state check names its nine clock gates in a list, so a gate
-added to the RTL must be added there; it watches the gates' enables, not the gated clocks. The scan shift check shifts
-with `scan_en` high only, assumes one inversion a link, and does not check capture or each flop's clock against its
-chain's. The clock-tree check has no limit on insertion delay and applies the skew limit at the port registers only.
+Known weaknesses of the project's own checks: the four-state check takes as its clock gates every instance of the
+clock-gate wrapper (in a flat netlist, the wrapper's cell under the wrapper's name). It finds them in the scope lines
+of Icarus's compiled design, a format that Icarus does not document, and it watches the gates' enables, not the gated
+clocks. On the route-3 final netlist it fails from 0.85 us on through gate-level pessimism (the next state of
+`framer.after_index[7]` in reset is formed as QN and not QN, which Icarus gives as x), so it passes on the RTL only.
+Each item of the floorplan check is seen to fail on one fault on the clock-tree database, which has no signal wiring,
+so the keep-out's wire, pin, blockage and obstruction tests and the low utilisation bound have no bad input. The scan
+shift check shifts with `scan_en` high only, assumes one inversion a link, and does not check capture or each flop's
+clock against its chain's. The clock-tree check has no limit on insertion delay and applies the skew limit at the port
+registers only.
 
 The block is flat, so the sign-off rule on flat timing across a hierarchy does not apply to it.
 
