@@ -1,12 +1,16 @@
 # hand-off views of the final layout
 VIEWS := $(OUT)/views
 VIEW_CORNERS := SS TT FF
+VIEW_MODES := func shift
 VIEW_LIBS := $(VIEW_CORNERS:%=$(VIEWS)/$(BLOCK)_%.lib)
+VIEW_SDCS := $(VIEW_MODES:%=$(VIEWS)/$(BLOCK)_%.sdc)
 VIEW_COPIES := $(VIEWS)/$(BLOCK).spef $(VIEWS)/$(BLOCK).gds
+VIEW_RUNS := $(sort $(wildcard runs/*))
 
-.PHONY: views power-views
+.PHONY: views power-views check-views check-views-bad-inputs
 
-views: $(VIEWS)/$(BLOCK).lef $(VIEW_LIBS) $(VIEWS)/$(BLOCK).v $(VIEWS)/$(BLOCK).sdc $(VIEW_COPIES)
+views: $(VIEWS)/$(BLOCK).lef $(VIEW_LIBS) $(VIEWS)/$(BLOCK).v $(VIEWS)/$(BLOCK)_pg.v $(VIEW_SDCS) $(VIEW_COPIES) \
+	$(VIEWS)/runs/list.txt
 
 # abstract
 $(OUT)/stamps/views_lef: $(OUT)/6_final.odb flow/lib/abstract.tcl $(COMMON) FORCE
@@ -29,14 +33,16 @@ $(VIEW_LIB_STAMPS): $(OUT)/stamps/views_lib_%: $(OUT)/6_final.odb $(OUT)/6_final
 $(VIEW_LIBS): $(VIEWS)/$(BLOCK)_%.lib: $(OUT)/stamps/views_lib_%
 	$(call run,views_lib_$*,env VIEWS_CORNER=$* $(OPENROAD) flow/lib/timing_model.tcl)
 
-# func constraints as read on the final layout
+# Each mode's constraints as plain SDC, with the insertion delay of this layout stated. One session writes both.
 $(OUT)/stamps/views_sdc: $(OUT)/6_final.odb $(OUT)/6_final.spef flow/lib/write_constraints.tcl flow/lib/timing.tcl \
 		$(COMMON) $(SDC) FORCE
 	$(call stamp)
-$(VIEWS)/$(BLOCK).sdc: $(OUT)/stamps/views_sdc
+$(VIEWS)/$(BLOCK)_func.sdc: $(OUT)/stamps/views_sdc
 	$(call run,views_sdc,$(OPENROAD) flow/lib/write_constraints.tcl)
+$(VIEWS)/$(BLOCK)_shift.sdc: $(VIEWS)/$(BLOCK)_func.sdc
+	@test -s $@ || { echo "$@ was not written"; exit 1; }
 
-# netlist, with no supply pins
+# netlist for simulation, with no supply pins
 $(OUT)/stamps/views_netlist: $(OUT)/6_final.v FORCE
 	$(call stamp)
 $(VIEWS)/$(BLOCK).v: $(OUT)/stamps/views_netlist
@@ -44,12 +50,89 @@ $(VIEWS)/$(BLOCK).v: $(OUT)/stamps/views_netlist
 	@mkdir -p $(@D)
 	cp $(OUT)/6_final.v $@
 
-# parasitics and layout
+# netlist for LVS, every instance with its supplies
+$(OUT)/stamps/views_pg_netlist: $(OUT)/6_final.odb flow/lib/power_netlist.tcl $(COMMON) FORCE
+	$(call stamp)
+$(VIEWS)/$(BLOCK)_pg.v: $(OUT)/stamps/views_pg_netlist
+	$(call run,views_pg_netlist,$(OPENROAD) flow/lib/power_netlist.tcl)
+
+# The kit has one extraction rule set (one density model), so the one SPEF serves every corner.
 $(VIEW_COPIES:$(VIEWS)/$(BLOCK).%=$(OUT)/stamps/views_%): $(OUT)/stamps/views_%: $(OUT)/6_final.% FORCE
 	$(call stamp)
 $(VIEW_COPIES): $(VIEWS)/$(BLOCK).%: $(OUT)/stamps/views_%
 	@mkdir -p $(@D)
 	cp $(OUT)/6_final.$* $@
+
+# run records
+$(VIEWS)/runs/list.txt: $(VIEW_RUNS)
+	@test -n "$(VIEW_RUNS)" || { echo "runs/ holds no records"; exit 1; }
+	@rm -rf $(@D)
+	@mkdir -p $(@D)
+	cp $(VIEW_RUNS) $(@D)
+	cd $(@D) && sha256sum $(notdir $(VIEW_RUNS)) > list.txt
+
+# Each view read back as the chip would: the abstract and each corner's model in a tiny top that times a path
+# through a port, each mode's constraints on the netlist with no query matching nothing, the SPEF, the netlist with
+# supplies and the GDS. A warning inside read_sdc fails too.
+VIEWS_CHECK := $(OUT)/views_check
+VIEWS_READ := env BLOCK=$(BLOCK) VIEWS_DIR=$(VIEWS) VIEWS_WORK=$(VIEWS_CHECK) openroad -no_init -exit -threads $(THREADS) \
+	scripts/read_views.tcl
+VIEWS_SESSIONS := $(VIEW_CORNERS:%=top-%) $(VIEW_MODES:%=mode-%) netlist gds
+
+define views_session
+	@mkdir -p $(VIEWS_CHECK)
+	@if $(2) > $(VIEWS_CHECK)/$(1).log 2>&1 && grep -q '^PASS read-views' $(VIEWS_CHECK)/$(1).log \
+		&& ! sed -n '/^read_sdc .* begins$$/,/^read_sdc .* ends$$/p' $(VIEWS_CHECK)/$(1).log | grep -i -m 5 warning; then \
+		sed -n 's/^read-views: /  /p' $(VIEWS_CHECK)/$(1).log; \
+		echo "PASS read-views $(1)"; \
+	else \
+		grep -m 1 '^FAIL' $(VIEWS_CHECK)/$(1).log || tail -20 $(VIEWS_CHECK)/$(1).log; \
+		echo "FAIL read-views $(1), see $(VIEWS_CHECK)/$(1).log"; exit 1; \
+	fi
+endef
+
+check-views: views
+	@failed=0; \
+	for session in $(VIEWS_SESSIONS); do \
+		$(MAKE) --no-print-directory views-session-$$session || failed=$$((failed + 1)); \
+	done; \
+	[ $$failed -eq 0 ] || { echo "FAIL check-views: $$failed of $(words $(VIEWS_SESSIONS)) sessions failed"; exit 1; }; \
+	echo "PASS check-views: $(words $(VIEWS_SESSIONS)) sessions"
+
+views-session-top-%:
+	$(call views_session,top-$*,env VIEWS_STEP=top VIEWS_CORNER=$* $(VIEWS_READ))
+views-session-mode-%:
+	$(call views_session,mode-$*,env VIEWS_STEP=mode VIEWS_MODE=$* $(VIEWS_READ))
+views-session-netlist:
+	$(call views_session,netlist,env VIEWS_STEP=netlist $(VIEWS_READ))
+views-session-gds:
+	$(call views_session,gds,$(PYTHON_EXE) scripts/read_gds.py $(VIEWS)/$(BLOCK).gds $(VIEWS)/$(BLOCK).lef $(BLOCK))
+
+# The read-back must reject an SDC that names a port the netlist lacks and an abstract without one of its pins.
+check-views-bad-inputs:
+	@rm -rf $(VIEWS_CHECK)/bad && mkdir -p $(VIEWS_CHECK)/bad
+	sed 's/smp_frame_start}\]/smp_frame_start smp_frame_end}]/' $(VIEWS)/$(BLOCK)_func.sdc > $(VIEWS_CHECK)/bad/port.sdc
+	awk '/^  PIN res_valid$$/ { skip = 1 } !skip { print } /^  END res_valid$$/ { skip = 0 }' $(VIEWS)/$(BLOCK).lef \
+		> $(VIEWS_CHECK)/bad/pin.lef
+	@failed=0; \
+	if cmp -s $(VIEWS)/$(BLOCK)_func.sdc $(VIEWS_CHECK)/bad/port.sdc; then echo "bad input not made: port.sdc"; failed=1; fi; \
+	if cmp -s $(VIEWS)/$(BLOCK).lef $(VIEWS_CHECK)/bad/pin.lef; then echo "bad input not made: pin.lef"; failed=1; fi; \
+	if $(MAKE) --no-print-directory views-session-mode-func VIEWS_CHECK=$(VIEWS_CHECK)/bad \
+		VIEWS_READ="env VIEWS_SDC=$(VIEWS_CHECK)/bad/port.sdc $(VIEWS_READ)"; then \
+		echo "MISSED: the read-back passed an SDC naming smp_frame_end"; failed=1; \
+	elif ! grep -q "WARNING STA-[0-9]*\] port 'smp_frame_end' not found" $(VIEWS_CHECK)/bad/mode-func.log; then \
+		echo "WRONG REASON for port.sdc"; failed=1; \
+	else echo "rejected as expected: $$(grep -m 1 'smp_frame_end' $(VIEWS_CHECK)/bad/mode-func.log)"; fi; \
+	if $(MAKE) --no-print-directory views-session-top-SS VIEWS_CHECK=$(VIEWS_CHECK)/bad \
+		VIEWS_READ="env VIEWS_LEF=$(VIEWS_CHECK)/bad/pin.lef $(VIEWS_READ)"; then \
+		echo "MISSED: the read-back passed an abstract without res_valid"; failed=1; \
+	elif ! grep -q '^FAIL read-views top: abstract pins against the netlist.s ports: missing 1 (res_valid)' $(VIEWS_CHECK)/bad/top-SS.log; then \
+		echo "WRONG REASON for pin.lef"; failed=1; \
+	else echo "rejected as expected: $$(grep -m 1 '^FAIL' $(VIEWS_CHECK)/bad/top-SS.log)"; fi; \
+	[ $$failed -eq 0 ] && echo "PASS check-views-bad-inputs: both bad views rejected for their fault"
+
+# The sign-off run reads back the views it hands off.
+signoff: check-views
 
 # memory views without internal power and leakage, for the power and drop runs
 POWER_VIEWS := build/views/power

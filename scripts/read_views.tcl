@@ -1,0 +1,247 @@
+set block $::env(BLOCK)
+source flow/lib/kit.tcl
+source flow/$block/setup.tcl
+
+set views $::env(VIEWS_DIR)
+set work $::env(VIEWS_WORK)
+set step $::env(VIEWS_STEP)
+set lef_file [expr {[info exists ::env(VIEWS_LEF)] ? $::env(VIEWS_LEF) : "$views/$design.lef"}]
+file mkdir $work
+
+proc report {text} {
+    puts "read-views: $text"
+}
+
+proc fail {message} {
+    puts "FAIL read-views $::step: $message"
+    exit 1
+}
+
+# ports of the hand-off netlist, one name a bit, with their directions
+proc netlist_ports {file} {
+    set ports {}
+    set channel [open $file]
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^\s*(input|output|inout)\s*(?:\[(\d+):(\d+)\])?\s*(\w+)\s*;} $line -> direction high low name]} {
+            if {$high eq ""} {
+                dict set ports $name $direction
+            } else {
+                for {set bit [expr {min($high, $low)}]} {$bit <= max($high, $low)} {incr bit} {
+                    dict set ports "$name\[$bit\]" $direction
+                }
+            }
+        }
+        if {[string match "*endmodule*" $line]} break
+    }
+    close $channel
+    return $ports
+}
+
+proc compare_names {what expected found} {
+    set missing [lmap name $expected { expr {$name in $found ? [continue] : $name} }]
+    set extra [lmap name $found { expr {$name in $expected ? [continue] : $name} }]
+    if {[llength $missing] || [llength $extra]} {
+        fail "$what: missing [llength $missing] ([lrange $missing 0 7]), extra [llength $extra] ([lrange $extra 0 7])"
+    }
+}
+
+set ports [netlist_ports $views/$design.v]
+if {![dict size $ports]} {
+    fail "no ports found in $views/$design.v"
+}
+report "netlist $views/$design.v: [dict size $ports] port bits"
+
+switch $step {
+    top {
+        # the block as the chip sees it: abstract and one corner's timing model
+        set corner $::env(VIEWS_CORNER)
+        read_lef $kit_tech_lef
+        foreach lef [kit_cell_lefs L] {
+            read_lef $lef
+        }
+        read_lef $lef_file
+        source $kit_dir/liberty_suppressions.tcl
+        foreach lib [kit_cell_libs $corner L] {
+            read_liberty $lib
+        }
+        read_liberty $views/${design}_$corner.lib
+
+        # abstract against the netlist's ports, with the supplies on M9 and obstructions
+        set master [[ord::get_db] findMaster $design]
+        if {$master eq "NULL"} {
+            fail "$lef_file has no macro $design"
+        }
+        set signals {}
+        set supplies {}
+        foreach mterm [$master getMTerms] {
+            set name [$mterm getName]
+            if {[$mterm getSigType] in {POWER GROUND}} {
+                set layers [lsort -unique [concat {*}[lmap pin [$mterm getMPins] {
+                    lmap box [$pin getGeometry] { [$box getTechLayer] getName }
+                }]]]
+                dict set supplies $name $layers
+            } else {
+                lappend signals $name
+                set expected [string tolower [$mterm getIoType]]
+                if {[dict exists $ports $name] && $expected ne [dict get $ports $name]} {
+                    fail "abstract pin $name is $expected, the netlist's port is [dict get $ports $name]"
+                }
+            }
+        }
+        compare_names "abstract pins against the netlist's ports" [dict keys $ports] $signals
+        foreach supply {VDD VSS} {
+            if {![dict exists $supplies $supply] || [dict get $supplies $supply] ne "M9"} {
+                fail "abstract supply $supply is not on M9 alone: [expr {[dict exists $supplies $supply] ? [dict get $supplies $supply] : {missing}}]"
+            }
+        }
+        set obstructions [$master getObstructions]
+        set obstruction_layers [lsort -unique [lmap box $obstructions { [$box getTechLayer] getName }]]
+        if {![llength $obstructions]} {
+            fail "abstract has no obstructions"
+        }
+        set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+        report [format "abstract %s: %s, %.3f x %.3f um, %d signal pins, VDD and VSS on M9, %d obstructions on %s" \
+            $lef_file [$master getType] [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}] \
+            [llength $signals] [llength $obstructions] [join $obstruction_layers {, }]]
+
+        # timing model against the netlist's ports
+        set library_pins [lmap pin [get_lib_pins ${design}_$corner/$design/*] { get_name $pin }]
+        set library_pins [lmap name $library_pins {
+            expr {$name in {VDD VSS} || [lsearch -glob $library_pins "$name\\\[*"] >= 0 ? [continue] : $name}
+        }]
+        compare_names "timing model pins at $corner against the netlist's ports" [dict keys $ports] $library_pins
+        report "timing model $views/${design}_$corner.lib: [llength $library_pins] pins"
+
+        # a tiny top: one flop into smp_valid and one out of res_valid, both on clk
+        set top $work/top_$corner.v
+        set channel [open $top w]
+        puts $channel "module views_top (clk, hclk, sample_in, result_out);"
+        puts $channel "  input clk, hclk, sample_in;"
+        puts $channel "  output result_out;"
+        puts $channel "  wire sample, result;"
+        puts $channel "  DFFHQNx1_ASAP7_75t_L launch (.CLK(clk), .D(sample_in), .QN(sample));"
+        puts $channel "  $design block (.clk(clk), .hclk(hclk), .smp_valid(sample), .res_valid(result));"
+        puts $channel "  DFFHQNx1_ASAP7_75t_L capture (.CLK(clk), .D(result), .QN(result_out));"
+        puts $channel "endmodule"
+        close $channel
+        read_verilog $top
+        link_design views_top
+
+        # the block 20 um in from the south-west corner, each flop 5 um outside the block at the height of its pin
+        set margin 20.0
+        set width [expr {double([$master getWidth]) / $dbu}]
+        set height [expr {double([$master getHeight]) / $dbu}]
+        initialize_floorplan -site $kit_site -die_area [list 0 0 [expr {$width + 2 * $margin}] [expr {$height + 2 * $margin}]] \
+            -core_area [list 1 1 [expr {$width + 2 * $margin - 1}] [expr {$height + 2 * $margin - 1}]]
+        set chip [ord::get_db_block]
+        set instance [$chip findInst block]
+        $instance setOrigin [expr {round($margin * $dbu)}] [expr {round($margin * $dbu)}]
+        $instance setPlacementStatus FIRM
+        foreach {flop pin side} {launch smp_valid west capture res_valid east} {
+            set box [[$instance findITerm $pin] getBBox]
+            set x [expr {$side eq "west" ? $margin - 5 : $margin + $width + 3}]
+            [$chip findInst $flop] setLocation [expr {round($x * $dbu)}] [expr {([$box yMin] + [$box yMax]) / 2}]
+            [$chip findInst $flop] setPlacementStatus PLACED
+        }
+        detailed_placement
+        check_placement
+        source $kit_dir/setRC.tcl
+        estimate_parasitics -placement
+
+        # The models' port arcs count from the block's registers, without the insertion delay that their clock tree
+        # arcs give, so an ideal clock at every pin stands for a chip tree balanced to the block.
+        create_clock -name clk -period 888.889 [get_ports clk]
+        report "top $top: block at ($margin, $margin) um, ideal clk at the block and at the top's flops"
+        foreach {pin kind} {block/smp_valid input block/res_valid output} {
+            foreach side {max min} {
+                set paths [find_timing_paths -path_delay $side -through [get_pins $pin]]
+                if {![llength $paths]} {
+                    fail "no $side path through $pin at $corner"
+                }
+                set slack [get_property [lindex $paths 0] slack]
+                if {abs($slack) > 1e20} {
+                    fail "the $side path through $pin is unconstrained at $corner"
+                }
+                report [format "%s %s %s: %s slack %.1f ps" $corner $kind $pin [expr {$side eq "max" ? "setup" : "hold"}] $slack]
+                # A miss here is the chip's to mend, so it is shown in full and does not fail the reading.
+                if {$slack < 0} {
+                    report_checks -path_delay $side -through [get_pins $pin] -format full_clock_expanded -digits 1
+                }
+            }
+        }
+    }
+    mode {
+        # one mode's constraints on the final netlist, every query strict
+        set mode $::env(VIEWS_MODE)
+        set sdc [expr {[info exists ::env(VIEWS_SDC)] ? $::env(VIEWS_SDC) : "$views/${design}_$mode.sdc"}]
+        read_lef $kit_tech_lef
+        foreach lef [concat [kit_cell_lefs $flavours] [kit_macro_lefs $macro_masters]] {
+            read_lef $lef
+        }
+        source $kit_dir/liberty_suppressions.tcl
+        foreach lib [concat [kit_cell_libs SS $flavours] [kit_macro_libs $macro_masters]] {
+            read_liberty $lib
+        }
+        read_verilog $views/$design.v
+        link_design $design
+
+        set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+        foreach query $queries {
+            rename ::$query ::strict_$query
+            proc ::$query {args} [string map [list QUERY $query] {
+                set found [::strict_QUERY {*}$args]
+                if {![llength $found]} {
+                    ::fail "$::sdc: QUERY $args matches nothing"
+                }
+                return $found
+            }]
+        }
+        puts "read_sdc $sdc begins"
+        if {[catch {read_sdc $sdc} message]} {
+            fail "$sdc: $message"
+        }
+        puts "read_sdc $sdc ends"
+        foreach query $queries {
+            rename ::$query {}
+            rename ::strict_$query ::$query
+        }
+        report "$sdc: [llength [all_clocks]] clocks ([lmap clock [all_clocks] { get_name $clock }]), no query matching nothing"
+
+        # the parasitics once, in func
+        if {$mode eq "func"} {
+            read_spef $views/$design.spef
+            report_parasitic_annotation
+            report_checks -path_delay min -to [get_ports res_valid] -format full_clock_expanded -digits 1
+            report [format "func at SS against %s alone: setup WNS %.1f ps, hold WNS %.1f ps" [file tail $sdc] \
+                [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+        }
+    }
+    netlist {
+        # The netlist with supplies is linked against the abstracts alone, since the memories' Liberty has no supply pins.
+        read_lef $kit_tech_lef
+        foreach lef [concat [kit_cell_lefs $flavours] [kit_macro_lefs $macro_masters]] {
+            read_lef $lef
+        }
+        read_verilog $views/${design}_pg.v
+        link_design $design
+        set loose 0
+        set count 0
+        foreach inst [[ord::get_db_block] getInsts] {
+            incr count
+            foreach supply {VDD VSS} {
+                set iterm [$inst findITerm $supply]
+                if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne $supply} {
+                    incr loose
+                }
+            }
+        }
+        if {$loose} {
+            fail "$loose supply pins of the $count instances in ${design}_pg.v are not on VDD or VSS"
+        }
+        report "netlist $views/${design}_pg.v: $count instances, each with VDD and VSS on the block's own nets"
+    }
+    default {
+        fail "no step $step"
+    }
+}
+puts "PASS read-views $step"
