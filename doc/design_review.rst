@@ -84,9 +84,9 @@ has not run on the design.
      - No frame start is accepted until the first configuration transfer after the reset has arrived, and the
        interface states the bounds.
      - reset_release, frame starts 0 to 20 cycles after the release, which the row history clear alone makes the
-       slice ignore, and one 500 cycles after, taken under the programmed configuration. No case places a frame
-       start between 100 and 400 cycles after a release, so the interface's two bounds are not tested at their
-       limits.
+       slice ignore, one 500 cycles after, taken under the programmed configuration, and one each 128, 129, 130,
+       199, 200 and 201 cycles after, the cycle before, at and after each edge of the acceptance window: the first
+       two are ignored and the other four taken, as the specification's cycle timing gives.
    * - R9
      - A reset that clears a shadow while the far side copies it leaves a torn configuration or counter snapshot in
        use.
@@ -95,7 +95,9 @@ has not run on the design.
        request, the acknowledge and the receiving copy.
      - reset_crossing, ``hresetn`` in each of 20 ``hclk`` cycles of a configuration transfer, ``rst_n`` alone in
        20 and both resets in 16, with counter reads during and after each reset and the configuration of the pixels
-       that follow
+       that follow. A bench assertion (tb/zalau_dce_tb_crossings.sv) fails any run in which the counter snapshot or
+       the configuration shadow changes between its request and its acknowledge; a snapshot load that no longer
+       waits for the idle handshake fails all twelve runs.
    * - R10
      - A stream that stops inside a pixel leaves the writing bank neither empty nor complete, so the three pixels
        behind it wait for the next pixel start.
@@ -167,7 +169,8 @@ has not run on the design.
        logic of the output and register flops directly within their input budgets.
      - back_pressure, random ``res_ready``, a full buffer with drops and one filled exactly, with every held result
        checked while ``res_ready`` is low, and every run's opening, which reads registers back in the cycle after
-       their writes. Sign-off timing of the input budgets after routing is planned.
+       their writes. Sign-off timing of the input budgets at SS and FF after routing, met in run route-3
+       (runs/signoff_first.rst).
    * - S3
      - The 32-deep delay macro kept 16 bits of each component, fewer than stage 2's first butterfly needs at the
        plan's 16-bit window scale.
@@ -196,5 +199,9 @@ has not run on the design.
      - A send is pending after each write and after either reset, ``STATUS`` shows pending and received, and the
        interface bounds the delay to 40 ns and the counter age to 50 ns.
      - configuration and reset_crossing, four writes in a row, the later ones landing during the transfer that
-       carries the first. The 40 ns and 50 ns bounds are not tested at their limits, since the cases keep pixel
-       starts and counter reads well clear of a change.
+       carries the first. reset_crossing also times the counter age after ``hresetn``: a result is sent just
+       before a 40 ns fabric reset that falls in each of 16 cycles of a snapshot transfer, and once before a
+       64-cycle one, and every ``RESULTS_SENT`` read for 80 ns after each release must return 0 or a count that
+       stood within 50 ns. It found the fabric copying a snapshot taken before the reset, up to 97.6 ns old, which
+       the RTL change recorded in the specification (RTL freeze) mends. The 40 ns configuration bound is not
+       tested at its limit.

@@ -30,10 +30,10 @@ The two clocks are asynchronous, and the block synchronises all crossings betwee
 whenever either reset is held, because both resets act on clock edges. In mode ``shift`` the tester
 drives both clocks and holds ``scan_en`` at 1. In mode ``func`` ``scan_en`` must be held at 0.
 
-The block's own trees are planned to insert about 300 ps at SS from each clock pin to its registers. No tree has been
-built yet, so that figure is not measured. The port budgets below count from the mean clock arrival at the block's
-port registers, so the chip's trees must take the block's insertion delay, as its Liberty view will state it, as
-latency at the clock pins and balance the port registers with the registers that talk to them.
+The block's own trees insert 293.9 ps (``clk``) and 103.1 ps (``hclk``) at SS from each clock pin to the mean of its
+registers on the last routed database (Hand-off views gives every corner). The port budgets below count from that
+mean arrival, so the chip's trees must take the block's insertion delay as latency at the clock pins and balance the
+port registers with the registers that talk to them.
 
 Resets
 ======
@@ -127,20 +127,25 @@ M9 may cross it. The result pins start 2 um above the keep-out so that their acc
 Power
 =====
 
-The block has one supply pair, ``VDD`` and ``VSS``, with its pins on M9 straps over the whole area. M8 and M9 carry
-power only, and signals use M1 to M7. The block's static drop is to be held to 3% per rail at the typical corner, from
-the feed points to the cells, on the power of the sustained workload with 1.2 mW for each of the nine SRAM macros. On
-run route-3 the workload drew 39.43 mW at TT, of which the memories 10.81 mW, and the drop was 4.57% on ``VSS`` and
-3.33% on ``VDD``, worst at the south-west corner, far from the feed points below: the block misses its 3% there
-(runs/signoff_first.rst). The chip's own drop from the package to the feed points comes on top of the block's, so the
-chip grid must be budgeted for it.
+The block has one supply pair, ``VDD`` and ``VSS``, with its pins on M9 straps over the whole area: 1.6 um wide at a
+6.4 um pitch for each rail, alternating ``VDD`` and ``VSS`` 3.2 um apart. M8 and M9 carry power only, and signals use M1
+to M7. The block's static drop is held to 3% per rail at the typical corner, from the feed points to the cells, on the
+power of the sustained workload with 1.2 mW for each of the nine SRAM macros. On run route-3 the workload drew
+39.43 mW at TT (56.3 mA a rail), of which the memories 10.81 mW. The chip's own drop from the package to the feed
+points comes on top of the block's, so the chip grid must be budgeted for it.
 
-The drop run feeds the grid at points that model the receiver's bumps. Each rail is assumed to have a bump on a
-regular 50 um square lattice. The ``VDD`` lattice is centred on the fixed outline of 191.592 x 127.710 um (its points
-lie symmetrically about the centre); the ``VSS`` lattice is the ``VDD`` lattice moved by 25 um in x and in y, with the
-points that fall inside the die kept. Each bump is one source point on the centre line of the nearest M9 strap of its
-rail. scripts/bump_points.tcl prints the points from the database with the power grid, and signoff/zalau_dce.toml
-holds them. In um from the south-west corner:
+The block needs its feed from bumps over it, as follows. This is a requirement on the chip.
+
+- Each rail has bumps on a square lattice of at most 50 um pitch, and the two lattices are staggered, each ``VSS``
+  bump moved by half a pitch in x and in y from a ``VDD`` bump, so that the rails alternate with equal counts.
+- Each bump's pad covers at least 16 x 16 um and joins every M9 strap of its rail under it.
+- Each bump carries up to 5 mA of the block's current in steady state (56.3 mA over 12 bumps a rail, route-3's power).
+
+The drop run models this with the two lattices point-symmetric about the centre of the fixed outline of 191.592 x
+127.710 um, which gives each rail 12 bumps on the die. A pad that reaches past the die edge is clipped to it. Each
+bump feeds the grid at points along every M9 strap of its rail under its pad, one strap width apart (250 points a
+rail). scripts/bump_points.tcl prints the points from the database with the power grid, and signoff/zalau_dce.toml
+holds them. Bump centres, in um from the south-west corner:
 
 .. list-table::
    :header-rows: 1
@@ -148,18 +153,20 @@ holds them. In um from the south-west corner:
    * - Rail
      - x
      - y
-     - Points
+     - Bumps
    * - ``VDD``
-     - 29.880, 73.080, 116.280, 181.080
-     - 13.855, 63.855, 113.855
+     - 33.296, 83.296, 133.296, 183.296
+     - 1.355, 51.355, 101.355
      - 12
    * - ``VSS``
-     - 48.280, 91.480, 156.280
-     - 38.855, 88.855
-     - 6
+     - 8.296, 58.296, 108.296, 158.296
+     - 26.355, 76.355, 126.355
+     - 12
 
-If the receiver's bumps over the block are sparser than this, the drop must be run again with the real positions
-before the block is accepted.
+The earlier model, one strap-wide point per bump on a ``VDD`` lattice centred on the die with the ``VSS`` lattice
+moved by 25 um, gave ``VSS`` only 6 bumps on this outline. The run record of the closing run gives the drop under both
+models. If the chip's bumps over the block are sparser or smaller than stated here, the drop must be run again with
+the real positions before the block is accepted.
 
 Hand-off views
 ==============
@@ -178,23 +185,65 @@ GDS where that has not run. Each view is rebuilt only when the content of its in
      - the layout with the kit cells merged; the memories' cells are empty, since the kit ships no layout for them
    * - LEF
      - ``zalau_dce.lef``
-     - abstract with the signal pins, the power pins on M9 and obstructions bloated from the layout's shapes by ten
-       pitches; the keep-out is open on M1 to M5, where only M6 to M9 straps cross it
+     - abstract with the signal pins, ``VDD`` and ``VSS`` on M9 and obstructions bloated from the layout's shapes by
+       ten pitches; the keep-out is open on M1 to M5, where only M6 to M9 straps cross it
    * - Liberty
      - ``zalau_dce_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - timing models, each written in an OpenROAD session with that corner alone, from the func constraints without
        their driving cells, so that no arc counts the port's driver; ``write_timing_model`` leaves out the
        constraints' derates, so the chip applies its own to the block's arcs
-   * - netlist
+   * - netlist for simulation
      - ``zalau_dce.v``
      - the final Verilog netlist with the scan chains stitched, without supply pins, fill or taps
+   * - netlist for LVS
+     - ``zalau_dce_pg.v``
+     - every instance of the layout, fill and taps included, each with its ``VDD`` and ``VSS`` pins tied
    * - SPEF
      - ``zalau_dce.spef``
-     - wires extracted with the kit's rules; one set serves every corner
+     - wires extracted with the kit's rules, which hold one model only, so this one file serves SS, TT and FF and no
+       file is written for each corner
    * - SDC
-     - ``zalau_dce.sdc``
-     - the func constraints as read on the final layout and written out, with the port budgets' reference registers
-       fixed to this layout; the shift constraints are in constraints/shift/
+     - ``zalau_dce_func.sdc``, ``zalau_dce_shift.sdc``
+     - each mode's constraints as plain SDC, replayed from constraints/ with their comments, the port delays as the
+       budgets' numbers against the clock, and the insertion delay of the layout stated in a comment at the top
+   * - run records
+     - ``runs/``
+     - a copy of runs/ with ``list.txt``, the SHA-256 sum of each record
+
+The committed constraints take their port delays from the sign-off tool's SDC procedures, which refer each budget to
+the register nearest the mean clock arrival. The hand-off SDC sources no file, so each budget stands as a number
+against its clock and counts from the mean arrival at the block's registers. The chip must allow for the insertion
+delay below and bring each clock to the block's pin that much ahead of the registers that talk to its ports. Timed
+alone against the hand-off SDC with propagated clocks, the block's inputs gain this figure and its outputs lose it.
+The figures are the mean over the registers in mode ``func`` on the extracted wires of the last routed database,
+written by ``make views``. Mode ``shift`` uses the same tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - 293.9 ps
+     - 223.3 ps
+     - 182.7 ps
+   * - ``hclk``
+     - 103.1 ps
+     - 77.3 ps
+     - 62.5 ps
+
+The timing models' port arcs count from the block's registers and leave the insertion delay out. It appears in the
+models' clock tree arcs (``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk`` and ``hclk``).
+
+``make check-views`` reads each view back as the chip would. Each corner's model and the abstract go into a small
+top netlist that places the block, puts a flop on ``smp_valid`` and one on ``res_valid``, and times both paths with
+an ideal clock. Each mode's SDC is read on the simulation netlist, where a query that matches nothing or a warning
+inside ``read_sdc`` fails. The SPEF is read in mode ``func``, the LVS netlist is linked against the abstracts with
+each supply checked, and the GDS is read with KLayout against the abstract's size. ``make check-views-bad-inputs``
+gives the same reading an SDC that names a port the netlist lacks and an abstract without ``res_valid``, and both
+must be rejected for that fault. ``make signoff`` runs ``make check-views``.
 
 ``make power-views`` writes, under build/views/power/, run-time copies of the five memory views without internal
 power and leakage, which the sign-off run's power and drop checks read so that each memory counts 1.2 mW alone.

@@ -933,6 +933,95 @@ state a leakage. The power and drop runs therefore read a copy of each SRAM view
 script, with that internal power and leakage removed, so that the 1.2 mW per macro comes in alone. These SRAM figures
 are estimates.
 
+The grid is sized from the current. At 39.4 mW on the workload (run route-3) each rail carries 56.3 mA, 2.30 uA per
+um\ :sup:`2` of die on average. The memories draw 15.4 mA of it at nine places, and the south-west corner holds three
+sample banks (5.1 mA) as well as the clock root. Each rail has 12 bumps over the die (integration notes, Power), so a
+bump feeds about 2,040 um\ :sup:`2` and 4.7 mA. The sheet resistances are the kit's (0.401 ohm/sq on M7, and on M8 and
+M9, where the kit gives none). Each layer's share below is estimated from the average current density, then measured
+by making the layers nearly ideal one group at a time from the feed down (scripts/ir_layers.tcl).
+
+.. list-table:: Grid of each rail
+   :header-rows: 1
+
+   * - Layer
+     - Straps (width, pitch of each rail)
+     - Vias of each rail
+     - Drop estimated
+   * - M9, M8
+     - 1.6 um at 6.4 um, a quarter of each layer, 1.60 ohm/sq for each rail and direction
+     - V8: about 580 crossings of 196 cuts, 0.03 ohm each
+     - 0.8 mV of spreading from a 16 um pad over a 25 um radius
+   * - M7
+     - 0.544 um at 10.8 um, vertical
+     - V7: about 350 crossings of 147 cuts
+     - 0.1 mV, since no point of a strap is more than 3.2 um from an M8 strap
+   * - M6, M5
+     - 0.288 um at 5.4 um (M6), 0.12 um at 5.4 um (M5)
+     - V6: 432 arrays of 28 cuts, V5: about 840 of 2
+     - 0.4 mV
+   * - V2 to V4
+     - stacks from M2 to M5 at every crossing of a rail and an M5 strap
+     - about 6,700 stacks of 3, 2 and 2 cuts, 20 ohm each
+     - 0.2 mV at the average current, several times that under clock buffers
+   * - M2, M1
+     - cell rails, 0.54 um pitch, fed every 5.4 um
+     - V1 along the rails
+     - 0.2 mV
+
+Spread evenly, the drop would be about 1.7 mV (0.25%). Current is not spread evenly, and the worst cells sit where
+dense clock buffers meet the via stacks. The earlier grid had M8 and M9 straps at a 21.6 um pitch (5.4 ohm/sq for each
+rail), and fed at one strap-wide point per bump with only 6 VSS bumps on the die, the feed and M8/M9 alone took 27.3 mV
+of the 32.0 mV VSS drop at the worst cell (run route-3).
+
+.. list-table:: Drop at the worst cell, by layer group, with route-3's cells
+   :header-rows: 1
+
+   * - Grid and feed
+     - Rail
+     - Drop
+     - Feed to M8
+     - M7
+     - M6, M5
+     - V4 to V1 stacks
+     - Rails
+   * - 21.6 um M8/M9, route-3 bump points
+     - VSS
+     - 31.97 mV (4.57%)
+     - 27.32 mV
+     - 0.67 mV
+     - 0.64 mV
+     - 2.96 mV
+     - 0.36 mV
+   * - 21.6 um M8/M9, route-3 bump points
+     - VDD
+     - 23.33 mV (3.33%)
+     - 19.06 mV
+     - 0.42 mV
+     - 0.71 mV
+     - 2.96 mV
+     - 0.18 mV
+   * - 6.4 um M8/M9, balanced bumps with pads
+     - VSS
+     - 7.33 mV (1.05%)
+     - 1.01 mV
+     - 0.29 mV
+     - 0.57 mV
+     - 5.46 mV
+     - 0.00 mV
+   * - 6.4 um M8/M9, balanced bumps with pads
+     - VDD
+     - 7.70 mV (1.10%)
+     - 1.72 mV
+     - 0.52 mV
+     - 0.51 mV
+     - 4.95 mV
+     - 0.00 mV
+
+The last two rows are the new grid drawn over route-3's placed and routed cells with route-3's power, a trial of the
+grid alone; the routed run's own figures are in its run record. The worst cell moved from the clock-root repeaters in
+the south-west (16.5, 31.1 um) to a memory clock buffer at the north edge (75.2, 125.3 um), where most of the drop
+lies in the via stacks from M2 to M5. The M5 to M9 grid now takes less than a third of the drop.
+
 Scan
 ====
 
