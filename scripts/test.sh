@@ -29,6 +29,13 @@ step power-views make power-views
 
 step signoff-bench signoff run signoff/zalau_dce.toml --only lock,design,bench,mutants,coverage -j $threads --out "$out/signoff"
 
+# sign-off builds the bench at its default of one engine, so the other accepted counts run here
+step bench-engines make bench-engines ENGINES_BUILD="$out/bench-engines"
+
+# the unit benches, and the proofs that two mutants which no bench can see change no output
+step unit make unit
+step proofs make -j2 proofs
+
 # Each stage fails on an unconstrained endpoint, a constraint that names nothing, an illegal macro or a loose supply pin.
 # The flow runs through the clock tree, whose database the bad-input test below needs.
 step flow make THREADS=$threads cts

@@ -46,13 +46,23 @@ project's own checks all pass. Two items stay open: the static drop
 of the final netlist with the RTL (runs/signoff_first.rst gives both). Every open sign-off item stands in signoff/pending with its figure. The design is
 not signed off.
 
-Known weaknesses of the bench: five mutants survive (commit 4063595 and its bench): the pairing's issue condition
-stuck at its round state and bit 3 of the engine's first weighted product stuck at 0 change no output (scratch
-proofs, not committed); the refinement's `stepping` never cleared and its stepped-entry match stuck at 1 change no
-output at one engine and the specified timing; the counters' snapshot load no longer waiting for an idle request makes
-counter reads fresher, which the interface specification allows, so no test can reject it. The window between 100 and
-400 cycles after `rst_n` rises, in which frame-start acceptance begins, is not tested at its edge. The bench no longer
-checks `scan_out`, which the interface specification leaves free in mode func once the chains are stitched.
+Known weaknesses of the bench: sign-off's mutants check builds the bench at the default of one engine, and five of its
+mutants survive there. Each now meets a test or a proof of the project's own, outside sign-off's count. Two change no
+output, which `make proofs` proves with SBY (smtbmc on z3, both copies from a start of all zeros): the pairing's issue
+condition stuck at its round state (rtl/zalau_pairing.sv, line 176) and bit 3 of the engine's first weighted product
+stuck at 0 (rtl/zalau_engine_accumulate.sv, line 89). Each mutant is a patch in tests/proofs/, and
+`make proofs-bad-inputs` runs the same proofs on mutants that do change an output and fails unless both proofs fail.
+The refinement's stepped-entry match stuck at 1 (rtl/zalau_refine.sv, line 229, engine 0 against entry 5) is caught by
+`make bench-engines`, which runs the twelve runs at two and three engines. The refinement's `stepping` never cleared
+(rtl/zalau_refine.sv, line 91) is caught by no run of the top-level bench at one, two or three engines, since the
+passes never wait for the down list (at most 52 cycles after the refinement's start in every run at one engine,
+measured with a probe in a copy of the RTL); it changes only the refinement's `done` and `busy`, which the top leaves
+open, and its bank address while the read is off. The refinement's unit bench (`make unit`) rejects it at every
+engine count on `done`; no proof covers it. The counters' snapshot load no longer waiting for an idle request is
+rejected in every run of `make bench` by the crossing assertion (tb/zalau_dce_tb_crossings.sv), which sign-off's bench
+does not include, since that bench may not reach inside the design and also runs on flat netlists. CI runs
+`make bench-engines`, `make unit` and `make proofs`. The bench no longer checks `scan_out`, which the interface
+specification leaves free in mode func once the chains are stitched.
 
 Known weaknesses of the project's own checks: the four-state check takes as its clock gates every instance of the
 clock-gate wrapper (in a flat netlist, the wrapper's cell under the wrapper's name). It finds them in the scope lines
@@ -75,9 +85,12 @@ installed, with the ASAP7 platform of OpenROAD-flow-scripts.
 
 | command | does |
 |---|---|
-| `make test` | the project's test, as CI runs it: the memories' power views, sign-off's lock, design, bench, mutants and coverage checks, the flow through the clock tree, `signoff run --early` on the placed database, the floorplan check and the bad-input test of the project's own checks |
+| `make test` | the project's test, as CI runs it: the memories' power views, sign-off's lock, design, bench, mutants and coverage checks, the bench at two and three engines, the unit benches, the two proofs, the flow through the clock tree, `signoff run --early` on the placed database, the floorplan check and the bad-input test of the project's own checks |
 | `make signoff` | from a clean checkout: the flow to the GDS, the final timing, the hand-off views, the power views and the routed picture, then `signoff run signoff/zalau_dce.toml` and `make signoff-own`; it fails if either fails |
 | `make bench` | builds the testbench with Verilator and runs its twelve runs |
+| `make bench-engines` | builds the testbench at two and three engines and runs the twelve runs on each count's cases |
+| `make proofs` | proves with SBY that two surviving mutants change no output (`make proofs-bad-inputs` shows each proof failing on a mutant that does) |
+| `make unit` | the unit benches of the control path, the transform, the interface and the refinement |
 | `make cases` | regenerates tests/cases/ from the model |
 | `make tables` | regenerates the cosine and Hann tables in rtl/ |
 | `make model-test` | the model's self-test |
