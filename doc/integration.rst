@@ -50,6 +50,37 @@ interface should send its first frame start after the bound that the interface s
 ports. A frame start that comes earlier is ignored, and the slice waits for the next one. A frame whose first pixel
 starts before enable has reached the compute domain is not processed.
 
+Scan
+====
+
+The block has eight scan chains of multiplexed scan flops (``SDFHx1`` to ``SDFHx3``), stitched by location after
+placement. ``scan_en`` high selects the chain input of every flop and opens every clock gate, and ``scan_en`` must be
+held low in mode ``func``. A flop's scan output is its inverted output ``QN``, so each link inverts, and the tester
+must expect ``scan_out`` inverted from ``scan_in`` when a chain has an odd number of links.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+     - ``scan_in`` to ``scan_out``
+   * - 0 to 2, 4 to 6
+     - ``clk``
+     - 1,270 each
+     - not inverted
+   * - 3
+     - ``clk``
+     - 1,269
+     - inverted
+   * - 7
+     - ``hclk``
+     - 284
+     - not inverted
+
+No chain mixes clocks or ends on a synchroniser's first stage. The flow writes each chain's order to
+reports/scan_chains.txt, and ``make check-scan-shift`` shifts a pattern through every chain on the final netlist.
+
 Port timing
 ===========
 
@@ -248,5 +279,26 @@ must be rejected for that fault. ``make signoff`` runs ``make check-views``.
 ``make power-views`` writes, under build/views/power/, run-time copies of the five memory views without internal
 power and leakage, which the sign-off run's power and drop checks read so that each memory counts 1.2 mW alone.
 
-The SRAM macros are the kit's ``fakeram7`` and ``fakeregfile`` parts, so the chip needs their own views. Their timing
-and power views are typical only, and figures taken from them are estimates.
+Memories
+========
+
+The nine SRAM macros are the kit's ``fakeram7`` and ``fakeregfile`` parts, so the chip needs their own layout views,
+and the GDS holds their cells empty. Their timing and power views are typical only. The flow and sign-off read the
+typical view at every corner, with the memories' own delays derated by 10% early and late, and every timing figure
+that rests on them is an estimate. The power and drop figures count each macro at the specified 1.2 mW alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Use
+   * - ``fakeram7_256x32``
+     - 5
+     - three sample banks, two spectrum banks
+   * - ``fakeram7_128x64``
+     - 1
+     - pairing row history
+   * - ``fakeregfile_128x64``, ``fakeregfile_64x64``, ``fakeregfile_32x46``
+     - 1 each
+     - the FFT's three long feedback delays
