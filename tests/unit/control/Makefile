@@ -29,12 +29,15 @@ SEQUENCER := \
 all: framer peak_search sequencer bad icarus
 
 $(BUILD)/framer/Vzalau_framer_tb: $(FRAMER) $(MODELS) zalau_framer_tb.sv
+	@mkdir -p $(BUILD)
 	$(VERILATOR) --top-module zalau_framer_tb -Mdir $(BUILD)/framer $(MODELS) $(FRAMER) zalau_framer_tb.sv > $(BUILD)/framer.build.log
 
 $(BUILD)/peak_search/Vzalau_peak_search_tb: $(PEAK_SEARCH) $(MODELS) zalau_peak_search_tb.sv
+	@mkdir -p $(BUILD)
 	$(VERILATOR) --top-module zalau_peak_search_tb -Mdir $(BUILD)/peak_search $(MODELS) $(PEAK_SEARCH) zalau_peak_search_tb.sv > $(BUILD)/peak_search.build.log
 
 $(BUILD)/sequencer/Vzalau_sequencer_tb: $(SEQUENCER) $(MODELS) zalau_sequencer_tb.sv
+	@mkdir -p $(BUILD)
 	$(VERILATOR) --top-module zalau_sequencer_tb -Mdir $(BUILD)/sequencer $(MODELS) $(SEQUENCER) zalau_sequencer_tb.sv > $(BUILD)/sequencer.build.log
 
 $(CASES)/framer_count.hex: framer_cases.py
