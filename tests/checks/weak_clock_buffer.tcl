@@ -21,9 +21,9 @@ if {$chosen eq ""} {
     exit 1
 }
 
-# the weakest buffer of its flavour
+# The weakest buffer of its flavour, the smallest hold buffer: BUFx2 on the largest leaf net missed 60 ps only at SS.
 set strong [[$chosen getMaster] getName]
-regsub {^BUF[^_]*_} $strong {BUFx2_} weak
+regsub {^BUF[^_]*_} $strong {HB1xp67_} weak
 set master [$db findMaster $weak]
 if {$master eq "NULL" || ![$chosen swapMaster $master]} {
     puts "BAD INPUT NOT MADE: $strong of [$chosen getName] cannot be swapped to $weak"
