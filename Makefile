@@ -46,7 +46,7 @@ detail-route: $(OUT)/5_2_detail_route.odb
 eco: $(OUT)/5_3_eco.odb
 final: $(OUT)/6_final.odb
 gds: $(OUT)/6_final.gds
-timing: $(OUT)/reports/timing_final_func.txt $(OUT)/reports/timing_final_shift.txt
+timing: $(foreach mode,func shift,$(foreach corner,SS FF,$(OUT)/reports/timing_final_$(mode)_$(corner).txt))
 picture: $(OUT)/reports/layout.png
 
 # A stage runs again only when the content of its inputs changes: each stamp holds their hashes and is rewritten
@@ -167,9 +167,10 @@ $(OUT)/6_final.def $(OUT)/6_final.v $(OUT)/6_final.spef: $(OUT)/6_final.odb
 $(OUT)/6_final.gds: $(OUT)/6_final.def flow/lib/stream.tcl flow/lib/stream.py $(SETTINGS)
 	$(call run,6_stream,tclsh flow/lib/stream.tcl)
 
-# final timing of each mode at SS and FF
+# final timing of each mode at SS and at FF, a session each
 $(OUT)/reports/timing_final_%.txt: $(OUT)/6_final.odb $(OUT)/6_final.spef flow/lib/final_timing.tcl flow/lib/timing.tcl $(COMMON) $(SDC)
-	$(call run,6_timing_$*,env FLOW_MODE=$* $(OPENROAD) flow/lib/final_timing.tcl)
+	$(call run,6_timing_$*,env FLOW_MODE=$(word 1,$(subst _, ,$*)) FLOW_CORNER=$(word 2,$(subst _, ,$*)) \
+		$(OPENROAD) flow/lib/final_timing.tcl)
 
 # reports
 $(OUT)/reports/layout.png: $(OUT)/3_3_detail_place.odb flow/lib/picture.py

@@ -10,14 +10,19 @@ source flow/lib/timing.tcl
 # and mended in another (ECO_STEP=repair).
 open_stage_corners 5_2_detail_route
 set ::clock_tree_built 1
-read_flow_constraints
-set_propagated_clock [all_clocks]
 
 # The SDC's limit is 60 ps; the project's clock-tree check reads the same extraction, and the ECO leaves 2 ps.
 # Hold is repaired to 5 ps, the flow's own margin: repaired to 3 ps, run route-3 ended at +1.95 ps at FF once the
 # new cells were routed in.
 set eco_clock_slew_limit 58.0
 set eco_hold_margin 5.0
+
+# The port budgets take their reference register from the clock arrivals when the constraints are read, so they
+# are read once the extracted wires are in.
+proc read_constraints {} {
+    read_flow_constraints
+    set_propagated_clock [all_clocks]
+}
 
 # The timer reads extracted wires only from a SPEF.
 proc extract {} {
@@ -57,6 +62,7 @@ proc worst_clock_slew {} {
 
 if {$::env(ECO_STEP) eq "measure"} {
     extract
+    read_constraints
     set slow [slow_clock_nets $eco_clock_slew_limit]
     set channel [open $out/reports/eco_nets.txt w]
     dict for {name items} $slow {
@@ -83,6 +89,7 @@ close $channel
 foreach corner $corners {
     read_spef -corner $corner $out/reports/eco_measure.spef
 }
+read_constraints
 set hold_wns [tcl::mathfunc::min {*}[lmap corner $corners { sta::worst_slack -corner $corner -min }]]
 puts [format "eco: %d clock nets to mend, hold WNS %.1f ps on the extracted wires" [dict size $slow] $hold_wns]
 
@@ -171,9 +178,12 @@ if {[dict size $slow] || $hold_wns < $eco_hold_margin} {
     global_route -end_incremental
 
     # A detailed route of the touched nets alone stopped on a pin that it left without access (DRT-1231 on an
-    # untouched scan enable pin, run route-3), so every signal wire is routed again on the global route's guides.
+    # untouched scan enable pin, run route-3), so every data wire is routed again on the global route's guides.
+    # The clock nets keep the wires that the hold repair was timed on, unless the ECO changed them: routed again,
+    # they moved the arrivals of a scan link's two registers and left hold at -0.6 ps at FF (run closure-1).
     foreach net [[block_db] getNets] {
         if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+        if {[$net getSigType] eq "CLOCK" && $net ni $touched} continue
         odb::dbWire_destroy [$net getWire]
     }
     detailed_route -output_drc $out/reports/drc_eco.rpt -verbose 1
