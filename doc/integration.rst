@@ -302,3 +302,30 @@ that rests on them is an estimate. The power and drop figures count each macro a
    * - ``fakeregfile_128x64``, ``fakeregfile_64x64``, ``fakeregfile_32x46``
      - 1 each
      - the FFT's three long feedback delays
+
+Known misses and weaknesses
+===========================
+
+The run records in runs/ give each figure with its run. What follows is known to be missing or weak in the block or
+in its checks at this release.
+
+- Every timing figure rests on the memories' typical-only views and is an estimate.
+- The feed model of the drop run is this block's assumption of the chip's bumps (Power). Sparser or smaller bumps
+  need a new drop run.
+- The timing models count their port arcs from the block's registers, and the insertion delay is given only in their
+  clock tree arcs. ``make check-views`` times the small top with an ideal clock, so the chip's handling of those arcs
+  has not been read back.
+- Reading the SPEF on the simulation netlist reports 920 drivers without parasitics, which have not been traced.
+- ``hreadyout`` and ``hresp`` are tied to 1 and 0, since every transfer is answered in one cycle with OKAY.
+- The four-state check passes on the RTL only. On the final netlist Icarus keeps a flop of the framer at x in reset,
+  because its next state is formed as QN and not QN.
+- The ECO routes every signal net again after its hold buffers are placed, and its hold repair reads mode ``func``
+  with ``scan_en`` free, which covers every path between flops in mode ``shift``. The port budgets of mode ``shift``
+  are checked after the ECO, by the final timing and sign-off.
+- The refinement's ``stepping`` never cleared, a mutant of sign-off's count, is rejected only by the refinement's
+  unit bench. The snapshot load that no longer waits for the idle handshake is rejected only by the bench's crossing
+  assertion, which sign-off's bench does not include.
+- The frame-start window's closing edge is tested at its cycle bound, not at its condition that ``hresetn`` has been
+  high for the last 40 ns.
+- The clock-tree check has no limit on insertion delay and applies the skew limit at the port registers only. The scan
+  shift check shifts with ``scan_en`` high only and does not check capture.
