@@ -131,7 +131,8 @@ has not run on the design.
      - none
      - Not a fault, since the budgets count from the mean clock arrival and about 460 ps remain. Outputs still come
        from flops at the pins.
-     - sign-off timing of the output budgets at SS after routing: met in run route-3 (runs/signoff_first.rst).
+     - sign-off timing of the output budgets at SS after routing: met in runs route-3 and release-1
+       (runs/signoff_first.rst, runs/closure.rst).
    * - R15
      - A clock tree built for 60 ps of slew at TT shows about 91 ps at SS, while the SDC limit holds at every corner.
      - serious
@@ -144,7 +145,8 @@ has not run on the design.
        run would rest on 29 to 47 mW of SRAM power instead of 10.8 mW.
      - serious
      - The power and drop runs read run-time copies of the SRAM views without internal power and leakage.
-     - the power run of run route-3: macro power 10.81 mW, that is 9 x 1.2 mW (runs/signoff_first.rst)
+     - the power runs of route-3 and release-1: macro power 10.81 mW, that is 9 x 1.2 mW (runs/signoff_first.rst,
+       runs/closure.rst)
    * - R17
      - The views ask 50 ps of hold against about 30 ps of FF clock-to-output, which costs about 850 hold buffers and
        about 60 ps of setup on the delay macro loops.
@@ -153,7 +155,7 @@ has not run on the design.
        are budgeted at about 615 ps of logic.
      - hold at FF and setup at SS in sign-off timing after routing: met in run route-3 (+1.95 ps and +6.0 ps, an
        estimate on the typical-only views), with 2,534 hold buffers at the tree and 56 more after it
-       (runs/signoff_first.rst)
+       (runs/signoff_first.rst), and in run release-1 (+0.4 ps and +4.1 ps, runs/closure.rst)
    * - S1
      - With the window output filling 16 bits, a full-scale tone grows past the 16-bit butterflies of stage 1 and
        wraps.
@@ -169,8 +171,8 @@ has not run on the design.
        logic of the output and register flops directly within their input budgets.
      - back_pressure, random ``res_ready``, a full buffer with drops and one filled exactly, with every held result
        checked while ``res_ready`` is low, and every run's opening, which reads registers back in the cycle after
-       their writes. Sign-off timing of the input budgets at SS and FF after routing, met in run route-3
-       (runs/signoff_first.rst).
+       their writes. Sign-off timing of the input budgets at SS and FF after routing, met in runs route-3 and
+       release-1, where ``res_ready`` to ``res_data`` is the worst setup path at +4.1 ps (runs/closure.rst).
    * - S3
      - The 32-deep delay macro kept 16 bits of each component, fewer than stage 2's first butterfly needs at the
        plan's 16-bit window scale.

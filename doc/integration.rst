@@ -30,8 +30,8 @@ The two clocks are asynchronous, and the block synchronises all crossings betwee
 whenever either reset is held, because both resets act on clock edges. In mode ``shift`` the tester
 drives both clocks and holds ``scan_en`` at 1. In mode ``func`` ``scan_en`` must be held at 0.
 
-The block's own trees insert 293.9 ps (``clk``) and 103.1 ps (``hclk``) at SS from each clock pin to the mean of its
-registers on the last routed database (Hand-off views gives every corner). The port budgets below count from that
+The block's own trees insert 315.1 ps (``clk``) and 105.6 ps (``hclk``) at SS from each clock pin to the mean of its
+registers on the layout of run release-1 (Hand-off views gives every corner). The port budgets below count from that
 mean arrival, so the chip's trees must take the block's insertion delay as latency at the clock pins and balance the
 port registers with the registers that talk to them.
 
@@ -161,8 +161,8 @@ Power
 The block has one supply pair, ``VDD`` and ``VSS``, with its pins on M9 straps over the whole area: 1.6 um wide at a
 6.4 um pitch for each rail, alternating ``VDD`` and ``VSS`` 3.2 um apart. M8 and M9 carry power only, and signals use M1
 to M7. The block's static drop is held to 3% per rail at the typical corner, from the feed points to the cells, on the
-power of the sustained workload with 1.2 mW for each of the nine SRAM macros. On run route-3 the workload drew
-39.43 mW at TT (56.3 mA a rail), of which the memories 10.81 mW. The chip's own drop from the package to the feed
+power of the sustained workload with 1.2 mW for each of the nine SRAM macros. On run release-1 the workload drew
+39.83 mW at TT (56.9 mA a rail), of which the memories 10.81 mW, and the drop was 1.26% (8.85 mV), an estimate. The chip's own drop from the package to the feed
 points comes on top of the block's, so the chip grid must be budgeted for it.
 
 The block needs its feed from bumps over it, as follows. This is a requirement on the chip.
@@ -170,7 +170,7 @@ The block needs its feed from bumps over it, as follows. This is a requirement o
 - Each rail has bumps on a square lattice of at most 50 um pitch, and the two lattices are staggered, each ``VSS``
   bump moved by half a pitch in x and in y from a ``VDD`` bump, so that the rails alternate with equal counts.
 - Each bump's pad covers at least 16 x 16 um and joins every M9 strap of its rail under it.
-- Each bump carries up to 5 mA of the block's current in steady state (56.3 mA over 12 bumps a rail, route-3's power).
+- Each bump carries up to 5 mA of the block's current in steady state (56.9 mA over 12 bumps a rail, release-1's power).
 
 The drop run models this with the two lattices point-symmetric about the centre of the fixed outline of 191.592 x
 127.710 um, which gives each rail 12 bumps on the die. A pad that reaches past the die edge is clipped to it. Each
@@ -246,7 +246,7 @@ the register nearest the mean clock arrival. The hand-off SDC sources no file, s
 against its clock and counts from the mean arrival at the block's registers. The chip must allow for the insertion
 delay below and bring each clock to the block's pin that much ahead of the registers that talk to its ports. Timed
 alone against the hand-off SDC with propagated clocks, the block's inputs gain this figure and its outputs lose it.
-The figures are the mean over the registers in mode ``func`` on the extracted wires of the last routed database,
+The figures are the mean over the registers in mode ``func`` on the extracted wires of run release-1,
 written by ``make views``. Mode ``shift`` uses the same tree.
 
 .. list-table::
@@ -257,13 +257,13 @@ written by ``make views``. Mode ``shift`` uses the same tree.
      - TT
      - FF
    * - ``clk``
-     - 293.9 ps
-     - 223.3 ps
-     - 182.7 ps
+     - 315.1 ps
+     - 238.7 ps
+     - 194.9 ps
    * - ``hclk``
-     - 103.1 ps
-     - 77.3 ps
-     - 62.5 ps
+     - 105.6 ps
+     - 79.5 ps
+     - 64.7 ps
 
 The timing models' port arcs count from the block's registers and leave the insertion delay out. It appears in the
 models' clock tree arcs (``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk`` and ``hclk``).

@@ -127,3 +127,124 @@ repair of the violations round the new cells ripped up that untouched net. A tri
 new cells a site apart from their neighbours, routed the touched nets and the nets of the cells beside them, and fell
 back to every net on an error. It was stopped before its result, since its first routing pass had reached 21 GB and
 30% of the die after 6 minutes and a flow run needed the memory. Touched-net routing is therefore not used.
+
+Run release-1
+=============
+
+Release-1 (commit e91fb97) differs from closure-1 in the ECO, which keeps the clock nets' wires and reads the
+extracted wires before the constraints, in the final timing, which reads them first and takes one corner a session,
+and in records and checks that no stage reads. Its databases equal closure-1's byte for byte up to the clock tree,
+and the global route's DEF and guides are equal too. The ECO again found hold at -0.0 ps on the extracted wires and
+added 19 hold buffers (87 cells added or resized, 174 nets touched); detailed route took 2,091 s and the ECO 2,520 s.
+The flow's final timing now reads what sign-off reads: setup +4.1 ps at SS and hold +0.4 ps at FF, against sign-off's
++4.065 and +0.441 ps.
+
+::
+
+    PASS  slack        36 of 36 items passed, 167 s
+    PASS  ir           2 of 2 items passed, 474 s
+    PASS  rtl          7 of 7 items passed, 543 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS zalau_dce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+.. list-table:: Five worst setup paths at SS (mode func; shift's worst is +654.8 ps)
+   :header-rows: 1
+
+   * - Start
+     - End
+     - Logic depth
+     - Slack
+   * - ``res_ready``
+     - ``res_data[23]``
+     - 7
+     - +4.1 ps
+   * - ``res_ready``
+     - ``res_data[101]``
+     - 7
+     - +7.2 ps
+   * - ``res_ready``
+     - ``res_data[22]``
+     - 7
+     - +8.3 ps
+   * - ``res_ready``
+     - ``res_data[20]``
+     - 7
+     - +8.4 ps
+   * - ``res_ready``
+     - ``res_data[80]``
+     - 7
+     - +9.2 ps
+
+.. list-table:: Five worst hold paths at FF (the same in func and shift)
+   :header-rows: 1
+
+   * - Start
+     - End
+     - Logic depth
+     - Slack
+   * - ``fft.controller.read_address[7]``
+     - ``fft.stage_2.twiddle.rotation.imaginary_part.cd_partial[8]`` (SI)
+     - 0
+     - +0.4 ps
+   * - ``pairing.frame[1]``
+     - ``peak_search.banks[0].bank_memory.wd_in[17]`` (SI)
+     - 0
+     - +1.0 ps
+   * - ``fft.stage_1.butterfly_two.delay.ram_delay.ram.read_data[8]``
+     - ``fft.stage_1.butterfly_two.delay.out_data[8]``
+     - 2
+     - +3.6 ps
+   * - ``config_cost_limit[10]``
+     - ``fft.stage_2.butterfly_two.delay.flop_delay.line[8][15]``
+     - 2
+     - +4.4 ps
+   * - ``config_cost_limit[9]``
+     - ``fft.stage_2.butterfly_two.delay.flop_delay.line[13][11]``
+     - 2
+     - +4.4 ps
+
+Logic depth counts the cells between the two registers (scripts/worst_paths.py on sign-off's reports). The setup paths
+are the result buffer's next state, which ``res_ready`` drives directly within its 400 ps budget (design review S2).
+The two worst hold paths are scan links from a register's ``QN`` straight to the next scan input, across two gated
+branches of the tree. The ECO repairs hold to 5 ps on the extracted wires, yet these two ended under it; why the
+repair left them is not known.
+
+.. list-table:: Before and after
+   :header-rows: 1
+
+   * - Figure
+     - route-3
+     - closure-1
+     - release-1
+   * - verdict
+     - OPEN (rtl, ir)
+     - FAIL (slack, stale pending rows, record)
+     - PASS
+   * - setup at SS
+     - +6.0 ps
+     - +3.2 ps
+     - +4.1 ps
+   * - hold at FF
+     - +1.95 ps
+     - -0.6 ps
+     - +0.4 ps
+   * - static drop
+     - 4.57% (VSS)
+     - 1.26% (VDD)
+     - 1.26% (VDD)
+   * - registers differing from the RTL
+     - 581
+     - 0
+     - 0
+   * - power at TT
+     - 39.43 mW
+     - 39.86 mW
+     - 39.83 mW
+   * - placed cells
+     - 70,792
+     - 71,555
+     - 71,554
+   * - wire length
+     - 299,231 um
+     - 308,426 um
+     - 307,298 um

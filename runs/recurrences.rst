@@ -52,10 +52,69 @@ follows.
 
 The other nine range from +67.9 ps (A1, 17 cells) to +215.4 ps (candidate frequency update, 15 cells).
 
+Run release-1
+=============
+
+On the final layout of run release-1 (commit e91fb97) the check passed all ten recurrences, with a worst slack of
++59.4 ps in the Newton step. The slacks are estimates on the typical-only memory views.
+
+.. code-block:: text
+
+   PASS recurrences: 10 one-cycle recurrences at SS with OCV, worst slack 59.4 ps (engine 0 Newton accumulator and
+   division), parasitics extracted with the kit's rules
+
+.. list-table::
+   :header-rows: 1
+
+   * - Recurrence
+     - Registers
+     - Worst path's logic depth (cells)
+     - Slack
+   * - engine 0 phase accumulator
+     - 16
+     - 15
+     - +191.7 ps
+   * - engine 0 accumulator A0
+     - 44
+     - 16
+     - +110.9 ps
+   * - engine 0 accumulator A1
+     - 56
+     - 17
+     - +111.6 ps
+   * - engine 0 accumulator A2
+     - 68
+     - 17
+     - +86.8 ps
+   * - engine 0 Newton accumulator and division
+     - 68
+     - 18
+     - +59.4 ps
+   * - candidate frequency update
+     - 96
+     - 16
+     - +190.2 ps
+   * - FFT stage 4 delay of one
+     - 40
+     - 17
+     - +125.4 ps
+   * - peak search top-three list
+     - 123
+     - 14
+     - +140.2 ps
+   * - pairing best-cost compare and select
+     - 32
+     - 13
+     - +137.5 ps
+   * - pairing weaker power
+     - 32
+     - 18
+     - +116.9 ps
+
 Registers and equivalence
 =========================
 
-The table gives each recurrence's registers as route-3's final netlist holds them, under their RTL names. A range
+The table gives each recurrence's registers as release-1's final netlist holds them, under their RTL names. A range
 such as ``phase[15:0]`` stands for the single-bit registers ``phase[0]`` to ``phase[15]``. ``ENGINES`` is 1, so
 there is only engine 0.
 
@@ -71,67 +130,63 @@ there is only engine 0.
      - Refinement
      - ``refine.gen_engine[0].engine_unit.tone.phase[15:0]``
      - 16
-     - open
+     - equal (release-1)
    * - A0
      - Refinement
      - ``refine.gen_engine[0].engine_unit.accumulate.sum_real[21:0]``, ``sum_imag[21:0]``
      - 44
-     - open
+     - equal (release-1)
    * - A1
      - Refinement
      - ``refine.gen_engine[0].engine_unit.accumulate.weighted_sum_real[27:0]``, ``weighted_sum_imag[27:0]``
      - 56
-     - open
+     - equal (release-1)
    * - A2
      - Refinement
      - ``refine.gen_engine[0].engine_unit.accumulate.square_sum_real[33:0]``, ``square_sum_imag[33:0]``
      - 68
-     - open
+     - equal (release-1)
    * - Newton accumulator and division
      - Refinement
      - ``refine.gen_engine[0].engine_unit.newton.accumulator_low[32:0]``, ``accumulator_high[32:0]``, ``carry``,
        ``addend_flags[2]`` (the division's add or subtract)
      - 68
-     - open
+     - equal (release-1)
    * - candidate frequency update
      - Refinement
      - ``refine.candidate_stepped[0][15:0]`` to ``refine.candidate_stepped[5][15:0]``
      - 96
-     - open
+     - equal (release-1)
    * - FFT stage 4 delay of one
      - FFT
      - ``fft.stage_4.butterfly_two.delay.flop_delay.line[0][39:0]``
      - 40
-     - open
+     - equal (release-1)
    * - top three
      - Peak search
      - ``peak_search.list[122:0]``
      - 123
-     - open
+     - equal (release-1)
    * - best-cost compare and select with the assigned-peak mask
      - Pairing
      - ``pairing.best_valid``, ``best_cost[18:0]``, ``best_up[1:0]``, ``best_down[1:0]``, ``best_hypothesis[1:0]``,
        ``mask_up[2:0]``, ``mask_down[2:0]``
      - 32
-     - open
+     - equal (release-1)
    * - weaker power
      - Pairing
      - ``pairing.finish_minimum[31:0]``
      - 32
-     - open
+     - equal (release-1)
 
-Equivalence run: none yet.
+Equivalence run: release-1 (commit e91fb97).
 
 The sign-off ``rtl`` check compares the final netlist with the RTL register by register, and only a run in which it
-passes shows that no register was moved across a recurrence. On route-3 it was open, with 2 of 163 outputs and 581
-of 8,974 registers' next states differing (signoff/pending), so every row above is open. None of the registers in
-the table is among the 1,703 points that route-3's ``rtl`` check lists as not proved, but an open check is not
-taken as a result for any row. When a run passes ``rtl``, its name replaces "none yet" above and "open" in each row.
-
-Since route-3 the synthesis maps flop arrays and case tables to flops before its own memory passes, so that every
-register keeps its RTL name (commit ccc6ffd). A synthesis with the RTL and the synthesis script of that commit, not
-placed and not entered in the table of runs, holds every pattern of the check with the counts above. The table and
-the figures will be taken again from the next routed run.
+passes shows that no register was moved across a recurrence. On route-3 it was open, with 581 of 8,974 registers'
+next states differing. Since then the synthesis maps flop arrays and case tables to flops before its own memory
+passes, so that every register keeps its RTL name and place (commit ccc6ffd). In run release-1 ``rtl`` passed with
+every one of the 9,173 registers and every output equal to the RTL's (``PASS rtl 7 of 7 items passed``), and every
+register in the table is found in release-1's final netlist under the name given, with the count given.
 
 Bad inputs
 ==========

@@ -6,7 +6,7 @@ strongest peaks of each, refines their frequencies by a Newton step, pairs them 
 Doppler-folding hypotheses against the pixel above, and sends one 128-bit result. It runs at 1.125 GHz with an AHB-Lite
 register port at 400 MHz, and is hardened flat on ASAP7 as the level `zalau_dce` with nine SRAM macros.
 
-![Routed layout, run route-3: memories in blue, M4 to M7 wires, the keep-out hatched](runs/layout_routed.png)
+![Routed layout, run release-1: memories in blue, M4 to M7 wires, the keep-out hatched](runs/layout_routed.png)
 
 The specification is doc/plan.rst, the ports and registers are in doc/interface.rst, the review findings with their
 fixes and tests are in doc/design_review.rst, and doc/integration.rst gives the integration notes.
@@ -15,36 +15,45 @@ fixes and tests are in doc/design_review.rst, and doc/integration.rst gives the 
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput | 1,024 cycles per pixel | 1,024 (`bench_cycles_per_pixel`) | route-3 sign-off, d101323 |
+| sign-off | SIGNOFF PASS from one `make signoff` | SIGNOFF PASS, 29 passed, 5 not applicable; `make signoff-own` passed | release-1 sign-off, e91fb97 |
+| throughput | 1,024 cycles per pixel | 1,024 (`bench_cycles_per_pixel`); also at two and three engines (`make bench-engines`) | release-1 sign-off, e91fb97 |
 | refinement engines | 1 to 3 after trial synthesis | 1 (nearest the planned 49,000 cells) | synth-e1 to synth-e3, dffcfe1 |
-| placed cells | about 49,000 | 70,792 (taps, fill and memories excluded), 10,004 um2 | route-3 sign-off, d101323 |
-| setup, func at SS | WNS >= 0 | +6.0 ps (estimate: typical-only SRAM views) | route-3 sign-off, d101323 |
-| hold at SS and FF | >= 0 | +17.1 ps at SS, +1.95 ps at FF, func and shift (estimate) | route-3 sign-off, d101323 |
-| outline | 1.5:1 at 53% starting utilisation, fixed at RTL freeze | 191.592 x 127.710 um (1.5002:1, 24,468.2 um2), 52.96% at the start, 54.0% routed; fixed | route-3, d101323 |
-| ports | samples west, results east, AHB-Lite north | as specified, held by the floorplan check | route-3 own checks, d101323 |
-| keep-out | 20 x 20 um south-east, no cells, no routing on M1 to M5 | clear of cells, pins and M1 to M5 shapes | route-3 own checks, d101323 |
-| SLVT share | at most 32% of cells | 10.15% | route-3 own checks, d101323 |
-| layers | signals M1 to M7, power on M8 and M9 | signals on M2 to M7, M8 and M9 VDD and VSS only; 0 router violations, DRC and LVS passed | route-3 sign-off and own checks, d101323 |
-| clock slew | at most 60 ps at every clock-tree pin, built at SS | under 60 ps at every pin in func and shift at SS, TT and FF (50.5 ps worst on the extracted wires before the ECO) | route-3 own checks, d101323 |
-| one-cycle recurrences | non-negative slack at SS with OCV | all ten met, worst +47.7 ps (Newton step) (estimate) | route-3 own checks, d101323 |
-| power | with 1.2 mW for each SRAM | 39.43 mW at TT on the workload, of which the memories 10.81 mW (9 x 1.2) | route-3 sign-off, d101323 |
-| static IR drop | at most 3% per rail | VSS 4.57%, VDD 3.33%: missed, in signoff/pending | route-3 sign-off, d101323 |
-| equivalence | no register moved across a recurrence | final against synthesised netlist proved; final against RTL open (signoff/pending) | route-3 sign-off, d101323 |
-| mutants, coverage | sign-off bars, 90% of lines and branches | passed (the generated cosine table excluded, with its reason) | route-3 sign-off, d101323 |
+| placed cells | about 49,000 | 71,554 (taps, fill and memories excluded), 10,087 um2; the one-engine netlist is the planned size (doc/plan.rst) | release-1 sign-off, e91fb97 |
+| setup, func at SS | WNS >= 0 | +4.1 ps, `res_ready` to `res_data[23]` (estimate: typical-only SRAM views) | release-1 sign-off, e91fb97 |
+| hold at SS and FF | >= 0 | +19.9 ps at SS, +0.4 ps at FF, func and shift (estimate) | release-1 sign-off, e91fb97 |
+| outline | 1.5:1 at 53% starting utilisation, fixed at RTL freeze | 191.592 x 127.710 um (24,468.2 um2), 52.96% at the start, 54.4% routed; sign-off goal met | release-1 sign-off, e91fb97 |
+| ports | samples west, results east, AHB-Lite north | as specified, held by the floorplan check | release-1 own checks, e91fb97 |
+| keep-out | 20 x 20 um south-east, no cells, no routing on M1 to M5 | clear of cells, pins and M1 to M5 shapes | release-1 own checks, e91fb97 |
+| SLVT share | at most 32% of cells | 11.08% (7,925 of 71,554) | release-1 own checks, e91fb97 |
+| layers | signals M1 to M7, power on M8 and M9 | signals on M2 to M7, M8 and M9 VDD and VSS only; 0 router violations, DRC and LVS passed | release-1 sign-off, e91fb97 |
+| clock slew | at most 60 ps at every clock-tree pin, built at SS | 49.3 ps worst (SS), under 60 ps at every pin in func and shift at SS, TT and FF | release-1 own checks, e91fb97 |
+| one-cycle recurrences | non-negative slack at SS with OCV | all ten met, worst +59.4 ps (Newton step) (estimate; runs/recurrences.rst) | release-1 own checks, e91fb97 |
+| power | with 1.2 mW for each SRAM | 39.83 mW at TT on the workload, of which the memories 10.81 mW (9 x 1.2) (estimate) | release-1 sign-off, e91fb97 |
+| static IR drop | at most 3% per rail | 1.26% (8.85 mV) at the balanced bump model of the integration notes (estimate) | release-1 sign-off, e91fb97 |
+| equivalence | every register's next state equals the RTL's, none moved across a recurrence | `rtl` passed: 9,173 registers and every output equal to the RTL's (runs/recurrences.rst) | release-1 sign-off, e91fb97 |
+| mutants, coverage | sign-off bars, 90% of lines and branches | passed; 99.9% of lines, 99.7% of branches (the generated cosine table excluded, with its reason) | release-1 sign-off, e91fb97 |
+| reproducibility | the same database from each rebuild at a pinned thread count | closure-1 and release-1 gave byte-equal databases to the clock tree and equal DEF and guides after global route | closure-1, release-1 |
 
 ## Status
 
-The RTL is frozen at the RTL of commit 4063595, and the outline is fixed at 191.592 x 127.710 um (24,468.2 um2, 1.5:1;
-the cells and macros of the frozen netlist at 52.96% of the core outside the keep-out; doc/plan.rst, RTL freeze).
-A later RTL change needs a reason from a report, a review or a failing test.
+The design is signed off. One `make signoff` at 8 threads from an empty build/ on a fresh clone of commit e91fb97
+(run release-1) gave SIGNOFF PASS with 29 checks passing and 5 not applicable, and `make signoff-own` passed. Every
+timing, power and drop figure rests on the memories' typical-only views and is an estimate. runs/closure.rst
+records release-1 and the run before it, closure-1, whose misses led to the last fixes.
 
-The design has been taken from the frozen RTL to a routed, filled and streamed layout with a whole sign-off run
-(runs/signoff_first.rst), whose verdict is SIGNOFF OPEN: 27 checks pass, among them timing in both modes at SS, TT and
-FF, DRC, LVS, routing, power, crossings, equivalence with the synthesised netlist and the gate-level bench, and the
-project's own checks all pass. Two items stay open: the static drop
-(VSS 4.57% and VDD 3.33% against 3%, at the south-west corner, far from the assumed feed points) and the comparison
-of the final netlist with the RTL (runs/signoff_first.rst gives both). Every open sign-off item stands in signoff/pending with its figure. The design is
-not signed off.
+The RTL is frozen at the RTL of commit 4063595 with one change since, recorded with its reason in doc/plan.rst (RTL
+freeze): the counter snapshot receiver copies only a snapshot requested after `hresetn`. The outline is fixed at
+191.592 x 127.710 um (24,468.2 um2, 1.5:1), which the locked limits hold as a goal.
+
+## Release 1.0
+
+Release 1.0 is commit e91fb97 and its hand-off views, built by `make views` and read back by `make check-views`
+(runs/views.rst): GDS, an abstract LEF, Liberty at SS, TT and FF, the netlist with and without supply pins, the SPEF,
+each mode's SDC with the clocks' insertion delay, and the run records. The integration notes give the ports and
+budgets, clocks, resets, scan chains, the bump feed that the chip must provide, the keep-out, the memories, and the
+known misses and weaknesses. Every sign-off item is closed. What stays open is listed there and below: the margins are
+thin (+0.4 ps of hold at FF on one scan link and +4.1 ps of setup at SS on `res_ready`), the feed model is an
+assumption on the chip's bumps, and the ECO routes every data net again.
 
 Known weaknesses of the bench: sign-off's mutants check builds the bench at the default of one engine, and five of its
 mutants survive there. Each now meets a test or a proof of the project's own, outside sign-off's count. Two change no
