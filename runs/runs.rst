@@ -141,6 +141,16 @@ at the worse of SS and FF. Every slack rests on the memories' typical-only views
      - 0 (sign-off, 52 windows)
      - 71,555
      - 10,087
+   * - release-1
+     - e91fb97
+     - whole make signoff from an empty build: SIGNOFF PASS, own checks passed
+     - +4.1 (sign-off, extracted)
+     - 0
+     - +0.4 FF (sign-off)
+     - 0
+     - 0 (sign-off, 52 windows)
+     - 71,554
+     - 10,087
 The cell counts of the synthesis runs are Yosys's, with buffers and ties. Those of the placement runs exclude the
 memories and the tap cells (3,963 and 3,974). Records: trial_synthesis.rst (synth-e1 to synth-e3), placement.rst (place-1 to
 place-3), rtl_timing.rst (place-4), route_trial.rst (route-1), route_first.rst (route-2 and cts-40), signoff_first.rst (route-3), checks_first.rst (the own checks on route-2), closure.rst (closure-1 and
