@@ -147,6 +147,9 @@ The flow's final timing now reads what sign-off reads: setup +4.1 ps at SS and h
     PASS  record       16 of 16 items passed, 0 s
     SIGNOFF PASS zalau_dce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+``signoff run --record`` on the same build wrote release-1's figures to runs/signoff.csv, and ``signoff run --release``
+then gave ``SIGNOFF PASS zalau_dce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``.
+
 .. list-table:: Five worst setup paths at SS (mode func; shift's worst is +654.8 ps)
    :header-rows: 1
 

@@ -51,7 +51,8 @@ Release 1.0 is commit e91fb97 and its hand-off views, built by `make views` and 
 (runs/views.rst): GDS, an abstract LEF, Liberty at SS, TT and FF, the netlist with and without supply pins, the SPEF,
 each mode's SDC with the clocks' insertion delay, and the run records. The integration notes give the ports and
 budgets, clocks, resets, scan chains, the bump feed that the chip must provide, the keep-out, the memories, and the
-known misses and weaknesses. Every sign-off item is closed. What stays open is listed there and below: the margins are
+known misses and weaknesses. Every sign-off item is closed, and `signoff run signoff/zalau_dce.toml --release` on
+release-1's build, with release-1's recorded figures, gave SIGNOFF PASS (29 passed). What stays open is listed there and below: the margins are
 thin (+0.4 ps of hold at FF on one scan link and +4.1 ps of setup at SS on `res_ready`), the feed model is an
 assumption on the chip's bumps, and the ECO routes every data net again.
 
