@@ -72,17 +72,19 @@ $(VIEWS)/runs/list.txt: $(VIEW_RUNS)
 	cd $(@D) && sha256sum $(notdir $(VIEW_RUNS)) > list.txt
 
 # Each view read back as the chip would: the abstract and each corner's model in a tiny top that times a path
-# through a port, each mode's constraints on the netlist with no query matching nothing, the SPEF, the netlist with
-# supplies and the GDS. A warning inside read_sdc fails too.
+# through a port, each mode's constraints on the netlist with no query matching nothing, the block timed alone
+# against each mode's constraints at SS and FF beside the flow's final timing, the SPEF's annotation of every
+# driver with a wire, the netlist with supplies and the GDS. A warning inside read_sdc or read_spef fails too.
 VIEWS_CHECK := $(OUT)/views_check
-VIEWS_READ := env BLOCK=$(BLOCK) VIEWS_DIR=$(VIEWS) VIEWS_WORK=$(VIEWS_CHECK) openroad -no_init -exit -threads $(THREADS) \
-	scripts/read_views.tcl
-VIEWS_SESSIONS := $(VIEW_CORNERS:%=top-%) $(VIEW_MODES:%=mode-%) netlist gds
+VIEWS_READ := env BLOCK=$(BLOCK) VIEWS_DIR=$(VIEWS) VIEWS_WORK=$(VIEWS_CHECK) VIEWS_REPORTS=$(OUT)/reports \
+	openroad -no_init -exit -threads $(THREADS) scripts/read_views.tcl
+VIEW_TIMING := $(foreach mode,$(VIEW_MODES),$(foreach corner,SS FF,timing-$(mode)-$(corner)))
+VIEWS_SESSIONS := $(VIEW_CORNERS:%=top-%) $(VIEW_MODES:%=mode-%) $(VIEW_TIMING) parasitics netlist gds
 
 define views_session
 	@mkdir -p $(VIEWS_CHECK)
 	@if $(2) > $(VIEWS_CHECK)/$(1).log 2>&1 && grep -q '^PASS read-views' $(VIEWS_CHECK)/$(1).log \
-		&& ! sed -n '/^read_sdc .* begins$$/,/^read_sdc .* ends$$/p' $(VIEWS_CHECK)/$(1).log | grep -i -m 5 warning; then \
+		&& ! sed -n '/^read_\(sdc\|spef\) .* begins$$/,/^read_\(sdc\|spef\) .* ends$$/p' $(VIEWS_CHECK)/$(1).log | grep -i -m 5 warning; then \
 		sed -n 's/^read-views: /  /p' $(VIEWS_CHECK)/$(1).log; \
 		echo "PASS read-views $(1)"; \
 	else \
@@ -91,7 +93,7 @@ define views_session
 	fi
 endef
 
-check-views: views
+check-views: views timing
 	@failed=0; \
 	for session in $(VIEWS_SESSIONS); do \
 		$(MAKE) --no-print-directory views-session-$$session || failed=$$((failed + 1)); \
@@ -103,20 +105,36 @@ views-session-top-%:
 	$(call views_session,top-$*,env VIEWS_STEP=top VIEWS_CORNER=$* $(VIEWS_READ))
 views-session-mode-%:
 	$(call views_session,mode-$*,env VIEWS_STEP=mode VIEWS_MODE=$* $(VIEWS_READ))
+views-session-timing-%:
+	$(call views_session,timing-$*,env VIEWS_STEP=timing VIEWS_MODE=$(word 1,$(subst -, ,$*)) \
+		VIEWS_CORNER=$(word 2,$(subst -, ,$*)) $(VIEWS_READ))
+views-session-parasitics:
+	$(call views_session,parasitics,env VIEWS_STEP=parasitics $(VIEWS_READ))
 views-session-netlist:
 	$(call views_session,netlist,env VIEWS_STEP=netlist $(VIEWS_READ))
 views-session-gds:
 	$(call views_session,gds,$(PYTHON_EXE) scripts/read_gds.py $(VIEWS)/$(BLOCK).gds $(VIEWS)/$(BLOCK).lef $(BLOCK))
 
-# The read-back must reject an SDC that names a port the netlist lacks and an abstract without one of its pins.
+# The read-back must reject an SDC that names a port the netlist lacks, an abstract without one of its pins, the
+# SDC in release 1.0's form (port delays against the clock pin, without -reference_pin), and a SPEF without the
+# section of the net that res_valid's driver feeds.
 check-views-bad-inputs:
 	@rm -rf $(VIEWS_CHECK)/bad && mkdir -p $(VIEWS_CHECK)/bad
 	sed 's/smp_frame_start}\]/smp_frame_start smp_frame_end}]/' $(VIEWS)/$(BLOCK)_func.sdc > $(VIEWS_CHECK)/bad/port.sdc
 	awk '/^  PIN res_valid$$/ { skip = 1 } !skip { print } /^  END res_valid$$/ { skip = 0 }' $(VIEWS)/$(BLOCK).lef \
 		> $(VIEWS_CHECK)/bad/pin.lef
+	sed 's/ -reference_pin \[get_pins {[^}]*}\]//' $(VIEWS)/$(BLOCK)_func.sdc > $(VIEWS_CHECK)/bad/release.sdc
+	awk '/^\*D_NET / { held = $$0 ORS; inside = 1; drop = 0; next } \
+		inside { held = held $$0 ORS; if ($$0 ~ /^\*P res_valid O/) drop = 1; if ($$0 == "*END") { if (!drop) printf "%s", held; inside = 0 }; next } \
+		{ print }' $(VIEWS)/$(BLOCK).spef > $(VIEWS_CHECK)/bad/net.spef
 	@failed=0; \
 	if cmp -s $(VIEWS)/$(BLOCK)_func.sdc $(VIEWS_CHECK)/bad/port.sdc; then echo "bad input not made: port.sdc"; failed=1; fi; \
 	if cmp -s $(VIEWS)/$(BLOCK).lef $(VIEWS_CHECK)/bad/pin.lef; then echo "bad input not made: pin.lef"; failed=1; fi; \
+	if grep -v '^#' $(VIEWS_CHECK)/bad/release.sdc | grep -q reference_pin \
+		|| ! grep -v '^#' $(VIEWS)/$(BLOCK)_func.sdc | grep -q reference_pin; then \
+		echo "bad input not made: release.sdc"; failed=1; fi; \
+	if [ $$(grep -c '^\*D_NET ' $(VIEWS_CHECK)/bad/net.spef) -ne $$(( $$(grep -c '^\*D_NET ' $(VIEWS)/$(BLOCK).spef) - 1 )) ]; then \
+		echo "bad input not made: net.spef"; failed=1; fi; \
 	if $(MAKE) --no-print-directory views-session-mode-func VIEWS_CHECK=$(VIEWS_CHECK)/bad \
 		VIEWS_READ="env VIEWS_SDC=$(VIEWS_CHECK)/bad/port.sdc $(VIEWS_READ)"; then \
 		echo "MISSED: the read-back passed an SDC naming smp_frame_end"; failed=1; \
@@ -129,7 +147,19 @@ check-views-bad-inputs:
 	elif ! grep -q '^FAIL read-views top: abstract pins against the netlist.s ports: missing 1 (res_valid)' $(VIEWS_CHECK)/bad/top-SS.log; then \
 		echo "WRONG REASON for pin.lef"; failed=1; \
 	else echo "rejected as expected: $$(grep -m 1 '^FAIL' $(VIEWS_CHECK)/bad/top-SS.log)"; fi; \
-	[ $$failed -eq 0 ] && echo "PASS check-views-bad-inputs: both bad views rejected for their fault"
+	if $(MAKE) --no-print-directory views-session-timing-func-SS VIEWS_CHECK=$(VIEWS_CHECK)/bad \
+		VIEWS_READ="env VIEWS_SDC=$(VIEWS_CHECK)/bad/release.sdc $(VIEWS_READ)"; then \
+		echo "MISSED: the read-back passed port delays against the clock pin"; failed=1; \
+	elif ! grep -q '^FAIL read-views timing: func at SS differs by more than 1 ps: setup WNS' $(VIEWS_CHECK)/bad/timing-func-SS.log; then \
+		echo "WRONG REASON for release.sdc"; failed=1; \
+	else echo "rejected as expected: $$(grep -m 1 '^FAIL' $(VIEWS_CHECK)/bad/timing-func-SS.log)"; fi; \
+	if $(MAKE) --no-print-directory views-session-parasitics VIEWS_CHECK=$(VIEWS_CHECK)/bad \
+		VIEWS_READ="env VIEWS_SPEF=$(VIEWS_CHECK)/bad/net.spef $(VIEWS_READ)"; then \
+		echo "MISSED: the read-back passed a SPEF without a routed net"; failed=1; \
+	elif ! grep -q '^FAIL read-views parasitics: unannotated drivers with a wire: 1 ' $(VIEWS_CHECK)/bad/parasitics.log; then \
+		echo "WRONG REASON for net.spef"; failed=1; \
+	else echo "rejected as expected: $$(grep -m 1 '^FAIL' $(VIEWS_CHECK)/bad/parasitics.log)"; fi; \
+	[ $$failed -eq 0 ] && echo "PASS check-views-bad-inputs: all four bad views rejected for their fault"
 
 # The sign-off run reads back the views it hands off.
 signoff: check-views

@@ -45,6 +45,63 @@ proc compare_names {what expected found} {
     }
 }
 
+# the kit's cells and memories at one corner, and the hand-off netlist linked on them
+proc read_netlist {corner} {
+    global kit_tech_lef kit_dir flavours macro_masters views design
+    read_lef $kit_tech_lef
+    foreach lef [concat [kit_cell_lefs $flavours] [kit_macro_lefs $macro_masters]] {
+        read_lef $lef
+    }
+    source $kit_dir/liberty_suppressions.tcl
+    foreach lib [concat [kit_cell_libs $corner $flavours] [kit_macro_libs $macro_masters]] {
+        read_liberty $lib
+    }
+    read_verilog $views/$design.v
+    link_design $design
+}
+
+# one mode's constraints with every query strict
+proc read_strict_sdc {sdc} {
+    set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+    foreach query $queries {
+        rename ::$query ::strict_$query
+        proc ::$query {args} [string map [list QUERY $query SDC_FILE [list $sdc]] {
+            set found [::strict_QUERY {*}$args]
+            if {![llength $found]} {
+                ::fail "SDC_FILE: QUERY $args matches nothing"
+            }
+            return $found
+        }]
+    }
+    puts "read_sdc $sdc begins"
+    if {[catch {read_sdc $sdc} message]} {
+        fail "$sdc: $message"
+    }
+    puts "read_sdc $sdc ends"
+    foreach query $queries {
+        rename ::$query {}
+        rename ::strict_$query ::$query
+    }
+}
+
+# the worst setup or hold slack that the flow's final timing report gives for its corner, in ps
+proc flow_slack {report corner kind} {
+    if {![file readable $report]} {
+        fail "no final timing report $report"
+    }
+    set channel [open $report]
+    set found [regexp -all -inline -line "^$corner $kind WNS (\\S+) ps TNS \\S+ ps\$" [read $channel]]
+    close $channel
+    if {[llength $found] != 2} {
+        fail "$report: [expr {[llength $found] / 2}] lines of $corner $kind WNS, where one is expected"
+    }
+    set figure [lindex $found 1]
+    if {![string is double -strict $figure]} {
+        fail "$report: $corner $kind WNS '$figure' is not a number"
+    }
+    return $figure
+}
+
 set ports [netlist_ports $views/$design.v]
 if {![dict size $ports]} {
     fail "no ports found in $views/$design.v"
@@ -174,46 +231,114 @@ switch $step {
         # one mode's constraints on the final netlist, every query strict
         set mode $::env(VIEWS_MODE)
         set sdc [expr {[info exists ::env(VIEWS_SDC)] ? $::env(VIEWS_SDC) : "$views/${design}_$mode.sdc"}]
-        read_lef $kit_tech_lef
-        foreach lef [concat [kit_cell_lefs $flavours] [kit_macro_lefs $macro_masters]] {
-            read_lef $lef
-        }
-        source $kit_dir/liberty_suppressions.tcl
-        foreach lib [concat [kit_cell_libs SS $flavours] [kit_macro_libs $macro_masters]] {
-            read_liberty $lib
-        }
-        read_verilog $views/$design.v
-        link_design $design
-
-        set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
-        foreach query $queries {
-            rename ::$query ::strict_$query
-            proc ::$query {args} [string map [list QUERY $query] {
-                set found [::strict_QUERY {*}$args]
-                if {![llength $found]} {
-                    ::fail "$::sdc: QUERY $args matches nothing"
-                }
-                return $found
-            }]
-        }
-        puts "read_sdc $sdc begins"
-        if {[catch {read_sdc $sdc} message]} {
-            fail "$sdc: $message"
-        }
-        puts "read_sdc $sdc ends"
-        foreach query $queries {
-            rename ::$query {}
-            rename ::strict_$query ::$query
-        }
+        read_netlist SS
+        read_strict_sdc $sdc
         report "$sdc: [llength [all_clocks]] clocks ([lmap clock [all_clocks] { get_name $clock }]), no query matching nothing"
-
-        # the parasitics once, in func
-        if {$mode eq "func"} {
-            read_spef $views/$design.spef
-            report_parasitic_annotation
-            report_checks -path_delay min -to [get_ports res_valid] -format full_clock_expanded -digits 1
-            report [format "func at SS against %s alone: setup WNS %.1f ps, hold WNS %.1f ps" [file tail $sdc] \
-                [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+    }
+    timing {
+        # The block alone against one mode's hand-off SDC at one corner, read after the SPEF as the final timing reads
+        # its own constraints, must give the flow's worst setup and hold within 1 ps.
+        set mode $::env(VIEWS_MODE)
+        set corner $::env(VIEWS_CORNER)
+        set sdc [expr {[info exists ::env(VIEWS_SDC)] ? $::env(VIEWS_SDC) : "$views/${design}_$mode.sdc"}]
+        set report $::env(VIEWS_REPORTS)/timing_final_${mode}_$corner.txt
+        set flow_setup [flow_slack $report $corner setup]
+        set flow_hold [flow_slack $report $corner hold]
+        read_netlist $corner
+        read_spef $views/$design.spef
+        read_strict_sdc $sdc
+        set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+        set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+        report [format "%s at %s against %s: setup WNS %.1f ps, hold WNS %.1f ps; the flow's final timing: setup WNS %.1f ps, hold WNS %.1f ps" \
+            $mode $corner [file tail $sdc] $setup $hold $flow_setup $flow_hold]
+        set faults {}
+        foreach {kind figure flow_figure} [list setup $setup $flow_setup hold $hold $flow_hold] {
+            if {abs($figure) > 1e6 || abs($figure - $flow_figure) > 1.0} {
+                lappend faults [format "%s WNS %.1f ps against the flow's %.1f ps" $kind $figure $flow_figure]
+            }
+        }
+        if {[llength $faults]} {
+            report_checks -path_delay max -format full_clock_expanded -digits 1
+            report_checks -path_delay min -format full_clock_expanded -digits 1
+            fail "$mode at $corner differs by more than 1 ps: [join $faults {, }]"
+        }
+    }
+    parasitics {
+        # Every driver whose net reaches another pin or a port must have the SPEF's parasitics, since the router drew
+        # a wire for it. A driver with no such net has no wire to extract and is listed with its cause.
+        set spef [expr {[info exists ::env(VIEWS_SPEF)] ? $::env(VIEWS_SPEF) : "$views/$design.spef"}]
+        read_netlist SS
+        puts "read_spef $spef begins"
+        read_spef $spef
+        puts "read_spef $spef ends"
+        set listing $work/parasitics_unannotated.txt
+        report_parasitic_annotation -report_unannotated > $listing
+        set channel [open $listing]
+        set lines [split [string trim [read $channel]] \n]
+        close $channel
+        set section ""
+        set counts {}
+        set drivers {unannotated {} partial {}}
+        foreach line $lines {
+            if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers\.$} $line -> count kind]} {
+                set section [expr {$kind eq "unannotated" ? "unannotated" : "partial"}]
+                dict set counts $section $count
+            } elseif {$section ne "" && [regexp {^ (\S+)$} $line -> name]} {
+                dict lappend drivers $section $name
+            } else {
+                fail "$listing: unread line '$line'"
+            }
+        }
+        foreach section {unannotated partial} {
+            if {![dict exists $counts $section] || [dict get $counts $section] != [llength [dict get $drivers $section]]} {
+                fail "$listing: the $section count and its list disagree"
+            }
+        }
+        if {[llength [dict get $drivers partial]]} {
+            fail "[llength [dict get $drivers partial]] drivers partly annotated, such as [lrange [dict get $drivers partial] 0 4]"
+        }
+        set wired {}
+        set causes {}
+        set channel [open $work/parasitics_causes.txt w]
+        foreach name [dict get $drivers unannotated] {
+            set pin [get_pins -quiet $name]
+            set port [expr {[llength $pin] ? {} : [get_ports -quiet $name]}]
+            if {![llength $pin] && ![llength $port]} {
+                fail "unannotated driver $name is neither a pin nor a port of the netlist"
+            }
+            # the pin's own net is NULL where the pin is left open
+            set net [expr {[llength $pin] ? [$pin net] : [get_nets -quiet $name]}]
+            if {$net eq "NULL"} {
+                set net {}
+            }
+            set others 0
+            if {[llength $net]} {
+                set others [expr {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] - 1}]
+            }
+            if {$others > 0} {
+                lappend wired $name
+                continue
+            }
+            set cell [expr {[llength $pin] ? [get_property [get_cells -of_objects $pin] ref_name] : "port"}]
+            if {[llength $port]} {
+                set cause "input port that no cell reads"
+            } elseif {![llength $net]} {
+                set cause "cell output left open"
+            } elseif {[string match fake* $cell]} {
+                set cause "memory output that no cell reads"
+            } else {
+                set cause "cell output whose net has no load"
+            }
+            dict incr causes $cause
+            puts $channel "$name $cell: $cause"
+        }
+        close $channel
+        if {[llength $wired]} {
+            fail "unannotated drivers with a wire: [llength $wired] ([lrange $wired 0 4])"
+        }
+        report "$spef on $views/$design.v: [dict get $counts unannotated] drivers unannotated, none with a wire, none partly annotated"
+        dict for {cause count} $causes {
+            report "  $count: $cause"
         }
     }
     netlist {
