@@ -236,18 +236,48 @@ GDS where that has not run. Each view is rebuilt only when the content of its in
    * - SDC
      - ``zalau_dce_func.sdc``, ``zalau_dce_shift.sdc``
      - each mode's constraints as plain SDC, replayed from constraints/ with their comments, the port delays as the
-       budgets' numbers against the clock, and the insertion delay of the layout stated in a comment at the top
+       budgets' numbers against the clock pin of one named register for each clock (``-reference_pin``), and the
+       named registers and the insertion delay of the layout stated in a comment at the top
    * - run records
      - ``runs/``
      - a copy of runs/ with ``list.txt``, the SHA-256 sum of each record
 
-The committed constraints take their port delays from the sign-off tool's SDC procedures, which refer each budget to
-the register nearest the mean clock arrival. The hand-off SDC sources no file, so each budget stands as a number
-against its clock and counts from the mean arrival at the block's registers. The chip must allow for the insertion
-delay below and bring each clock to the block's pin that much ahead of the registers that talk to its ports. Timed
-alone against the hand-off SDC with propagated clocks, the block's inputs gain this figure and its outputs lose it.
-The figures are the mean over the registers in mode ``func`` on the extracted wires of run release-1,
-written by ``make views``. Mode ``shift`` uses the same tree.
+The committed constraints take their port delays from the sign-off tool's SDC procedures, which refer each budget
+to the clock arrival at the register nearest the mean over the block's registers, found when the constraints are read
+on the layout. The hand-off SDC sources no file. Each budget stands as the specification's number (355 ps for the
+samples, 400 ps for the results, 1,250 ps for AHB-Lite, half the period for scan and 5,000 ps in mode ``shift``) with
+``-reference_pin`` on the clock pin of a named register, so that the block timed alone against the file, with the
+netlist and the SPEF, gives the slack of the flow's final timing. The final timing and sign-off load one corner a
+session, and each takes the register nearest that corner's mean, which at SS and FF is not the same register. One
+file must serve both, so the writer names the register whose early and late clock arrivals lie nearest those of the
+SS and the FF pick. The header of each file gives the offsets at SS, TT and FF. On run release-1's layout they are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Named register
+     - Early and late arrival less the pick's, SS
+     - FF
+   * - ``clk``
+     - ``refine.gen_engine[0].engine_unit.newton.piece_3[8]$_DFF_P_``
+     - -0.00 and +0.09 ps
+     - +0.21 and -0.22 ps
+   * - ``hclk``
+     - ``config_receive.shadow_threshold_down[17]$_DFFE_PP_``
+     - +0.48 and +0.63 ps
+     - +0.63 and -0.28 ps
+
+The timer takes the named register's late or its early arrival depending on the check, so both are matched, not only
+their mean, which picks the register. Naming the SS pick gives the final timing's setup at SS exactly (+4.1 ps),
+while the FF pick arrives 2.3 ps earlier than the SS pick at SS, so the named register is chosen against both
+corners.
+
+A reader that drops ``-reference_pin`` counts the budgets from the clock pin, as release 1.0's files did. The block's
+inputs then gain and its outputs lose the insertion delay below, which the chip's tree must allow for in any case by
+bringing each clock to the block's pin that much ahead of the registers that talk to its ports. The figures are the
+mean over the registers in mode ``func`` on the extracted wires of run release-1, written by ``make views``. Mode
+``shift`` uses the same tree.
 
 .. list-table::
    :header-rows: 1
@@ -268,13 +298,49 @@ written by ``make views``. Mode ``shift`` uses the same tree.
 The timing models' port arcs count from the block's registers and leave the insertion delay out. It appears in the
 models' clock tree arcs (``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk`` and ``hclk``).
 
+The SPEF annotates every driver whose net reaches another pin or a port, read on the simulation netlist as the chip
+reads it. The drivers that it leaves without parasitics have no wire to extract, and on run release-1's layout they
+are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Drivers
+     - Count
+     - Cause
+   * - outputs of the clock tree's load cells (``clkload*``)
+     - 786
+     - inverters and buffers that the tree builder adds as loads to balance the tree, with their outputs open
+   * - memory outputs
+     - 130
+     - data bits that no cell reads: 36 of the 128-word, 34 of the 64-word and 14 of the 32-word delay macro, 28 of
+       the row history and 6 of each sample bank
+   * - cell outputs
+     - 11
+     - comparator cells of the peak search (9) and the pairing (2) whose nets synthesis left without a load
+   * - input ports
+     - 3
+     - ``haddr[1:0]`` and ``htrans[0]``, which the slave does not read, since it takes word accesses only and starts
+       a transfer on ``htrans[1]``
+
+None of them comes from the names, the ``assign`` statements of the scan outputs and the tied AHB-Lite outputs, the
+tie cells or the macro pins, which all match between the netlist and the SPEF. Read hierarchically under a top with
+``read_spef -path``, the block's drivers are annotated alike, and the drivers of nets that cross the block's ports
+stay partly annotated until the chip's own parasitics are read.
+
 ``make check-views`` reads each view back as the chip would. Each corner's model and the abstract go into a small
 top netlist that places the block, puts a flop on ``smp_valid`` and one on ``res_valid``, and times both paths with
 an ideal clock. Each mode's SDC is read on the simulation netlist, where a query that matches nothing or a warning
-inside ``read_sdc`` fails. The SPEF is read in mode ``func``, the LVS netlist is linked against the abstracts with
-each supply checked, and the GDS is read with KLayout against the abstract's size. ``make check-views-bad-inputs``
-gives the same reading an SDC that names a port the netlist lacks and an abstract without ``res_valid``, and both
-must be rejected for that fault. ``make signoff`` runs ``make check-views``.
+inside ``read_sdc`` fails. The block is then timed alone against each mode's SDC at SS and at FF, one corner a session,
+on the simulation netlist with the SPEF read before the SDC, and the session fails when its worst setup or hold
+differs by more than 1 ps from the flow's final timing report of that mode and corner, or when that figure is missing
+from the report. A separate session reads the SPEF on the simulation netlist and fails on a warning inside
+``read_spef``, on a partly annotated driver, and on an unannotated driver whose net reaches another pin or a port. It
+writes the unannotated drivers with their cause to build/zalau_dce/views_check/parasitics_causes.txt. The LVS netlist
+is linked against the abstracts with each supply checked, and the GDS is read with KLayout against the abstract's
+size. ``make check-views-bad-inputs`` gives the same readings an SDC that names a port the netlist lacks, an abstract
+without ``res_valid``, the func SDC without its ``-reference_pin`` words (release 1.0's form) and a SPEF without the
+section of ``res_valid``'s net, and each must be rejected for that fault. ``make signoff`` runs ``make check-views``.
 
 ``make power-views`` writes, under build/views/power/, run-time copies of the five memory views without internal
 power and leakage, which the sign-off run's power and drop checks read so that each memory counts 1.2 mW alone.
@@ -315,7 +381,9 @@ in its checks at this release.
 - The timing models count their port arcs from the block's registers, and the insertion delay is given only in their
   clock tree arcs. ``make check-views`` times the small top with an ideal clock, so the chip's handling of those arcs
   has not been read back.
-- Reading the SPEF on the simulation netlist reports 920 drivers without parasitics, which have not been traced.
+- The hand-off SDC gives the final timing's worst setup and hold within 1 ps, not exactly, since one register stands
+  for the picks at SS and FF (at most 0.2 ps off on run release-1's layout). ``make check-views`` compares the
+  worst figure of each mode and corner, not each path.
 - ``hreadyout`` and ``hresp`` are tied to 1 and 0, since every transfer is answered in one cycle with OKAY.
 - The four-state check passes on the RTL only. On the final netlist Icarus keeps a flop of the framer at x in reset,
   because its next state is formed as QN and not QN.

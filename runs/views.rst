@@ -66,3 +66,100 @@ bad views rejected for their fault``.
 
 Not read back: the models' clock tree arcs under a propagated clock at the top, and the 920 drivers without
 parasitics that OpenROAD reported when the SPEF was read on the simulation netlist of route-3.
+
+Constraints and parasitics read back again
+==========================================
+
+The views above were built again from a copy of run release-1's build, with the same layout (every stage to
+6_final unchanged), after two faults of the first reading were mended. The SDC and the SPEF were read back by the
+sessions of ``make check-views`` below, and the figures are from that build. They rest on the memories' typical-only
+views and are estimates.
+
+The block timed alone against its hand-off SDC missed setup by 159.3 ps and hold by 267.3 ps at SS, where the final
+timing reads +4.1 and +19.9 ps. The writer replayed the constraints with ``at_mean_arrival`` reduced to ``-clock
+CLOCK``, so every port delay counted from the clock pin, while the block's own constraints count it from the clock's
+arrival at the register nearest the mean, about 315 ps later for ``clk`` at SS. The writer now keeps the budgets'
+numbers and adds ``-reference_pin`` on one named register for each clock. The final timing and sign-off load one
+corner a session and take the register nearest that corner's mean, and these differ between SS and FF (for ``clk``
+the FF pick arrives 2.3 ps before the SS pick at SS), so the writer names the register whose early and late arrivals
+lie nearest those of both picks, and states the offsets in the file. Naming the SS pick alone, as a trial, gave
++4.1 ps of setup at SS exactly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Final timing, setup and hold (ps)
+     - Release 1.0's SDC alone
+     - New SDC alone
+   * - func, SS
+     - +4.1, +19.9
+     - -159.3, -267.3
+     - +4.0, +19.9
+   * - func, FF
+     - +179.5, +0.4
+     - not read
+     - +179.7, +0.4
+   * - shift, SS
+     - +654.8, +19.9
+     - not read
+     - +654.8, +19.9
+   * - shift, FF
+     - +772.5, +0.4
+     - not read
+     - +772.5, +0.4
+
+The 930 drivers that the SPEF leaves without parasitics on the simulation netlist (920 on route-3's layout) were
+traced. Each has no wire: 786 are the outputs of the clock tree's load cells, left open, 130 are memory data bits that
+no cell reads, 11 are comparator cells whose nets have no load and 3 are input ports that no cell reads. The names,
+the ``assign`` statements, the tie cells and the macro pins all match between the netlist and the SPEF, so the flow's
+writers needed no change. The integration notes (Hand-off views) list the drivers by cause. A session now fails on any
+unannotated driver whose net reaches another pin or a port.
+
+The new sessions printed:
+
+::
+
+    func at SS against zalau_dce_func.sdc: setup WNS 4.0 ps, hold WNS 19.9 ps; the flow's final timing: setup WNS
+        4.1 ps, hold WNS 19.9 ps
+    func at FF against zalau_dce_func.sdc: setup WNS 179.7 ps, hold WNS 0.4 ps; the flow's final timing: setup WNS
+        179.5 ps, hold WNS 0.4 ps
+    shift at SS against zalau_dce_shift.sdc: setup WNS 654.8 ps, hold WNS 19.9 ps; the flow's final timing: setup WNS
+        654.8 ps, hold WNS 19.9 ps
+    shift at FF against zalau_dce_shift.sdc: setup WNS 772.5 ps, hold WNS 0.4 ps; the flow's final timing: setup WNS
+        772.5 ps, hold WNS 0.4 ps
+    build/zalau_dce/views/zalau_dce.spef on build/zalau_dce/views/zalau_dce.v: 930 drivers unannotated, none with a
+        wire, none partly annotated
+      3: input port that no cell reads
+      11: cell output whose net has no load
+      786: cell output left open
+      130: memory output that no cell reads
+    PASS check-views: 12 sessions
+
+The writer stated these registers and offsets (early and late arrival less each corner's own pick):
+
+::
+
+    clk   refine.gen_engine[0].engine_unit.newton.piece_3[8]$_DFF_P_/CLK
+          SS -0.00 and +0.09 ps, TT -0.04 and +0.24 ps, FF +0.21 and -0.22 ps
+    hclk  config_receive.shadow_threshold_down[17]$_DFFE_PP_/CLK
+          SS +0.48 and +0.63 ps, TT +0.50 and +0.65 ps, FF +0.63 and -0.28 ps
+
+``make check-views-bad-inputs`` now also gives the timing session the func SDC with its ``-reference_pin`` words
+removed, which is release 1.0's form, and the parasitics session the SPEF without the section of ``res_valid``'s net.
+All four bad inputs were rejected for their fault:
+
+::
+
+    rejected as expected: [WARNING STA-0366] port 'smp_frame_end' not found.
+    rejected as expected: FAIL read-views top: abstract pins against the netlist's ports: missing 1 (res_valid),
+        extra 0 ()
+    rejected as expected: FAIL read-views timing: func at SS differs by more than 1 ps: setup WNS -159.3 ps against
+        the flow's 4.1 ps, hold WNS -267.3 ps against the flow's 19.9 ps
+    rejected as expected: FAIL read-views parasitics: unannotated drivers with a wire: 1 (output241/Y)
+    PASS check-views-bad-inputs: all four bad views rejected for their fault
+
+Not checked: the timing sessions compare the worst setup and hold of each mode and corner, not each path, and the
+SDC was not read at TT against a final timing, which the flow does not run there. The SPEF was read hierarchically
+under a top with ``read_spef -path`` only once by hand, in OpenSTA, where the block's drivers were annotated alike
+and the drivers of nets crossing the ports stayed partly annotated for want of the top's own parasitics.
