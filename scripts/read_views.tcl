@@ -285,6 +285,8 @@ switch $step {
                 dict set counts $section $count
             } elseif {$section ne "" && [regexp {^ (\S+)$} $line -> name]} {
                 dict lappend drivers $section $name
+            } elseif {$section eq "partial" && [regexp {^  \S+$} $line]} {
+                # a load of the partly annotated driver above
             } else {
                 fail "$listing: unread line '$line'"
             }
