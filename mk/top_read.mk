@@ -18,6 +18,7 @@ top-read-block-%: kit-views
 	$(call run,top_read_block_$*,env TOP_STEP=block TOP_CORNER=$* $(TOP_READ_RUN))
 	@grep -q '^PASS read-top block' $(OUT)/logs/top_read_block_$*.log && test -s $(TOP_READ)/block_$*.tcl \
 		|| { tail -20 $(OUT)/logs/top_read_block_$*.log; echo "FAIL read-top block $*"; exit 1; }
+	@sed -n 's/^read-top: /  /p' $(OUT)/logs/top_read_block_$*.log
 
 define top_read_session
 	@if $(2) > $(TOP_READ)/$(1).log 2>&1 && grep -q '^PASS read-top top' $(TOP_READ)/$(1).log; then \

@@ -94,16 +94,19 @@ proc compare_slacks {condition top_slacks} {
     return $faults
 }
 
-# Tolerances in ps. Without derates an input's setup and hold arcs give the block's own check to within NLDM
-# interpolation and the pin's slew, which the model's scalar arcs ignore (1.7 ps at most on release-1). An output keeps
-# one delay table, the late one, and its pin's capacitance is counted into the load again, so its hold reads later
-# than the block's by the block's own early-to-late spread (42.8 ps at SS and 22.9 ps at FF on release-1). With the
-# derates, which the model leaves out, an input loses 5% of its path and of the tree to its register (up to 29.9 ps).
+# Without derates an input's setup and hold arcs give the block's own check to within NLDM interpolation and the pin's
+# slew, which the model's scalar arcs ignore (1.7 ps at most on release-1), so such a group is held to 3 ps. Outputs,
+# and inputs with derates, differ by what the model cannot carry. An output keeps one delay table, the late one, and
+# its pin's capacitance is counted into the load again, so its hold reads later than the block's by the block's own
+# early-to-late spread (42.8 ps at SS and 22.9 ps at FF on release-1), and the model leaves the derates out (29.9 ps at
+# most on an input). These groups are held to half the corner's smallest insertion, so that a clock counted twice or
+# dropped, which moves every port of that clock by its whole insertion, still fails.
 proc tolerance {condition group} {
+    global references
     if {$condition eq "nominal" && [string match "* in" $group]} {
         return 3.0
     }
-    return [dict get {SS 45.0 FF 25.0} $::corner]
+    return [expr {0.5 * [tcl::mathfunc::min {*}[lmap clock {clk hclk} { dict get $references $clock min }]]}]
 }
 
 # the early or late arrival of a clock's rising edge at a pin
@@ -247,17 +250,8 @@ switch $step {
                 fail "the budgets of $clock count from $labels, not from ${register}_register/CLK"
             }
         }
+        # The model's clock tree arcs show here as internal latency, which no check adds.
         report_clock_latency -include_internal_latency -digits 1
-
-        # A tolerance at or over the smallest insertion would pass a clock counted twice or dropped.
-        set smallest [tcl::mathfunc::min {*}[lmap clock {clk hclk} { dict get $references $clock min }]]
-        foreach condition {derated nominal} {
-            foreach {group patterns} $port_groups {
-                if {[tolerance $condition $group] >= $smallest} {
-                    fail "the tolerance of $condition $group is not below the smallest insertion, [format %.1f $smallest] ps"
-                }
-            }
-        }
 
         # each port's slack against the block's own, first with the constraints' derates and then without
         set faults [compare_slacks derated [port_slacks]]
