@@ -96,11 +96,12 @@ proc compare_slacks {condition top_slacks} {
 
 # Without derates an input's setup and hold arcs give the block's own check to within NLDM interpolation and the pin's
 # slew, which the model's scalar arcs ignore (1.7 ps at most on release-1), so such a group is held to 3 ps. Outputs,
-# and inputs with derates, differ by what the model cannot carry. An output keeps one delay table, the late one, and
-# its pin's capacitance is counted into the load again, so its hold reads later than the block's by the block's own
-# early-to-late spread (42.8 ps at SS and 22.9 ps at FF on release-1), and the model leaves the derates out (29.9 ps at
-# most on an input). These groups are held to half the corner's smallest insertion, so that a clock counted twice or
-# dropped, which moves every port of that clock by its whole insertion, still fails.
+# and inputs with derates, differ by what the model cannot carry. An output keeps one delay table, the late one, so
+# its hold reads later than the block's by the block's own early-to-late spread, and the table was written with the
+# constraints' 5 fF load already on the pin, which the top's set_load adds again (about 10 ps at SS). Together these
+# gave 42.8 ps at SS and 22.9 ps at FF on release-1. The model also leaves the derates out (29.9 ps at most on an
+# input). These groups are held to half the corner's smallest insertion, so that a clock counted twice or dropped,
+# which moves every port of that clock by its whole insertion, still fails.
 proc tolerance {condition group} {
     global references
     if {$condition eq "nominal" && [string match "* in" $group]} {
