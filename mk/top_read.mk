@@ -1,6 +1,4 @@
-# The timing models read back under a propagated clock: at each corner a session on the block gives its own port
-# slacks and the arrival of the register that its budgets count from, and a session on a small top with the abstract
-# and that corner's model must give the same slacks within the tolerance of scripts/read_top.tcl.
+# the timing models in a small top under a propagated clock, against the block's own port slacks
 TOP_READ := $(OUT)/top_read
 TOP_READ_CORNERS := SS FF
 TOP_READ_RUN = env BLOCK=$(BLOCK) FLOW_OUT=$(OUT) TOP_VIEWS=$(VIEWS) TOP_WORK=$(TOP_READ) \
