@@ -295,8 +295,12 @@ mean over the registers in mode ``func`` on the extracted wires of run release-1
      - 79.5 ps
      - 64.7 ps
 
-The timing models' port arcs count from the block's registers and leave the insertion delay out. It appears in the
-models' clock tree arcs (``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk`` and ``hclk``).
+Each timing model counts its port arcs from the block's clock pin, so they hold the block's own tree. A setup or hold
+arc is the check at the register less the clock's arrival there, and a clock-to-output arc starts at the pin. The clock
+tree arcs (``min_clock_tree_path`` and ``max_clock_tree_path``) give the earliest and latest arrival at the registers.
+OpenSTA shows them as internal latency and adds them to no check, so the chip must not add them again. The models
+are written without the constraints' port drivers and output loads, so that the chip's own come in through the
+models' tables.
 
 The SPEF annotates every driver whose net reaches another pin or a port, read on the simulation netlist as the chip
 reads it. The drivers that it leaves without parasitics have no wire to extract, and on run release-1's layout they
@@ -330,7 +334,14 @@ stay partly annotated until the chip's own parasitics are read.
 
 ``make check-views`` reads each view back as the chip would. Each corner's model and the abstract go into a small
 top netlist that places the block, puts a flop on ``smp_valid`` and one on ``res_valid``, and times both paths with
-an ideal clock. Each mode's SDC is read on the simulation netlist, where a query that matches nothing or a warning
+an ideal clock. ``make check-views-top``, a step of it, reads the abstract and the SS and FF models into a small top
+under a propagated clock. A modelled chip tree brings each clock to the block's pin through one buffer, and to one
+register of the chip through another that is later by the block's own arrival at the register its budgets count
+from. The top's ports feed the block's pins directly and read the block's func constraint files, so every budget
+counts from the chip's register. Each port's setup and hold slack must equal the block's own, from a session on the
+final database with the same files, to within 3 ps for inputs without derates and to within half the corner's
+smallest insertion otherwise. ``make check-views-top-bad-inputs`` must reject a model whose ``clk`` arcs count the
+insertion twice, and a chip tree without the insertion. Each mode's SDC is read on the simulation netlist, where a query that matches nothing or a warning
 inside ``read_sdc`` fails. The block is then timed alone against each mode's SDC at SS and at FF, one corner a session,
 on the simulation netlist with the SPEF read before the SDC, and the session fails when its worst setup or hold
 differs by more than 1 ps from the flow's final timing report of that mode and corner, or when that figure is missing
@@ -378,9 +389,12 @@ in its checks at this release.
 - Every timing figure rests on the memories' typical-only views and is an estimate.
 - The feed model of the drop run is this block's assumption of the chip's bumps (Power). Sparser or smaller bumps
   need a new drop run.
-- The timing models count their port arcs from the block's registers, and the insertion delay is given only in their
-  clock tree arcs. ``make check-views`` times the small top with an ideal clock, so the chip's handling of those arcs
-  has not been read back.
+- The timing models carry no derates. With the chip's 5% derates the inputs read up to 29.9 ps more setup and hold
+  slack at SS (16.9 ps at FF) than the block's own timing (run release-1).
+- Each output of a timing model has one delay table, the late one, so the chip's hold check on ``res_valid``,
+  ``res_data`` and ``hrdata`` reads up to 40.6 ps more slack at SS and 21.7 ps at FF than the block's (run
+  release-1). The chip's capture registers should keep that margin or be timed flat. ``make check-views-top`` holds
+  outputs, and every port with derates, only to half the corner's smallest insertion for that reason.
 - The hand-off SDC gives the final timing's worst setup and hold within 1 ps, not exactly, since one register stands
   for the picks at SS and FF (at most 0.2 ps off on run release-1's layout). ``make check-views`` compares the
   worst figure of each mode and corner, not each path.

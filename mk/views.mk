@@ -18,12 +18,12 @@ $(OUT)/stamps/views_lef: $(OUT)/6_final.odb flow/lib/abstract.tcl $(COMMON) FORC
 $(VIEWS)/$(BLOCK).lef: $(OUT)/stamps/views_lef
 	$(call run,views_lef,$(OPENROAD) flow/lib/abstract.tcl)
 
-# run-time func constraints without port drivers, for the timing models
+# run-time func constraints without port drivers and loads, for the timing models
 MODEL_SDC := $(SDC:%=$(OUT)/model/%)
 $(MODEL_SDC): $(OUT)/model/%.sdc: %.sdc
 	@mkdir -p $(@D)
-	sed '/^[[:space:]]*set_driving_cell[[:space:]]/d' $< > $@
-	@if grep -v '^[[:space:]]*#' $@ | grep -q set_driving_cell; then echo "$@: a set_driving_cell is left"; exit 1; fi
+	sed '/^[[:space:]]*set_driving_cell[[:space:]]/d; /^[[:space:]]*set_load[[:space:]]/d' $< > $@
+	@if grep -v '^[[:space:]]*#' $@ | grep -qE 'set_driving_cell|set_load'; then echo "$@: a port driver or load is left"; exit 1; fi
 
 # timing models, one session a corner
 VIEW_LIB_STAMPS := $(VIEW_CORNERS:%=$(OUT)/stamps/views_lib_%)
@@ -98,8 +98,9 @@ check-views: views timing
 	for session in $(VIEWS_SESSIONS); do \
 		$(MAKE) --no-print-directory views-session-$$session || failed=$$((failed + 1)); \
 	done; \
-	[ $$failed -eq 0 ] || { echo "FAIL check-views: $$failed of $(words $(VIEWS_SESSIONS)) sessions failed"; exit 1; }; \
-	echo "PASS check-views: $(words $(VIEWS_SESSIONS)) sessions"
+	$(MAKE) --no-print-directory check-views-top || failed=$$((failed + 1)); \
+	[ $$failed -eq 0 ] || { echo "FAIL check-views: $$failed of $(words $(VIEWS_SESSIONS)) sessions and the small top failed"; exit 1; }; \
+	echo "PASS check-views: $(words $(VIEWS_SESSIONS)) sessions and the small top at $(TOP_READ_CORNERS)"
 
 views-session-top-%:
 	$(call views_session,top-$*,env VIEWS_STEP=top VIEWS_CORNER=$* $(VIEWS_READ))

@@ -205,8 +205,8 @@ switch $step {
         source $kit_dir/setRC.tcl
         estimate_parasitics -placement
 
-        # The models' port arcs count from the block's registers, without the insertion delay that their clock tree
-        # arcs give, so an ideal clock at every pin stands for a chip tree balanced to the block.
+        # An ideal clock here only shows that both paths are timed through the model. The models' port arcs count
+        # from the block's clock pin, and make check-views-top compares them with the block under a propagated clock.
         create_clock -name clk -period 888.889 [get_ports clk]
         report "top $top: block at ($margin, $margin) um, ideal clk at the block and at the top's flops"
         foreach {pin kind} {block/smp_valid input block/res_valid output} {

@@ -8,8 +8,10 @@ open_stage_corners 6_final
 read_spef -corner $corner $out/6_final.spef
 set ::clock_tree_built 1
 
-# The model counts the clock port's driving cell into every arc, so it is made from the run-time copy of the func
-# constraints without set_driving_cell. The top's own drivers come in through the model's tables.
+# The model counts the clock port's driving cell into every arc and the output load into every output arc, so it is
+# made from the run-time copy of the func constraints without set_driving_cell and set_load. The top's own drivers
+# and loads come in through the model's tables; with the 5 fF load written in, the top read the outputs about 10 ps
+# late at SS (run release-1).
 set mode_sdc(model) [lmap file $mode_sdc(func) { string cat $out/model/$file }]
 read_mode_constraints model
 
