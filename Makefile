@@ -149,11 +149,14 @@ $(OUT)/5_2_detail_route.odb: $(OUT)/stamps/5_2_detail_route
 	$(call run,5_2_detail_route,$(OPENROAD) flow/lib/detail_route.tcl)
 
 # clock slew and hold on the extracted wires, mended by an ECO whose cells are then routed in with the rest
-$(OUT)/stamps/5_3_eco: $(OUT)/5_2_detail_route.odb flow/lib/eco.tcl flow/lib/timing.tcl flow/$(BLOCK)/clock.tcl $(COMMON) $(SDC) FORCE
+$(OUT)/stamps/5_3_eco: $(OUT)/5_2_detail_route.odb flow/lib/eco.tcl flow/lib/spef_filter.py flow/lib/timing.tcl \
+		flow/$(BLOCK)/clock.tcl $(COMMON) $(SDC) FORCE
 	$(call stamp)
 $(OUT)/5_3_eco.odb: $(OUT)/stamps/5_3_eco
 	$(call run,5_3_eco_measure,env ECO_STEP=measure $(OPENROAD) flow/lib/eco.tcl)
-	$(call run,5_3_eco,env ECO_STEP=repair $(OPENROAD) flow/lib/eco.tcl)
+	$(call run,5_3_eco_func,env ECO_STEP=repair ECO_MODE=func $(OPENROAD) flow/lib/eco.tcl)
+	$(call run,5_3_eco_shift,env ECO_STEP=repair ECO_MODE=shift $(OPENROAD) flow/lib/eco.tcl)
+	$(call run,5_3_eco,env ECO_STEP=route $(OPENROAD) flow/lib/eco.tcl)
 
 # fill, the final database, its DEF and netlist, and the extracted wires
 $(OUT)/stamps/6_final: $(OUT)/5_3_eco.odb flow/lib/final.tcl $(COMMON) FORCE

@@ -401,9 +401,9 @@ in its checks at this release.
 - ``hreadyout`` and ``hresp`` are tied to 1 and 0, since every transfer is answered in one cycle with OKAY.
 - The four-state check passes on the RTL only. On the final netlist Icarus keeps a flop of the framer at x in reset,
   because its next state is formed as QN and not QN.
-- The ECO routes every signal net again after its hold buffers are placed, and its hold repair reads mode ``func``
-  with ``scan_en`` free, which covers every path between flops in mode ``shift``. The port budgets of mode ``shift``
-  are checked after the ECO, by the final timing and sign-off.
+- The ECO routes every signal net again after its hold buffers are placed. It repairs hold to 6 ps on the extracted
+  wires, of which 1 ps covers that new route, and estimates the nets that it changes from a quarter of the layers'
+  RC, a factor taken from release-1's nets and not measured again in each run.
 - The refinement's ``stepping`` never cleared, a mutant of sign-off's count, is rejected only by the refinement's
   unit bench. The snapshot load that no longer waits for the idle handshake is rejected only by the bench's crossing
   assertion, which sign-off's bench does not include.

@@ -4,23 +4,58 @@ source flow/lib/timing.tcl
 # Clock slew on the routed layout. The tree is built and repaired on estimates, and a net whose extracted wires still
 # give a clock pin more than the ECO's limit gets its driver upsized or, at the top of its list, a copy of its driver
 # for the half of its loads that lies further off.
-# Hold is then repaired on the same extracted wires, where an endpoint misses it at any corner.
+# Hold is then repaired on the same extracted wires, where an endpoint misses it at any corner, in func and then in
+# shift, each mode with its own port budgets.
 # Extraction drops the router's patches from the database, so the wires are extracted in a session of their own
-# (ECO_STEP=measure, which writes the slow nets to reports/eco_nets.txt and the wires to reports/eco_measure.spef)
-# and mended in another (ECO_STEP=repair).
-open_stage_corners 5_2_detail_route
+# (ECO_STEP=measure, which writes the slow nets to reports/eco_nets.txt and the wires to reports/eco_measure.spef),
+# mended in one session a mode (ECO_STEP=repair, ECO_MODE=func or shift) and routed in a last one (ECO_STEP=route).
+set step $::env(ECO_STEP)
+if {$step eq "route"} {
+    read_db $out/5_3_eco_shift.odb
+    if {![grt::have_routes]} {
+        error "eco: the database holds no global route"
+    }
+
+    # A detailed route of the touched nets alone stopped on a pin that it left without access (DRT-1231 on an
+    # untouched scan enable pin, run route-3), so every data wire is routed again on the global route's guides.
+    # The clock nets keep the wires that the hold repair was timed on; those that the repair changed lost theirs
+    # in its session. Routed again, the clock nets moved the arrivals of a scan link's two registers and left hold
+    # at -0.6 ps at FF (run closure-1).
+    set routed 0
+    foreach net [[block_db] getNets] {
+        if {[$net getSigType] in {POWER GROUND CLOCK} || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr routed
+    }
+    puts "eco: $routed data nets to route again"
+    set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
+    detailed_route -output_drc $out/reports/drc_eco.rpt -verbose 1
+    global_connect
+    check_supplies
+    save_stage 5_3_eco
+    exit
+}
+
+set mode [expr {$step eq "measure" ? "func" : $::env(ECO_MODE)}]
+open_stage_corners [dict get {func 5_2_detail_route shift 5_3_eco_func} $mode]
 set ::clock_tree_built 1
 
 # The SDC's limit is 60 ps; the project's clock-tree check reads the same extraction, and the ECO leaves 2 ps.
 # Hold is repaired to 5 ps, the flow's own margin: repaired to 3 ps, run route-3 ended at +1.95 ps at FF once the
-# new cells were routed in.
+# new cells were routed in. Another 1 ps covers the new route of the unchanged data wires, which moved 99% of
+# release-1's nets by 0.4 fF or less.
 set eco_clock_slew_limit 58.0
 set eco_hold_margin 5.0
+set eco_reroute_allowance 1.0
 
 # The port budgets take their reference register from the clock arrivals when the constraints are read, so they
 # are read once the extracted wires are in.
-proc read_constraints {} {
-    read_flow_constraints
+proc read_constraints {mode} {
+    if {$mode eq "func"} {
+        read_flow_constraints
+    } else {
+        read_mode_constraints $mode
+    }
     set_propagated_clock [all_clocks]
 }
 
@@ -60,9 +95,9 @@ proc worst_clock_slew {} {
     return $worst
 }
 
-if {$::env(ECO_STEP) eq "measure"} {
+if {$step eq "measure"} {
     extract
-    read_constraints
+    read_constraints func
     set slow [slow_clock_nets $eco_clock_slew_limit]
     set channel [open $out/reports/eco_nets.txt w]
     dict for {name items} $slow {
@@ -75,27 +110,89 @@ if {$::env(ECO_STEP) eq "measure"} {
     exit
 }
 
-set slow {}
-set channel [open $out/reports/eco_nets.txt]
-foreach line [split [string trim [read $channel]] \n] {
-    if {$line eq ""} continue
-    if {![regexp {^(\S+) ([0-9.]+) ([0-9]+)$} $line -> name worst count]} {
-        error "eco: cannot read the line '$line' of eco_nets.txt"
+# The repair estimates every net that it changes or only tries from the global route, and keeps that estimate in
+# place of the extracted wires. At the technology's layer RC the estimate was 1.67 times the extraction at the
+# median of 2,806 sampled nets, and 1.56 and 1.35 times on two scan links, which the repair then took as repaired
+# and which ended at +0.4 and +1.0 ps once routed (run release-1). So the estimate is made from a quarter of the
+# layers' RC, which lay at or below the extraction on 96% of those nets, and after each round every net whose pins
+# the repair left as they were gets its extracted wires back before hold is measured again.
+proc net_pins {} {
+    set pins {}
+    foreach net [[block_db] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set names [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
+        dict set pins [$net getName] [lsort [concat $names [lmap bterm [$net getBTerms] { $bterm getName }]]]
     }
-    dict set slow $name $worst
+    return $pins
 }
-close $channel
 
-foreach corner $corners {
-    read_spef -corner $corner $out/reports/eco_measure.spef
+proc changed_nets {before} {
+    set changed {}
+    dict for {name pins} [net_pins] {
+        if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+            lappend changed $name
+        }
+    }
+    return $changed
 }
-read_constraints
-set hold_wns [tcl::mathfunc::min {*}[lmap corner $corners { sta::worst_slack -corner $corner -min }]]
-puts [format "eco: %d clock nets to mend, hold WNS %.1f ps on the extracted wires" [dict size $slow] $hold_wns]
+
+proc restore_extraction {changed} {
+    global out corners
+    set channel [open $out/reports/eco_changed.txt w]
+    puts $channel [join $changed \n]
+    close $channel
+    puts [exec python3 flow/lib/spef_filter.py $out/reports/eco_measure.spef $out/reports/eco_changed.txt \
+        $out/reports/eco_restore.spef]
+    foreach corner $corners {
+        read_spef -corner $corner $out/reports/eco_restore.spef
+    }
+}
+
+proc hold_wns {} {
+    global corners
+    return [tcl::mathfunc::min {*}[lmap corner $corners { sta::worst_slack -corner $corner -min }]]
+}
+
+set eco_estimate_scale 0.25
+foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] > 7} continue
+    lassign [est::dblayer_wire_rc $layer] resistance capacitance
+    foreach corner $corners {
+        set_layer_rc -layer [$layer getName] -corner $corner -resistance [expr {$resistance * 1e-9 * $eco_estimate_scale}] \
+            -capacitance [expr {$capacitance * 1e9 * $eco_estimate_scale}]
+    }
+}
+
+# nets changed by an earlier mode's session keep their estimate
+set start_pins [net_pins]
+set changed {}
+if {$mode ne "func"} {
+    set channel [open $out/reports/eco_changed.txt]
+    set changed [split [string trim [read $channel]] \n]
+    close $channel
+}
+restore_extraction $changed
+read_constraints $mode
+
+set slow {}
+if {$mode eq "func"} {
+    set channel [open $out/reports/eco_nets.txt]
+    foreach line [split [string trim [read $channel]] \n] {
+        if {$line eq ""} continue
+        if {![regexp {^(\S+) ([0-9.]+) ([0-9]+)$} $line -> name worst count]} {
+            error "eco: cannot read the line '$line' of eco_nets.txt"
+        }
+        dict set slow $name $worst
+    }
+    close $channel
+}
+set margin [expr {$eco_hold_margin + $eco_reroute_allowance}]
+set wns [hold_wns]
+puts [format "eco $mode: %d clock nets to mend, hold WNS %.2f ps on the extracted wires" [dict size $slow] $wns]
 
 set touched {}
 set moved {}
-if {[dict size $slow] || $hold_wns < $eco_hold_margin} {
+if {[dict size $slow] || $wns < $margin} {
     set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
     set_global_routing_layer_adjustment $route_signal_layers $route_adjustment
     global_route -start_incremental
@@ -144,28 +241,42 @@ if {[dict size $slow] || $hold_wns < $eco_hold_margin} {
         puts [format "eco: %s split, %d of its %d loads to %s" $name [llength $far] [llength $loads] clkbuf_eco_$index]
     }
 
-    # hold, with the cells that the repair adds found by name
+    # hold in rounds, each judged on the extracted wires of every net that the repair left unchanged
     set existing {}
     foreach inst [[block_db] getInsts] {
         dict set existing [$inst getName] 1
     }
-    repair_timing -hold -hold_margin $eco_hold_margin -max_utilization 80
-    foreach inst [[block_db] getInsts] {
-        if {![dict exists $existing [$inst getName]]} {
-            lappend moved $inst
+    for {set round 1} {$round <= 4 && $wns < $margin} {incr round} {
+        repair_timing -hold -hold_margin $margin -max_utilization 80
+        set added {}
+        foreach inst [[block_db] getInsts] {
+            if {![dict exists $existing [$inst getName]]} {
+                lappend added $inst
+                dict set existing [$inst getName] 1
+            }
         }
-    }
+        lappend moved {*}$added
 
-    # Only the new and resized cells move in legalisation; the others keep their places and wires.
-    set locked {}
-    foreach inst [[block_db] getInsts] {
-        if {$inst in $moved || [$inst getPlacementStatus] ne "PLACED"} continue
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+        # Only the new and resized cells move in legalisation; the others keep their places and wires.
+        set locked {}
+        foreach inst [[block_db] getInsts] {
+            if {$inst in $added || [$inst getPlacementStatus] ne "PLACED"} continue
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+        detailed_placement
+        foreach inst $locked {
+            $inst setPlacementStatus PLACED
+        }
+
+        set changed [lsort -unique [concat $changed [changed_nets $start_pins]]]
+        restore_extraction $changed
+        set wns [hold_wns]
+        puts [format "eco $mode: round %d added %d cells, hold WNS %.2f ps, %d nets estimated" $round [llength $added] \
+            $wns [llength $changed]]
     }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
+    if {$wns < $margin} {
+        puts [format "eco $mode: hold WNS %.2f ps is still under the %.1f ps margin after the last round" $wns $margin]
     }
     foreach inst $moved {
         foreach iterm [$inst getITerms] {
@@ -177,20 +288,16 @@ if {[dict size $slow] || $hold_wns < $eco_hold_margin} {
     set touched [lsort -unique $touched]
     global_route -end_incremental
 
-    # A detailed route of the touched nets alone stopped on a pin that it left without access (DRT-1231 on an
-    # untouched scan enable pin, run route-3), so every data wire is routed again on the global route's guides.
-    # The clock nets keep the wires that the hold repair was timed on, unless the ECO changed them: routed again,
-    # they moved the arrivals of a scan link's two registers and left hold at -0.6 ps at FF (run closure-1).
-    foreach net [[block_db] getNets] {
-        if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-        if {[$net getSigType] eq "CLOCK" && $net ni $touched} continue
-        odb::dbWire_destroy [$net getWire]
+    # the clock nets that changed are routed again with the data nets
+    foreach net $touched {
+        if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
     }
-    detailed_route -output_drc $out/reports/drc_eco.rpt -verbose 1
-    global_connect
-    check_supplies
 }
 
-puts "eco: [dict size $slow] clock nets mended, [llength $moved] cells added or resized, [llength $touched] nets touched"
-
-save_stage 5_3_eco
+puts "eco $mode: [dict size $slow] clock nets mended, [llength $moved] cells added or resized, [llength $touched] nets touched"
+set channel [open $out/reports/eco_changed.txt w]
+puts $channel [join $changed \n]
+close $channel
+save_stage 5_3_eco_$mode
