@@ -1,7 +1,3 @@
-"""Copy a SPEF without the D_NET sections of the nets named in a list, one name a line."""
-import sys
-
-
 def unescape(name):
     return name.replace("\\", "")
 
