@@ -771,8 +771,204 @@ flops at the macros join the ungated register tree.
 
 The SDC limits clock-path transition to 60 ps, and the tree is built to meet that limit at SS. A tree built for 60 ps
 at TT shows about 91 ps at SS. A project script reads the slew at each clock-tree pin (buffers, gates and clock pins)
-in each corner and mode and fails on any pin above 60 ps. The same script reports skew, which must stay within 30 ps
-at the port registers, and insertion delay, which is about 300 ps at SS.
+in each corner and mode and fails on any pin above 60 ps.
+
+Clock tree
+----------
+
+Both trees are built from ``BUFx12_ASAP7_75t_L`` with ``BUFx24`` and ``BUFx16f`` where a driver needs more, held to
+40 ps of slew at SS on the placement estimate, with clock wires estimated on M5. The compute tree runs a trunk of
+buffers with one to three loads each, 20 to 40 um apart, from ``clk`` on the west edge to the clock gates. The gates
+sit four to seven buffers from the pin, each in its unit, and below each gate the tree fans out to leaf buffers of
+about ten flops. Every register of ``clk`` is reached through nine or ten buffers, and through one gate except in the
+ungated logic (1,689 of 8,889 registers). The fabric tree has three levels: a root buffer below the ``hclk`` pin, two
+buffers that drive 13 and 16 leaf buffers, and leaves of 6 to 13 flops.
+
+The chip can plan on the limits below in both modes. Insertion delay is the latest arrival at any register of the clock,
+counted from the clock pin. Global skew is the latest less the earliest arrival over every register of the clock.
+Port-register skew is the largest distance of a register that takes an input or drives an output from the mean
+arrival over all registers of its clock, from which the port budgets count. Arrivals are taken midway between early
+and late with the OCV derates, as sign-off counts the port budgets, and the memories' clock pins are not counted. The
+port-register limit is sign-off's bar for ASAP7, the smaller of 5% of the period and 30 ps. The clock-tree check of
+``make signoff-own`` reads this table in every mode and corner and fails on a figure above it.
+
+.. list-table:: Clock tree limits
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Insertion delay
+     - Global skew
+     - Port-register skew
+   * - ``clk``
+     - SS
+     - 405 ps
+     - 80 ps
+     - 30 ps
+   * - ``clk``
+     - TT
+     - 330 ps
+     - 65 ps
+     - 30 ps
+   * - ``clk``
+     - FF
+     - 280 ps
+     - 55 ps
+     - 30 ps
+   * - ``hclk``
+     - SS
+     - 130 ps
+     - 20 ps
+     - 30 ps
+   * - ``hclk``
+     - TT
+     - 105 ps
+     - 20 ps
+     - 30 ps
+   * - ``hclk``
+     - FF
+     - 90 ps
+     - 20 ps
+     - 30 ps
+
+Each limit is the estimate below plus 10%, rounded up to 5 ps. The stage delays are the kit's LVT Liberty at the
+slew and load that the tree's design gives each stage. A wire hop is taken as 40 um of M5 (19 ohm/um, 0.17 fF/um)
+into 6 fF, which is 5 ps at 0.69 RC and does not change with the corner.
+
+.. list-table:: Stage delays (ps)
+   :header-rows: 1
+
+   * - Stage
+     - Cell, input slew, load
+     - SS
+     - TT
+     - FF
+   * - trunk buffer, one to three loads
+     - ``BUFx12``, 20 ps, 5 fF
+     - 27.3
+     - 21.5
+     - 17.6
+   * - fanning buffer, about ten loads
+     - ``BUFx12``, 25 ps, 10 fF
+     - 31.8
+     - 24.7
+     - 19.9
+   * - fabric middle buffer, 16 leaf buffers
+     - ``BUFx24``, 20 ps, 30 fF
+     - 34.4
+     - 26.8
+     - 21.9
+   * - fabric leaf buffer
+     - ``BUFx12``, 35 ps, 10 fF
+     - 34.7
+     - 26.9
+     - 21.5
+   * - clock gate, CLK to GCLK into one buffer
+     - ``ICGx2``, 25 ps, 2 fF
+     - 22.1
+     - 16.2
+     - 12.3
+   * - compute leaf load from 5 to 20 fF
+     - ``BUFx12``, 25 ps
+     - 8.3
+     - 5.7
+     - 4.1
+   * - fabric leaf load from 5 to 15 fF
+     - ``BUFx12``, 35 ps
+     - 5.7
+     - 3.9
+     - 2.8
+   * - fabric middle buffer against ``BUFx16f`` at 13 loads
+     - 20 ps, 30 fF
+     - 1.8
+     - 2.1
+     - 2.1
+
+.. list-table:: Estimates (ps)
+   :header-rows: 1
+
+   * - Figure
+     - Stages
+     - SS
+     - TT
+     - FF
+   * - ``clk`` insertion delay
+     - six trunk buffers, a gate, four fanning buffers and 11 wire hops (FFT stage 2, whose gate is six buffers from
+       the pin and whose registers are ten)
+     - 368.1
+     - 299.0
+     - 252.5
+   * - ``hclk`` insertion delay
+     - a trunk buffer, the middle and a leaf buffer, and four wire hops
+     - 116.4
+     - 95.2
+     - 81.0
+   * - ``clk`` global skew
+     - a fanning buffer (nine or ten buffers), a gate (ungated logic), the leaf load and two wire hops
+     - 72.2
+     - 56.6
+     - 46.3
+   * - ``hclk`` global skew
+     - the leaf load, the two middle buffers and two wire hops
+     - 17.5
+     - 16.0
+     - 14.9
+
+On run release-1 the clock-tree check measured these figures in both modes. The limits hold at every corner. The
+estimates of insertion delay lie 4 to 16% above the measured figures, most at FF, where the wire hops that do not
+scale with the corner weigh more.
+
+.. list-table:: Run release-1 (ps)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Insertion delay
+     - Mean arrival
+     - Global skew
+     - Port-register skew
+   * - ``clk``
+     - SS
+     - 346.7
+     - 315.1
+     - 56.7
+     - 21.3
+   * - ``clk``
+     - TT
+     - 265.5
+     - 238.7
+     - 47.6
+     - 16.9
+   * - ``clk``
+     - FF
+     - 218.9
+     - 194.9
+     - 42.3
+     - 14.3
+   * - ``hclk``
+     - SS
+     - 111.4
+     - 105.6
+     - 11.6
+     - 5.9
+   * - ``hclk``
+     - TT
+     - 84.7
+     - 79.5
+     - 10.6
+     - 5.4
+   * - ``hclk``
+     - FF
+     - 69.7
+     - 64.7
+     - 10.0
+     - 5.1
+
+The latest ``clk`` register at SS is in FFT stage 2 (``fft.stage_2.twiddle.rotation.real_part.cd_partial[37]``),
+whose trunk runs east to x = 97 um and back west to the gate at x = 49 um. Its 10 buffers and gate take 310.4 ps and its
+wires 36.3 ps. The flow's clock report of release-1 gives ``clk`` arrivals from 269.3 to 371.9 ps at SS, a spread of
+102.5 ps, because it takes the earliest register's early arrival and the latest register's late one with the OCV
+derates. The limits bind the midway arrivals, and the chip applies its own derates to the block's arcs.
 
 Floorplan
 =========

@@ -5,6 +5,8 @@ CHECKS_THREADS ?= 3
 CHECKS_RTL ?= $(RTL)
 CHECKS_MODELS ?= $(sort $(wildcard tb/models/*.sv))
 CHECKS_SCAN_REPORT ?= $(dir $(CHECKS_DB))reports/scan_chains.txt
+# the clock tree's limits are read from the specification's table
+CHECKS_SPECIFICATION ?= doc/plan.rst
 CHECKS_CORNERS := SS TT FF
 CHECKS_MODES := func shift
 # placement estimates are for a trial on a database before routing (CHECKS_PARASITICS=placement)
@@ -65,7 +67,7 @@ $(CHECKS_CLOCK_SESSIONS): clock-tree-%:
 	@$(CHECKS_RUN) "clock-tree $(subst -,/,$*)" $(CHECKS_CLOCK)/$*.log env BLOCK=$(BLOCK) FLOW_OUT=$(CHECKS_CLOCK) \
 		CHECK_INPUT=$(CHECKS_DB) CHECK_SPEF=$(CHECKS_CLOCK)/parasitics.spef \
 		CHECK_MODE=$(word 1,$(subst -, ,$*)) CHECK_CORNER=$(word 2,$(subst -, ,$*)) \
-		$(CHECKS_OPENROAD) -threads 1 scripts/checks/clock_tree.tcl
+		CHECK_SPECIFICATION=$(CHECKS_SPECIFICATION) $(CHECKS_OPENROAD) -threads 1 scripts/checks/clock_tree.tcl
 
 # shift through every chain of the final netlist, with cell models made from the kit's Liberty, and read every flop
 check-scan-shift:

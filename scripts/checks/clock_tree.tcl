@@ -6,14 +6,74 @@ set corner $::env(CHECK_CORNER)
 set mode $::env(CHECK_MODE)
 set check "clock-tree $mode/$corner"
 
-# the specification's clock slew limit, and the port-register bar of the kit (ASAP7: 30 ps from the mean arrival)
+# the specification's clock slew limit
 set slew_limit 60.0
-set skew_limit 30.0
 
 proc give_up {message} {
     global check
     puts "FAIL $check: $message"
     exit 1
+}
+
+# The limits on insertion delay and skew come from the table "Clock tree limits" in the specification's section
+# Clocking, a row for each clock and corner. A missing table, row or column, or a value other than a number of ps,
+# fails every session, so the check never runs on limits of its own.
+set specification $::env(CHECK_SPECIFICATION)
+set table_title "Clock tree limits"
+set table_header {Clock Corner {Insertion delay} {Global skew} {Port-register skew}}
+if {![file exists $specification]} {
+    give_up "no specification $specification"
+}
+set channel [open $specification]
+set text [split [read $channel] \n]
+close $channel
+set start [lsearch -exact $text ".. list-table:: $table_title"]
+if {$start < 0} {
+    give_up "the specification has no table \"$table_title\""
+}
+set rows {}
+foreach line [lrange $text [expr {$start + 1}] end] {
+    if {[string trim $line] eq ""} {
+        if {[llength $rows]} break
+        continue
+    }
+    if {![llength $rows] && [regexp {^   :[a-z-]+:} $line]} continue
+    if {[regexp {^   \* - (.+)$} $line -> cell]} {
+        lappend rows [list [string trim $cell]]
+    } elseif {[llength $rows] && [regexp {^     - (.+)$} $line -> cell]} {
+        lset rows end [linsert [lindex $rows end] end [string trim $cell]]
+    } else {
+        give_up "unparsed line in the table \"$table_title\": $line"
+    }
+}
+if {[lindex $rows 0] ne $table_header} {
+    give_up "the table \"$table_title\" has the columns [join [lindex $rows 0] {, }], not [join $table_header {, }]"
+}
+set limits {}
+foreach row [lrange $rows 1 end] {
+    if {[llength $row] != [llength $table_header]} {
+        give_up "a row of the table \"$table_title\" has [llength $row] cells: [join $row {, }]"
+    }
+    lassign $row clock_cell table_corner insertion_cell global_cell port_cell
+    set table_clock [string map {`` ""} $clock_cell]
+    set values {}
+    foreach cell [list $insertion_cell $global_cell $port_cell] {
+        if {![regexp {^([0-9]+(\.[0-9]+)?) ps$} $cell -> value]} {
+            give_up "the table \"$table_title\" gives \"$cell\" for $table_clock at $table_corner, not a time in ps"
+        }
+        lappend values $value
+    }
+    if {[dict exists $limits $table_clock $table_corner]} {
+        give_up "the table \"$table_title\" gives $table_clock at $table_corner twice"
+    }
+    dict set limits $table_clock $table_corner $values
+}
+foreach clock {clk hclk} {
+    foreach table_corner {SS TT FF} {
+        if {![dict exists $limits $clock $table_corner]} {
+            give_up "the table \"$table_title\" has no row for $clock at $table_corner"
+        }
+    }
 }
 
 foreach file [list $input $spef [file rootname $spef].source] {
@@ -232,9 +292,33 @@ if {![dict size $port_registers]} {
     give_up "no register found on a port path"
 }
 
+# Insertion delay is the latest register's arrival and global skew the spread over every register of the clock,
+# both midway between early and late as sign-off's port budgets count them. Port-register skew is the farthest
+# port register from the mean arrival.
 foreach clock {clk hclk} {
+    lassign [dict get $limits $clock $corner] insertion_limit global_limit port_limit
     lassign [register_latencies $clock] latencies mean
-    set values [dict values $latencies]
+    set latest ""
+    set earliest ""
+    dict for {inst latency} $latencies {
+        if {$latest eq "" || $latency > [dict get $latencies $latest]} {
+            set latest $inst
+        }
+        if {$earliest eq "" || $latency < [dict get $latencies $earliest]} {
+            set earliest $inst
+        }
+    }
+    set insertion [dict get $latencies $latest]
+    set global_skew [expr {$insertion - [dict get $latencies $earliest]}]
+    if {$insertion > $insertion_limit} {
+        lappend faults [format "%s: insertion delay %.1f ps at %s, over the specification's %s ps" $clock $insertion \
+            $latest $insertion_limit]
+    }
+    if {$global_skew > $global_limit} {
+        lappend faults [format "%s: global skew %.1f ps from %s at %.1f ps to %s at %.1f ps, over the specification's %s ps" \
+            $clock $global_skew $earliest [dict get $latencies $earliest] $latest $insertion $global_limit]
+    }
+
     set found {}
     dict for {inst port} $port_registers {
         if {[dict exists $latencies $inst]} {
@@ -252,19 +336,21 @@ foreach clock {clk hclk} {
             set deviation [expr {abs($latency - $mean)}]
             set deviant $inst
         }
-        if {abs($latency - $mean) > $skew_limit} {
+        if {abs($latency - $mean) > $port_limit} {
             puts $report [format "port register %s (%s) at %.1f ps, %.1f ps from the mean %.1f ps" $inst \
                 [dict get $port_registers $inst] $latency [expr {$latency - $mean}] $mean]
         }
     }
     set port_values [dict values $found]
     set spread [expr {[tcl::mathfunc::max {*}$port_values] - [tcl::mathfunc::min {*}$port_values]}]
-    if {$deviation > $skew_limit} {
-        lappend faults [format "%s: port register %s %.1f ps from the mean arrival, over %.0f ps" $clock $deviant $deviation $skew_limit]
+    if {$deviation > $port_limit} {
+        lappend faults [format "%s: port register %s %.1f ps from the mean arrival, over the specification's %s ps" \
+            $clock $deviant $deviation $port_limit]
     }
-    lappend lines [format "%s: insertion delay %.1f ps, the mean over %d registers (%.1f to %.1f ps); %d port registers within %.1f ps of the mean, spread %.1f ps" \
-        $clock $mean [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
-        [dict size $found] $deviation $spread]
+    lappend lines [format "%s: insertion delay %.1f ps (limit %s ps), mean %.1f ps over %d registers;\
+        global skew %.1f ps, %.1f to %.1f ps (limit %s ps); port-register skew %.1f ps from the mean over %d port registers,\
+        spread %.1f ps (limit %s ps)" $clock $insertion $insertion_limit $mean [dict size $latencies] $global_skew \
+        [dict get $latencies $earliest] $insertion $global_limit $deviation [dict size $found] $spread $port_limit]
 }
 
 # a port register that no clock reaches
@@ -295,4 +381,4 @@ if {[llength $faults]} {
     puts "    details in $report_path, parasitics $parasitics"
     exit 1
 }
-puts "PASS $check: slew at most $slew_limit ps and port registers within $skew_limit ps of the mean ($parasitics)"
+puts "PASS $check: slew at most $slew_limit ps, insertion delay, global and port-register skew within the specification's limits ($parasitics)"
