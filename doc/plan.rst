@@ -778,10 +778,10 @@ Clock tree
 
 Both trees are built from ``BUFx12_ASAP7_75t_L`` with ``BUFx24`` and ``BUFx16f`` where a driver needs more, held to
 40 ps of slew at SS on the placement estimate, with clock wires estimated on M5. The compute tree runs a trunk of
-buffers with one to three loads each, 20 to 40 um apart, from ``clk`` on the west edge to the clock gates. The gates
+buffers with one to three loads each, 20 to 50 um apart, from ``clk`` on the west edge to the clock gates. The gates
 sit four to seven buffers from the pin, each in its unit, and below each gate the tree fans out to leaf buffers of
 about ten flops. Every register of ``clk`` is reached through nine or ten buffers, and through one gate except in the
-ungated logic (1,689 of 8,889 registers). The fabric tree has three levels: a root buffer below the ``hclk`` pin, two
+ungated logic (1,677 of 8,889 registers). The fabric tree has three levels: a root buffer below the ``hclk`` pin, two
 buffers that drive 13 and 16 leaf buffers, and leaves of 6 to 13 flops.
 
 The chip can plan on the limits below in both modes. Insertion delay is the latest arrival at any register of the clock,

@@ -1,8 +1,8 @@
 # each own check on a copy of its input with one fault put in, which it must reject for that fault
 BAD_INPUTS_BUILD ?= build/bad-inputs
-BAD_INPUTS_CASES ?= xprop xprop-gates xprop-no-gates slvt clock-tree scan-shift scan-order scan-missing final-floorplan \
-	floorplan-utilisation floorplan-keep-out floorplan-pins floorplan-layers floorplan-scan recurrences \
-	recurrences-missing
+BAD_INPUTS_CASES ?= xprop xprop-gates xprop-no-gates slvt clock-tree clock-insertion clock-global-skew clock-port-skew \
+	clock-table-missing clock-table-value scan-shift scan-order scan-missing final-floorplan floorplan-utilisation \
+	floorplan-keep-out floorplan-pins floorplan-layers floorplan-scan recurrences recurrences-missing
 # checks that also run on the unmodified input (all for every one)
 BAD_INPUTS_GOOD ?= xprop slvt clock-tree final-floorplan
 

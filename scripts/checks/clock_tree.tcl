@@ -108,6 +108,11 @@ if {$mode eq "shift"} {
     set_case_analysis 1 $scan_enables
 }
 
+# Timing is brought up to date in full before any query. On a database with clock nets that have no parasitics,
+# slews read before the first full update came out up to 8 ps low and the register arrivals that followed disagreed
+# with a fresh session (475.0 ps against 549.5 ps at the latest register of a bad input).
+report_worst_slack -max -digits 1
+
 # every pin of a clock's network below its port: buffers and inverters, clock gates' CLK and GCLK, and the clock
 # pins of registers and memories, each with what it is
 proc clock_network {port} {

@@ -32,9 +32,9 @@ fi
 
 cases=("$@")
 if ((${#cases[@]} == 0)); then
-    cases=(xprop xprop-gates xprop-no-gates slvt clock-tree scan-shift scan-order scan-missing final-floorplan
-        floorplan-utilisation floorplan-keep-out floorplan-pins floorplan-layers floorplan-scan recurrences
-        recurrences-missing)
+    cases=(xprop xprop-gates xprop-no-gates slvt clock-tree clock-insertion clock-global-skew clock-port-skew
+        clock-table-missing clock-table-value scan-shift scan-order scan-missing final-floorplan floorplan-utilisation
+        floorplan-keep-out floorplan-pins floorplan-layers floorplan-scan recurrences recurrences-missing)
 fi
 
 # the chain whose link is changed, and the SLVT share that the swapped database reaches
@@ -43,10 +43,10 @@ slvt_share=36
 
 # one check through make, in a build folder of its own; the caller's make flags stay out of it
 run_check() {
-    local check=$1 folder=$2 input=$3 sources=$4
+    local check=$1 folder=$2 input=$3 sources=$4 document=${5:-doc/plan.rst}
     env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make --no-print-directory "check-$check" \
         CHECKS_BUILD="$folder" CHECKS_DB="$input" CHECKS_RTL="$sources" CHECKS_SCAN_REPORT="$chains" \
-        CHECKS_PARASITICS="$parasitics" CHECKS_THREADS="$threads" > "$folder.log" 2>&1
+        CHECKS_PARASITICS="$parasitics" CHECKS_THREADS="$threads" CHECKS_SPECIFICATION="$document" > "$folder.log" 2>&1
 }
 
 odb_edit() {
@@ -61,7 +61,8 @@ rtl_edit() {
 
 # A bad input is made in the case's folder. It sets the check, its input, and what the check must print: for
 # each log, a text that the line holds as written (or nothing) and an expression that it matches. A crash or a
-# failure for another reason has neither, so it does not count.
+# failure for another reason has neither, so it does not count. A case may also list, for each log, an expression
+# that no line may match, a fault that the bad input must not cause.
 make_bad_input() {
     local name=$1 folder=$2 output
     case $name in
@@ -125,6 +126,72 @@ make_bad_input() {
                     expected+=("$folder/bad/clock/$mode-$corner.log" ""
                         "^FAIL clock-tree $mode/$corner: h?clk: [0-9]+ clock pins over 60 ps"
                         "$folder/bad/clock/${mode}_$corner.txt" " ps at $buffer/Y (repeater)" "^slew [0-9.]+ ps at ")
+                done
+            done
+            ;;
+        clock-insertion | clock-global-skew | clock-port-skew)
+            check=clock-tree
+            sources=$rtl
+            input=$folder/clock.odb
+            local fault=${name#clock-} mode corner log register
+            fault=${fault%-skew}
+            [[ $fault == insertion ]] && fault=late
+            [[ $fault == global ]] && fault=spread
+            output=$(odb_edit tests/checks/clock_fault.tcl "$input" BAD_FAULT=$fault) || { echo "$output"; return 1; }
+            echo "$output"
+            register=$(sed -n 's/^PORT REGISTER //p' <<< "$output" | sed -n 1p)
+            register=${register//\\/}
+            local over="over the specification's [0-9.]+ ps$"
+            local insertion="^(FAIL clock-tree [a-z]+/[A-Z]+: |    )CLOCK: insertion delay [0-9.]+ ps at .+, $over"
+            local global="^(FAIL clock-tree [a-z]+/[A-Z]+: |    )CLOCK: global skew [0-9.]+ ps from .+, $over"
+            local port="^(FAIL clock-tree [a-z]+/[A-Z]+: |    )CLOCK: port register .+ from the mean arrival, $over"
+            expected=()
+            unexpected=()
+            for mode in func shift; do
+                for corner in SS TT FF; do
+                    log=$folder/bad/clock/$mode-$corner.log
+                    case $fault in
+                        late)
+                            expected+=("$log" "" "${insertion/CLOCK/clk}" "$log" "" "${insertion/CLOCK/hclk}")
+                            unexpected+=("$log" "${global/CLOCK/h?clk}" "$log" "${port/CLOCK/h?clk}")
+                            ;;
+                        spread)
+                            expected+=("$log" "" "${global/CLOCK/clk}" "$log" "" "${global/CLOCK/hclk}")
+                            unexpected+=("$log" "${insertion/CLOCK/h?clk}" "$log" "${port/CLOCK/h?clk}")
+                            ;;
+                        port)
+                            expected+=("$log" "" "${port/CLOCK/clk}"
+                                "$folder/bad/clock/${mode}_$corner.txt" "port register $register (" " ps from the mean ")
+                            unexpected+=("$log" "${insertion/CLOCK/h?clk}")
+                            ;;
+                    esac
+                done
+            done
+            ;;
+        clock-table-missing | clock-table-value)
+            check=clock-tree
+            sources=$rtl
+            input=$database
+            document=$folder/plan.rst
+            local mode corner message
+            if [[ $name == clock-table-missing ]]; then
+                echo "BAD INPUT: the specification's table Clock tree limits renamed, as if it had been left out"
+                sed 's/^\.\. list-table:: Clock tree limits$/.. list-table:: Clock tree figures/' doc/plan.rst > "$document"
+                message='the specification has no table "Clock tree limits"$'
+            else
+                echo "BAD INPUT: the specification's insertion delay limit of hclk at FF written as about 90 ps"
+                awk '/^\.\. list-table:: Clock tree limits$/ { table = 1 }
+                    table && /^   \* - ``hclk``$/ { row = 1 }
+                    table && row && /^     - FF$/ { corner = 1; print; next }
+                    corner && !done { sub(/- [0-9]+ ps$/, "- about 90 ps"); done = 1 }
+                    { print }' doc/plan.rst > "$document"
+                message='the table "Clock tree limits" gives "about 90 ps" for hclk at FF, not a time in ps$'
+            fi
+            cmp -s doc/plan.rst "$document" && { echo "BAD INPUT NOT MADE: the table was not changed"; return 1; }
+            expected=()
+            for mode in func shift; do
+                for corner in SS TT FF; do
+                    expected+=("$folder/bad/clock/$mode-$corner.log" "" "^FAIL clock-tree $mode/$corner: $message")
                 done
             done
             ;;
@@ -309,7 +376,9 @@ for name in "${cases[@]}"; do
     check=""
     input=""
     sources=""
+    document=doc/plan.rst
     expected=()
+    unexpected=()
 
     if ! make_bad_input "$name" "$folder" > "$folder/make.log" 2>&1; then
         echo "bad-inputs $name: NOT MADE, $(grep -m 1 'BAD INPUT NOT MADE' "$folder/make.log" || tail -1 "$folder/make.log")"
@@ -321,7 +390,7 @@ for name in "${cases[@]}"; do
 
     # the bad input
     start=$SECONDS
-    run_check "$check" "$folder/bad" "$input" "$sources"
+    run_check "$check" "$folder/bad" "$input" "$sources" "$document"
     status=$?
     bad_seconds=$((SECONDS - start))
     missing=""
@@ -340,6 +409,13 @@ for name in "${cases[@]}"; do
         verdict="WRONG REASON, no line $missing; it printed: $(first_fault "$folder/bad.log")"
     else
         verdict="rejected as expected: $(sed 's/^ *//' <<< "$shown")"
+        for ((index = 0; index < ${#unexpected[@]}; index += 2)); do
+            line=$(find_line "${unexpected[index]}" "" "${unexpected[index + 1]}")
+            if [[ -n $line ]]; then
+                verdict="WRONG REASON, it also printed: $(sed 's/^ *//' <<< "$line")"
+                break
+            fi
+        done
     fi
 
     # the same check on the unmodified input where asked for; the fault's lines must not appear there

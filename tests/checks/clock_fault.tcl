@@ -1,0 +1,140 @@
+read_db $::env(BAD_INPUT)
+set db [ord::get_db]
+set block [ord::get_db_block]
+set fault $::env(BAD_FAULT)
+
+proc stop {message} {
+    puts "BAD INPUT NOT MADE: $message"
+    exit 1
+}
+
+proc port_net {name} {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        stop "no net on the port $name"
+    }
+    return [$bterm getNet]
+}
+
+proc find_master {name} {
+    set master [[ord::get_db] findMaster $name]
+    if {$master eq "NULL"} {
+        stop "no cell $name"
+    }
+    return $master
+}
+
+# The moved pins join the port's net, whose routed wire would not reach them, so that wire goes: the net is then
+# timed from its pin loads alone.
+proc move_clock_pins {instances net} {
+    foreach inst $instances {
+        set pin [$inst findITerm CLK]
+        $pin disconnect
+        $pin connect $net
+    }
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+
+switch $fault {
+    late {
+        # Three hold buffers and a buffer between each clock pin and its tree, so that every register of both
+        # clocks is clocked later by the same time and no skew changes.
+        set hold [find_master HB4xp67_ASAP7_75t_L]
+        set buffer [find_master BUFx12_ASAP7_75t_L]
+        foreach clock {clk hclk} {
+            set net [port_net $clock]
+            set sinks [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+            if {![llength $sinks]} {
+                stop "nothing on the net of $clock"
+            }
+            lassign [[[lindex $sinks 0] getInst] getLocation] x y
+            foreach iterm $sinks {
+                $iterm disconnect
+            }
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            set index 0
+            foreach master [list $hold $hold $hold $buffer] {
+                set cell [odb::dbInst_create $block $master bad_input_late_${clock}_$index]
+                set output [odb::dbNet_create $block bad_input_late_${clock}_net_$index]
+                $output setSigType CLOCK
+                [$cell findITerm A] connect $net
+                [$cell findITerm Y] connect $output
+                $cell setLocation $x $y
+                $cell setPlacementStatus PLACED
+                set net $output
+                incr index
+            }
+            foreach iterm $sinks {
+                $iterm connect $net
+            }
+        }
+        puts "BAD INPUT: three HB4xp67 and a BUFx12 between each of clk and hclk and its tree"
+    }
+    spread {
+        # Registers that take no port are moved to the clock pin's own net, so that they are clocked long before
+        # the rest while the latest register and the port registers stay where they were.
+        set groups {clk {^fft\.stage_3\.} 8 hclk {^registers\.[a-z_]+_synchronizer\.stage1} 2}
+        set moved {}
+        foreach {clock pattern count} $groups {
+            set chosen {}
+            foreach inst [$block getInsts] {
+                if {[regexp $pattern [$inst getName]] && [string match SDF* [[$inst getMaster] getName]]} {
+                    lappend chosen $inst
+                }
+            }
+            set chosen [lrange [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $chosen] 0 $count-1]
+            if {[llength $chosen] < $count} {
+                stop "fewer than $count registers match $pattern"
+            }
+            move_clock_pins $chosen [port_net $clock]
+            foreach inst $chosen {
+                lappend moved [$inst getName]
+            }
+        }
+        puts "BAD INPUT: the clock pins of [llength $moved] registers that take no port moved to the nets of the clk and hclk pins"
+        foreach name $moved {
+            puts "EARLY REGISTER $name"
+        }
+    }
+    port {
+        # The registers that drive res_valid and res_data[0] to [3], found back through buffers and inverters, are
+        # moved to the clk pin's own net.
+        set chosen {}
+        foreach port {res_valid res_data[0] res_data[1] res_data[2] res_data[3]} {
+            set net [port_net $port]
+            for {set depth 0} {$depth < 8} {incr depth} {
+                set driver [lindex [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+                if {$driver eq ""} {
+                    stop "no driver on the path of $port"
+                }
+                set inst [$driver getInst]
+                set master [[$inst getMaster] getName]
+                if {[string match SDF* $master]} {
+                    lappend chosen $inst
+                    break
+                }
+                if {![regexp {^(BUF|INV|HB)} $master]} {
+                    stop "$port is driven by [$inst getName] ($master), not a register"
+                }
+                set net [[$inst findITerm A] getNet]
+            }
+        }
+        if {[llength $chosen] != 5} {
+            stop "found [llength $chosen] of the 5 output registers"
+        }
+        move_clock_pins $chosen [port_net clk]
+        puts "BAD INPUT: the clock pins of the registers of res_valid and res_data\[0\] to \[3\] moved to the net of the clk pin"
+        foreach inst $chosen {
+            puts "PORT REGISTER [$inst getName]"
+        }
+    }
+    default {
+        stop "no clock fault $fault"
+    }
+}
+
+write_db $::env(BAD_OUTPUT)
