@@ -30,10 +30,16 @@ The two clocks are asynchronous, and the block synchronises all crossings betwee
 whenever either reset is held, because both resets act on clock edges. In mode ``shift`` the tester
 drives both clocks and holds ``scan_en`` at 1. In mode ``func`` ``scan_en`` must be held at 0.
 
-The block's own trees insert 315.1 ps (``clk``) and 105.6 ps (``hclk``) at SS from each clock pin to the mean of its
-registers on the layout of run release-1 (Hand-off views gives every corner). The port budgets below count from that
-mean arrival, so the chip's trees must take the block's insertion delay as latency at the clock pins and balance the
-port registers with the registers that talk to them.
+The block's insertion delay is bounded in the specification's table Clock tree limits (Clocking, Clock tree) for
+each clock at SS, TT and FF in both modes. The bound is the latest arrival at any register from the clock pin, and
+the table also bounds the spread over all registers of a clock and the distance of the port registers from their
+mean arrival. The chip can plan its trees on these limits before a layout of the block is final, and the block's own
+check fails on a layout that exceeds them. The limits count arrivals midway between early and late, so the chip adds
+its own OCV derates.
+
+The port budgets below count from the mean arrival over each clock's registers, which lies below the limit. The
+chip's trees must take that mean as latency at the clock pins and balance the port registers with the registers that
+talk to them. Hand-off views gives the mean of run release-1 at each corner.
 
 Resets
 ======
