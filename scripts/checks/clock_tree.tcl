@@ -17,7 +17,7 @@ proc give_up {message} {
 
 # The limits on insertion delay and skew come from the table "Clock tree limits" in the specification's section
 # Clocking, a row for each clock and corner. A missing table, row or column, or a value other than a number of ps,
-# fails every session, so the check never runs on limits of its own.
+# fails every session, so that no session runs without the specification's limits.
 set specification $::env(CHECK_SPECIFICATION)
 set table_title "Clock tree limits"
 set table_header {Clock Corner {Insertion delay} {Global skew} {Port-register skew}}

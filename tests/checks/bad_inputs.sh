@@ -368,6 +368,8 @@ first_fault() {
     grep -h -m 1 '^FAIL ' "$@" 2> /dev/null | head -1
 }
 
+# The good input is the same for every case of a check, so each check runs on it once.
+declare -A good_runs
 failed_cases=()
 for name in "${cases[@]}"; do
     folder=$build/$name
@@ -421,17 +423,22 @@ for name in "${cases[@]}"; do
     # the same check on the unmodified input where asked for; the fault's lines must not appear there
     good=""
     if [[ " $good_checks " == *" $check "* || " $good_checks " == *" all "* ]]; then
-        start=$SECONDS
-        run_check "$check" "$folder/good" "$database" "$rtl"
-        good_status=$?
-        good_seconds=$((SECONDS - start))
-        if ((good_status == 0)); then
-            good="; good input passed (${good_seconds} s)"
-        else
-            good="; good input failed too (${good_seconds} s): $(first_fault "$folder/good.log")"
+        good_folder=$build/good-$check
+        if [[ -z ${good_runs[$check]:-} ]]; then
+            rm -rf "$good_folder"
+            start=$SECONDS
+            run_check "$check" "$good_folder" "$database" "$rtl"
+            good_status=$?
+            good_seconds=$((SECONDS - start))
+            if ((good_status == 0)); then
+                good_runs[$check]="good input passed (${good_seconds} s)"
+            else
+                good_runs[$check]="good input failed too (${good_seconds} s): $(first_fault "$good_folder.log")"
+            fi
         fi
+        good="; ${good_runs[$check]}"
         for ((index = 0; index < ${#expected[@]}; index += 3)); do
-            log=${expected[index]/"$folder/bad/"/"$folder/good/"}
+            log=${expected[index]/"$folder/bad/"/"$good_folder/"}
             if [[ $verdict == rejected* && -n $(find_line "$log" "${expected[@]:index + 1:2}") ]]; then
                 verdict="NOT SPECIFIC, the good input prints the same fault in $log"
             fi

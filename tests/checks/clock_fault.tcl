@@ -75,9 +75,10 @@ switch $fault {
         puts "BAD INPUT: three HB4xp67 and a BUFx12 between each of clk and hclk and its tree"
     }
     spread {
-        # Registers that take no port are moved to the clock pin's own net, so that they are clocked long before
-        # the rest while the latest register and the port registers stay where they were.
-        set groups {clk {^fft\.stage_3\.} 8 hclk {^registers\.[a-z_]+_synchronizer\.stage1} 2}
+        # Registers that take no port and sit near the clock pin are moved to the pin's own net, so that they are
+        # clocked long before the rest while the latest register and the port registers stay where they were. Far
+        # registers would load the pin's net with a long estimated wire before routing and delay the whole tree.
+        set groups {clk {^framer\.middle_[iq]_2} 8 hclk {^registers\.[a-z_]+_synchronizer\.stage1} 2}
         set moved {}
         foreach {clock pattern count} $groups {
             set chosen {}
@@ -101,33 +102,35 @@ switch $fault {
         }
     }
     port {
-        # The registers that drive res_valid and res_data[0] to [3], found back through buffers and inverters, are
+        # The registers that take smp_i[0] to [3] at the west edge, found forward through buffers and inverters, are
         # moved to the clk pin's own net.
         set chosen {}
-        foreach port {res_valid res_data[0] res_data[1] res_data[2] res_data[3]} {
-            set net [port_net $port]
-            for {set depth 0} {$depth < 8} {incr depth} {
-                set driver [lindex [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
-                if {$driver eq ""} {
-                    stop "no driver on the path of $port"
+        foreach port {smp_i[0] smp_i[1] smp_i[2] smp_i[3]} {
+            set nets [list [port_net $port]]
+            set found ""
+            for {set depth 0} {$depth < 8 && $found eq "" && [llength $nets]} {incr depth} {
+                set next {}
+                foreach net $nets {
+                    foreach iterm [$net getITerms] {
+                        if {![$iterm isInputSignal]} continue
+                        set inst [$iterm getInst]
+                        set master [[$inst getMaster] getName]
+                        if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "D"} {
+                            set found $inst
+                        } elseif {[regexp {^(BUF|INV|HB)} $master] && [[$inst findITerm Y] getNet] ne "NULL"} {
+                            lappend next [[$inst findITerm Y] getNet]
+                        }
+                    }
                 }
-                set inst [$driver getInst]
-                set master [[$inst getMaster] getName]
-                if {[string match SDF* $master]} {
-                    lappend chosen $inst
-                    break
-                }
-                if {![regexp {^(BUF|INV|HB)} $master]} {
-                    stop "$port is driven by [$inst getName] ($master), not a register"
-                }
-                set net [[$inst findITerm A] getNet]
+                set nets $next
             }
-        }
-        if {[llength $chosen] != 5} {
-            stop "found [llength $chosen] of the 5 output registers"
+            if {$found eq ""} {
+                stop "no register takes $port"
+            }
+            lappend chosen $found
         }
         move_clock_pins $chosen [port_net clk]
-        puts "BAD INPUT: the clock pins of the registers of res_valid and res_data\[0\] to \[3\] moved to the net of the clk pin"
+        puts "BAD INPUT: the clock pins of the registers of smp_i\[0\] to \[3\] moved to the net of the clk pin"
         foreach inst $chosen {
             puts "PORT REGISTER [$inst getName]"
         }
