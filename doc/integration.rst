@@ -37,9 +37,11 @@ mean arrival. The chip can plan its trees on these limits before a layout of the
 check fails on a layout that exceeds them. The limits count arrivals midway between early and late, so the chip adds
 its own OCV derates.
 
-The port budgets below count from the mean arrival over each clock's registers, which lies below the limit. The
-chip's trees must take that mean as latency at the clock pins and balance the port registers with the registers that
-talk to them. Hand-off views gives the mean of run release-1 at each corner.
+The port budgets below count from the clock arrival at the register nearest the mean over each clock's registers,
+which lies below the limit. The chip's trees must therefore clock the registers that talk to the block's ports that
+much later than the block's clock pin, and the chip's timing counts each budget from those registers' clock pins.
+The block is timed with a propagated clock up to its pin and no further, since the timing models already hold the
+block's own tree. Hand-off views gives the mean of the release run at each corner.
 
 Resets
 ======
