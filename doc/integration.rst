@@ -417,5 +417,8 @@ in its checks at this release.
   assertion, which sign-off's bench does not include.
 - The frame-start window's closing edge is tested at its cycle bound, not at its condition that ``hresetn`` has been
   high for the last 40 ns.
-- The clock-tree check has no limit on insertion delay and applies the skew limit at the port registers only. The scan
-  shift check shifts with ``scan_en`` high only and does not check capture.
+- The clock tree limits of the specification are derived from the tree's levels, gate positions and fanouts as
+  release-1 built them, which the flow does not pin. A tree built differently needs the limits derived again, and the
+  clock-tree check fails on one that exceeds them. The limits do not cover OCV-derated arrivals or the memories'
+  clock pins.
+- The scan shift check shifts with ``scan_en`` high only and does not check capture.
