@@ -209,8 +209,8 @@ then gave ``SIGNOFF PASS zalau_dce: 29 passed; not applicable: frozen, antenna, 
 Logic depth counts the cells between the two registers (scripts/worst_paths.py on sign-off's reports). The setup paths
 are the result buffer's next state, which ``res_ready`` drives directly within its 400 ps budget (design review S2).
 The two worst hold paths are scan links from a register's ``QN`` straight to the next scan input, across two gated
-branches of the tree. The ECO repairs hold to 5 ps on the extracted wires, yet these two ended under it; why the
-repair left them is not known.
+branches of the tree. The ECO repairs hold to 5 ps on the extracted wires, yet these two ended under it. The cause,
+found for release 1.1, was the repair's own estimate of the nets that it tried (runs/release_1_1.rst).
 
 .. list-table:: Before and after
    :header-rows: 1
