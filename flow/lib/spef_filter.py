@@ -1,3 +1,6 @@
+import sys
+
+
 def unescape(name):
     return name.replace("\\", "")
 
