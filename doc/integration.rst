@@ -258,7 +258,7 @@ samples, 400 ps for the results, 1,250 ps for AHB-Lite, half the period for scan
 netlist and the SPEF, gives the slack of the flow's final timing. The final timing and sign-off load one corner a
 session, and each takes the register nearest that corner's mean, which at SS and FF is not the same register. One
 file must serve both, so the writer names the register whose early and late clock arrivals lie nearest those of the
-SS and the FF pick. The header of each file gives the offsets at SS, TT and FF. On run release-1's layout they are:
+SS and the FF pick. The header of each file gives the offsets at SS, TT and FF. On run release-1.1's layout they are:
 
 .. list-table::
    :header-rows: 1
@@ -268,23 +268,23 @@ SS and the FF pick. The header of each file gives the offsets at SS, TT and FF. 
      - Early and late arrival less the pick's, SS
      - FF
    * - ``clk``
-     - ``refine.gen_engine[0].engine_unit.newton.piece_3[8]$_DFF_P_``
-     - -0.00 and +0.09 ps
-     - +0.21 and -0.22 ps
+     - ``refine.gen_engine[0].engine_unit.rotate.imag_high[7]$_DFF_P_``
+     - +0.30 and -0.27 ps
+     - -0.03 and -0.05 ps
    * - ``hclk``
      - ``config_receive.shadow_threshold_down[17]$_DFFE_PP_``
-     - +0.48 and +0.63 ps
-     - +0.63 and -0.28 ps
+     - +0.47 and +0.62 ps
+     - +0.56 and -0.36 ps
 
 The timer takes the named register's late or its early arrival depending on the check, so both are matched, not only
-their mean, which picks the register. Naming the SS pick gives the final timing's setup at SS exactly (+4.1 ps),
-while the FF pick arrives 2.3 ps earlier than the SS pick at SS, so the named register is chosen against both
-corners.
+their mean, which picks the register. On run release-1's layout, naming the SS pick gave the final timing's setup
+at SS exactly, while the FF pick arrived 2.3 ps earlier than the SS pick at SS, so the named register is chosen
+against both corners.
 
 A reader that drops ``-reference_pin`` counts the budgets from the clock pin, as release 1.0's files did. The block's
 inputs then gain and its outputs lose the insertion delay below, which the chip's tree must allow for in any case by
 bringing each clock to the block's pin that much ahead of the registers that talk to its ports. The figures are the
-mean over the registers in mode ``func`` on the extracted wires of run release-1, written by ``make views``. Mode
+mean over the registers in mode ``func`` on the extracted wires of run release-1.1, written by ``make views``. Mode
 ``shift`` uses the same tree.
 
 .. list-table::
@@ -295,13 +295,13 @@ mean over the registers in mode ``func`` on the extracted wires of run release-1
      - TT
      - FF
    * - ``clk``
-     - 315.1 ps
-     - 238.7 ps
-     - 194.9 ps
+     - 315.5 ps
+     - 239.1 ps
+     - 195.2 ps
    * - ``hclk``
      - 105.6 ps
      - 79.5 ps
-     - 64.7 ps
+     - 64.8 ps
 
 Each timing model counts its port arcs from the block's clock pin, so they hold the block's own tree. A setup or hold
 arc is the check at the register less the clock's arrival there, and a clock-to-output arc starts at the pin. The clock
@@ -311,7 +311,7 @@ are written without the constraints' port drivers and output loads, so that the 
 models' tables.
 
 The SPEF annotates every driver whose net reaches another pin or a port, read on the simulation netlist as the chip
-reads it. The drivers that it leaves without parasitics have no wire to extract, and on run release-1's layout they
+reads it. The drivers that it leaves without parasitics have no wire to extract, and on run release-1.1's layout they
 are these:
 
 .. list-table::
@@ -398,13 +398,13 @@ in its checks at this release.
 - The feed model of the drop run is this block's assumption of the chip's bumps (Power). Sparser or smaller bumps
   need a new drop run.
 - The timing models carry no derates. With the chip's 5% derates the inputs read up to 29.9 ps more setup and hold
-  slack at SS (16.9 ps at FF) than the block's own timing (run release-1).
+  slack at SS (16.9 ps at FF) than the block's own timing (run release-1.1).
 - Each output of a timing model has one delay table, the late one, so the chip's hold check on ``res_valid``,
-  ``res_data`` and ``hrdata`` reads up to 40.6 ps more slack at SS and 21.7 ps at FF than the block's (run
-  release-1). The chip's capture registers should keep that margin or be timed flat. ``make check-views-top`` holds
+  ``res_data`` and ``hrdata`` reads up to 31.2 ps more slack at SS and 16.4 ps at FF than the block's (run
+  release-1.1). The chip's capture registers should keep that margin or be timed flat. ``make check-views-top`` holds
   outputs, and every port with derates, only to half the corner's smallest insertion for that reason.
 - The hand-off SDC gives the final timing's worst setup and hold within 1 ps, not exactly, since one register stands
-  for the picks at SS and FF (at most 0.2 ps off on run release-1's layout). ``make check-views`` compares the
+  for the picks at SS and FF (at most 0.3 ps off on run release-1.1's layout). ``make check-views`` compares the
   worst figure of each mode and corner, not each path.
 - ``hreadyout`` and ``hresp`` are tied to 1 and 0, since every transfer is answered in one cycle with OKAY.
 - The four-state check passes on the RTL only. On the final netlist Icarus keeps a flop of the framer at x in reset,

@@ -163,3 +163,94 @@ Not checked: the timing sessions compare the worst setup and hold of each mode a
 SDC was not read at TT against a final timing, which the flow does not run there. The SPEF was read hierarchically
 under a top with ``read_spef -path`` only once by hand, in OpenSTA, where the block's drivers were annotated alike
 and the drivers of nets crossing the ports stayed partly annotated for want of the top's own parasitics.
+
+Release 1.1
+===========
+
+Run release-1.1 (commit 11a625f) built the views from its own layout in its ``make signoff``, and ``make
+check-views`` read them back. The models were written without the constraints' output load as well as without the
+port drivers, and the SDC names ``refine.gen_engine[0].engine_unit.rotate.imag_high[7]$_DFF_P_`` for ``clk`` and
+``config_receive.shadow_threshold_down[17]$_DFFE_PP_`` for ``hclk``. The figures rest on the memories'
+typical-only views and are estimates. The sessions printed:
+
+::
+
+    func at SS against zalau_dce_func.sdc: setup WNS 4.2 ps, hold WNS 20.0 ps; the flow's final timing: setup WNS
+        3.9 ps, hold WNS 20.0 ps
+    func at FF against zalau_dce_func.sdc: setup WNS 179.9 ps, hold WNS 5.2 ps; the flow's final timing: setup WNS
+        179.9 ps, hold WNS 5.2 ps
+    shift at SS against zalau_dce_shift.sdc: setup WNS 654.4 ps, hold WNS 20.0 ps; the flow's final timing: setup
+        WNS 654.4 ps, hold WNS 20.0 ps
+    shift at FF against zalau_dce_shift.sdc: setup WNS 772.2 ps, hold WNS 5.2 ps; the flow's final timing: setup WNS
+        772.2 ps, hold WNS 5.2 ps
+    build/zalau_dce/views/zalau_dce.spef on build/zalau_dce/views/zalau_dce.v: 930 drivers unannotated, none with a
+        wire, none partly annotated
+    PASS check-views: 12 sessions and the small top at SS FF
+
+``make check-views-top`` read ``zalau_dce_SS.lib`` and ``zalau_dce_FF.lib`` with the abstract into a small top under a
+propagated clock. A modelled chip tree brought each clock to the block's pin at 50 ps and to the chip's registers
+later by the block's own arrival at the register that its budgets count from (SS ``clk`` 304.8 ps early and 318.3 ps
+late, ``hclk`` 95.4 and 100.5 ps; FF ``clk`` 189.3 and 196.3 ps, ``hclk`` 58.2 and 61.7 ps). The top read the
+block's own func constraint files, so every budget counted from the chip's registers. The largest difference of each
+port group's slack, top less block, was:
+
+.. list-table:: Top less block, worst port of each group (ps)
+   :header-rows: 1
+
+   * - Group
+     - SS setup, hold
+     - SS setup, hold without derates
+     - FF setup, hold
+     - FF setup, hold without derates
+   * - samples in
+     - +17.4, +17.2
+     - +1.2, +0.6
+     - +7.8, +7.9
+     - +0.7, -0.5
+   * - ``res_ready`` in
+     - +29.9, +19.0
+     - -0.0, +0.5
+     - +16.9, +8.6
+     - +0.3, +0.1
+   * - AHB-Lite in
+     - +26.8, +8.2
+     - +1.0, -1.4
+     - +13.2, -1.4
+     - +1.5, -1.7
+   * - results out
+     - +5.9, +29.6
+     - +5.6, +31.2
+     - +3.0, +15.6
+     - +2.8, +16.4
+   * - AHB-Lite out
+     - +5.4, +6.0
+     - +5.1, +6.3
+     - +1.5, +4.1
+     - +1.4, +4.3
+
+Without derates every input agreed within 1.7 ps, against a tolerance of 3 ps, so the insertion delay is counted
+once. The derated figures differ because the models carry no derates and the top derates the models' whole arcs.
+The outputs differ on hold because each output keeps only its late delay table, which shows most on ``res_valid``.
+Outputs and derated figures are held to half the corner's smallest insertion (47.7 ps at SS, 29.1 ps at FF). With
+the 5 fF load written into the models, as in release 1.0, the outputs' setup read about 10 ps late at the top
+(trial on release-1's layout).
+
+The bad inputs were read on trial eco-1's layout, the same database as release-1.1's up to the GDS:
+
+::
+
+    rejected as expected: [WARNING STA-0366] port 'smp_frame_end' not found.
+    rejected as expected: FAIL read-views top: abstract pins against the netlist's ports: missing 1 (res_valid),
+        extra 0 ()
+    rejected as expected: FAIL read-views timing: func at SS differs by more than 1 ps: setup WNS -163.7 ps against
+        the flow's 3.9 ps, hold WNS -267.0 ps against the flow's 20.0 ps
+    rejected as expected: FAIL read-views parasitics: unannotated drivers with a wire: 1 (output241/Y)
+    PASS check-views-bad-inputs: all four bad views rejected for their fault
+    rejected as expected (double): read-top: SS nominal samples in setup: block 331.1 ps, top 643.3 ps, largest
+        difference +312.9 ps at smp_valid (clk insertion 318.3 ps, tolerance 3.0 ps), 28 ports
+    rejected as expected (flat): read-top: SS nominal samples in setup: block 331.1 ps, top 649.8 ps, largest
+        difference +319.5 ps at smp_valid (clk insertion 318.3 ps, tolerance 3.0 ps), 28 ports
+    PASS check-views-top-bad-inputs: both bad cases rejected for the insertion
+
+Not checked: the small top covers mode func at SS and FF, not TT, mode shift or the scan ports, and it has no wires
+of its own.
