@@ -151,8 +151,29 @@ at the worse of SS and FF. Every slack rests on the memories' typical-only views
      - 0 (sign-off, 52 windows)
      - 71,554
      - 10,087
+   * - eco-1
+     - 2b15de7
+     - the ECO, fill and final timing on release-1's routed database (flow's figures)
+     - +3.9
+     - 0
+     - +5.2 FF
+     - 0
+     - 0 router violations
+     - 
+     - 
+   * - release-1.1
+     - 11a625f
+     - whole make signoff from an empty build: SIGNOFF PASS, own checks and views read-back passed
+     - +3.9 (sign-off, extracted)
+     - 0
+     - +5.2 FF (sign-off)
+     - 0
+     - 0 (sign-off, 52 windows)
+     - 71,637
+     - 10,096
+
 The cell counts of the synthesis runs are Yosys's, with buffers and ties. Those of the placement runs exclude the
 memories and the tap cells (3,963 and 3,974). Records: trial_synthesis.rst (synth-e1 to synth-e3), placement.rst (place-1 to
 place-3), rtl_timing.rst (place-4), route_trial.rst (route-1), route_first.rst (route-2 and cts-40), signoff_first.rst (route-3), checks_first.rst (the own checks on route-2), closure.rst (closure-1 and
-release-1), recurrences.rst (the one-cycle recurrences and the equivalence table), views.rst (the hand-off views read back). From route-2 on,
+release-1), release_1_1.rst (eco-1 and release-1.1), recurrences.rst (the one-cycle recurrences and the equivalence table), views.rst (the hand-off views read back). From route-2 on,
 the cell count is sign-off's placed_cells and the area its cell_area_um2 (fill, decap and taps excluded).

@@ -6,7 +6,7 @@ strongest peaks of each, refines their frequencies by a Newton step, pairs them 
 Doppler-folding hypotheses against the pixel above, and sends one 128-bit result. It runs at 1.125 GHz with an AHB-Lite
 register port at 400 MHz, and is hardened flat on ASAP7 as the level `zalau_dce` with nine SRAM macros.
 
-![Routed layout, run release-1: memories in blue, M4 to M7 wires, the keep-out hatched](runs/layout_routed.png)
+![Routed layout, run release-1.1: memories in blue, M4 to M7 wires, the keep-out hatched](runs/layout_routed.png)
 
 The specification is doc/plan.rst, the ports and registers are in doc/interface.rst, the review findings with their
 fixes and tests are in doc/design_review.rst, and doc/integration.rst gives the integration notes.
@@ -15,39 +15,65 @@ fixes and tests are in doc/design_review.rst, and doc/integration.rst gives the 
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS from one `make signoff` | SIGNOFF PASS, 29 passed, 5 not applicable; `make signoff-own` passed | release-1 sign-off, e91fb97 |
-| throughput | 1,024 cycles per pixel | 1,024 (`bench_cycles_per_pixel`); also at two and three engines (`make bench-engines`) | release-1 sign-off, e91fb97 |
+| sign-off | SIGNOFF PASS from one `make signoff` | SIGNOFF PASS, 29 passed, 5 not applicable; `make signoff-own` and `make check-views` passed | release-1.1 sign-off, 11a625f |
+| throughput | 1,024 cycles per pixel | 1,024 (`bench_cycles_per_pixel`); also at two and three engines (`make bench-engines`) | release-1.1 sign-off, 11a625f |
 | refinement engines | 1 to 3 after trial synthesis | 1 (nearest the planned 49,000 cells) | synth-e1 to synth-e3, dffcfe1 |
-| placed cells | about 49,000 | 71,554 (taps, fill and memories excluded), 10,087 um2; the one-engine netlist is the planned size (doc/plan.rst) | release-1 sign-off, e91fb97 |
-| setup, func at SS | WNS >= 0 | +4.1 ps, `res_ready` to `res_data[23]` (estimate: typical-only SRAM views) | release-1 sign-off, e91fb97 |
-| hold at SS and FF | >= 0 | +19.9 ps at SS, +0.4 ps at FF, func and shift (estimate) | release-1 sign-off, e91fb97 |
-| outline | 1.5:1 at 53% starting utilisation, fixed at RTL freeze | 191.592 x 127.710 um (24,468.2 um2), 52.96% at the start, 54.4% routed; sign-off goal met | release-1 sign-off, e91fb97 |
-| ports | samples west, results east, AHB-Lite north | as specified, held by the floorplan check | release-1 own checks, e91fb97 |
-| keep-out | 20 x 20 um south-east, no cells, no routing on M1 to M5 | clear of cells, pins and M1 to M5 shapes | release-1 own checks, e91fb97 |
-| SLVT share | at most 32% of cells | 11.08% (7,925 of 71,554) | release-1 own checks, e91fb97 |
-| layers | signals M1 to M7, power on M8 and M9 | signals on M2 to M7, M8 and M9 VDD and VSS only; 0 router violations, DRC and LVS passed | release-1 sign-off, e91fb97 |
-| clock slew | at most 60 ps at every clock-tree pin, built at SS | 49.3 ps worst (SS), under 60 ps at every pin in func and shift at SS, TT and FF | release-1 own checks, e91fb97 |
-| one-cycle recurrences | non-negative slack at SS with OCV | all ten met, worst +59.4 ps (Newton step) (estimate; runs/recurrences.rst) | release-1 own checks, e91fb97 |
-| power | with 1.2 mW for each SRAM | 39.83 mW at TT on the workload, of which the memories 10.81 mW (9 x 1.2) (estimate) | release-1 sign-off, e91fb97 |
-| static IR drop | at most 3% per rail | 1.26% (8.85 mV) at the balanced bump model of the integration notes (estimate) | release-1 sign-off, e91fb97 |
-| equivalence | every register's next state equals the RTL's, none moved across a recurrence | `rtl` passed: 9,173 registers and every output equal to the RTL's (runs/recurrences.rst) | release-1 sign-off, e91fb97 |
-| mutants, coverage | sign-off bars, 90% of lines and branches | passed; 99.9% of lines, 99.7% of branches (the generated cosine table excluded, with its reason) | release-1 sign-off, e91fb97 |
-| reproducibility | the same database from each rebuild at a pinned thread count | closure-1 and release-1 gave byte-equal databases to the clock tree and equal DEF and guides after global route | closure-1, release-1 |
+| placed cells | about 49,000 | 71,637 (taps, fill and memories excluded), 10,096 um2; the one-engine netlist is the planned size (doc/plan.rst) | release-1.1 sign-off, 11a625f |
+| setup, func at SS | WNS >= 0 | +3.9 ps, `res_ready` to `res_data[23]` (estimate: typical-only SRAM views) | release-1.1 sign-off, 11a625f |
+| hold at SS and FF | >= 0 | +20.0 ps at SS, +5.2 ps at FF, func and shift, every endpoint at FF above the ECO's 5 ps margin (estimate) | release-1.1 sign-off, 11a625f |
+| outline | 1.5:1 at 53% starting utilisation, fixed at RTL freeze | 191.592 x 127.710 um (24,468.2 um2), 52.96% at the start, 54.4% routed; sign-off goal met | release-1.1 sign-off, 11a625f |
+| ports | samples west, results east, AHB-Lite north | as specified, held by the floorplan check | release-1.1 own checks, 11a625f |
+| keep-out | 20 x 20 um south-east, no cells, no routing on M1 to M5 | clear of cells, pins and M1 to M5 shapes | release-1.1 own checks, 11a625f |
+| SLVT share | at most 32% of cells | 11.06% (7,925 of 71,637) | release-1.1 own checks, 11a625f |
+| layers | signals M1 to M7, power on M8 and M9 | signals on M2 to M7, M8 and M9 VDD and VSS only; 0 router violations, DRC and LVS passed | release-1.1 sign-off, 11a625f |
+| clock slew | at most 60 ps at every clock-tree pin, built at SS | 51.4 ps worst (SS), under 60 ps at every pin in func and shift at SS, TT and FF | release-1.1 own checks, 11a625f |
+| clock insertion and skew | the specification's Clock tree limits (clk 405, 330, 280 ps; hclk 130, 105, 90 ps at SS, TT, FF) | latest register at SS, TT, FF: clk 347.9, 266.3, 219.5 ps (global skew 57.4, 47.9, 42.5 ps), hclk 111.3, 84.7, 69.7 ps (11.6, 10.5, 10.0 ps); port registers within 20.7 ps of the mean | release-1.1 own checks, 11a625f |
+| one-cycle recurrences | non-negative slack at SS with OCV | all ten met, worst +57.8 ps (Newton step) (estimate) | release-1.1 own checks, 11a625f |
+| power | with 1.2 mW for each SRAM | 39.84 mW at TT on the workload, of which the memories 10.81 mW (9 x 1.2) (estimate) | release-1.1 sign-off, 11a625f |
+| static IR drop | at most 3% per rail | 1.26% (8.85 mV) at the balanced bump model of the integration notes (estimate) | release-1.1 sign-off, 11a625f |
+| equivalence | every register's next state equals the RTL's, none moved across a recurrence | `rtl` passed: 9,173 registers and every output equal to the RTL's | release-1.1 sign-off, 11a625f |
+| mutants, coverage | sign-off bars, 90% of lines and branches | passed; 99.9% of lines, 99.7% of branches (the generated cosine table excluded, with its reason) | release-1.1 sign-off, 11a625f |
+| hand-off views | each read back as the chip reads it | each mode's SDC alone gives the final timing within 0.3 ps at SS and FF; every driver with a wire annotated in the SPEF; models under a propagated clock match the block's input slacks within 1.7 ps | release-1.1 sign-off, 11a625f |
+| reproducibility | the same database from each rebuild at a pinned thread count | release-1 and release-1.1 gave byte-equal databases through detailed routing, and the ECO gave the same figures as trial eco-1 from the same routed database | release-1, eco-1, release-1.1 |
 
 ## Status
 
-The design is signed off. One `make signoff` at 8 threads from an empty build/ on a fresh clone of commit e91fb97
-(run release-1) gave SIGNOFF PASS with 29 checks passing and 5 not applicable, and `make signoff-own` passed. Every
-timing, power and drop figure rests on the memories' typical-only views and is an estimate. runs/closure.rst
-records release-1 and the run before it, closure-1, whose misses led to the last fixes.
+The design is signed off at release 1.1. One `make signoff` at 8 threads from an empty build/ on a fresh clone of
+commit 11a625f (run release-1.1) gave SIGNOFF PASS with 29 checks passing and 5 not applicable, and `make signoff-own` and `make check-views` passed. Every
+timing, power and drop figure rests on the memories' typical-only views and is an estimate. runs/release_1_1.rst
+records the run and the trial before it, and runs/closure.rst the runs of release 1.0.
 
 The RTL is frozen at the RTL of commit 4063595 with one change since, recorded with its reason in doc/plan.rst (RTL
 freeze): the counter snapshot receiver copies only a snapshot requested after `hresetn`. The outline is fixed at
 191.592 x 127.710 um (24,468.2 um2, 1.5:1), which the locked limits hold as a goal.
 
+## Release 1.1
+
+Release 1.1 is commit 11a625f (run release-1.1), with the RTL, floorplan and outline of release 1.0. It corrects the
+hand-off set and the ECO's hold repair. `signoff run signoff/zalau_dce.toml --release` on release-1.1's build, with
+its recorded figures, gave SIGNOFF PASS (29 passed).
+
+- The hand-off SDC now gives each budget as the specification's number with `-reference_pin` on a named register, so
+  the block timed alone against it gives the final timing's worst setup and hold within 1 ps at SS and FF in both
+  modes. Release 1.0's files counted the budgets from the clock pin and read -159.3 ps of setup at SS.
+  `make check-views` compares each mode and corner with the final timing and fails over 1 ps.
+- The 930 drivers that the SPEF leaves without parasitics were traced, and none has a wire (integration notes,
+  Hand-off views). `make check-views` fails on a driver with a wire that the SPEF leaves unannotated.
+- The timing models are read back in a small top under a propagated clock (`make check-views-top`), which shows the
+  block's insertion delay counted once. They are now written without the output load, which they counted before.
+- The specification states the insertion delay and skew of each clock as limits derived from the tree's design
+  (Clocking, Clock tree), and the clock-tree check fails over them and reports the global skew.
+- The ECO's hold repair had taken two scan links as repaired on its own estimate of their wires, which ended at
+  +0.4 and +1.0 ps at FF. It now judges each round on the extracted wires of every net that it leaves unchanged,
+  repairs func and then shift with each mode's budgets, and leaves hold at +5.2 ps at FF.
+
+Still open: the timing models carry no derates and one output table, so the chip's hold on the outputs reads up to
+31.2 ps at SS more slack than the block's, the feed model is an assumption on the chip's bumps, the ECO routes every data
+net again, and setup at SS stays thin (+3.9 ps on `res_ready`). The integration notes list the rest.
+
 ## Release 1.0
 
-Release 1.0 is commit e91fb97 and its hand-off views, built by `make views` and read back by `make check-views`
+Release 1.0 is commit e91fb97 (run release-1) and its hand-off views, built by `make views` and read back by `make check-views`
 (runs/views.rst): GDS, an abstract LEF, Liberty at SS, TT and FF, the netlist with and without supply pins, the SPEF,
 each mode's SDC with the clocks' insertion delay, and the run records. The integration notes give the ports and
 budgets, clocks, resets, scan chains, the bump feed that the chip must provide, the keep-out, the memories, and the
@@ -82,8 +108,8 @@ clocks. On the route-3 final netlist it fails from 0.85 us on through gate-level
 Each item of the floorplan check is seen to fail on one fault on the clock-tree database, which has no signal wiring,
 so the keep-out's wire, pin, blockage and obstruction tests and the low utilisation bound have no bad input. The scan
 shift check shifts with `scan_en` high only, assumes one inversion a link, and does not check capture or each flop's
-clock against its chain's. The clock-tree check has no limit on insertion delay and applies the skew limit at the port
-registers only.
+clock against its chain's. The clock tree limits rest on the tree's shape as release-1 built it, which the flow does
+not pin, and do not cover OCV-derated arrivals or the memories' clock pins.
 
 The block is flat, so the sign-off rule on flat timing across a hierarchy does not apply to it.
 
@@ -107,8 +133,9 @@ installed, with the ASAP7 platform of OpenROAD-flow-scripts.
 | `make flow` | synthesis to detailed placement, one database a stage under build/zalau_dce/ |
 | `make gds`, `make timing` | the flow on to the clock tree, global and detailed routing, the clock-slew and hold ECO (`make eco`), fill, extraction, the GDS, and the final timing of each mode at SS and FF |
 | `make views` | the hand-off views under build/zalau_dce/views/: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC |
+| `make check-views` | each view read back as the chip reads it: the abstract and models in small tops (`make check-views-top` under a propagated clock), each mode's SDC timed alone against the final timing at SS and FF, the SPEF's annotation, the LVS netlist and the GDS; `make check-views-bad-inputs` and `make check-views-top-bad-inputs` show each reading rejecting a bad view |
 | `make power-views` | the memories' Liberty without internal power and leakage, which the power and drop checks read |
-| `make signoff-own` | the project's own checks on the final database: four-state simulation, SLVT share, clock slew at every clock-tree pin in each mode and corner with skew and insertion delay at the registers, scan shift simulation with each flop's place, floorplan, layers and pins |
+| `make signoff-own` | the project's own checks on the final database: four-state simulation, SLVT share, clock slew at every clock-tree pin in each mode and corner with insertion delay, global skew and port-register skew held to the specification's limits, scan shift simulation with each flop's place, floorplan, layers and pins |
 | `make check-bad-inputs` | each own check on a copy of its input with one fault put in, which it must reject for that fault |
 | `make check-floorplan` | the floorplan and scan target check on the placed database |
 
