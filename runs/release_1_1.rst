@@ -86,7 +86,8 @@ Run release-1.1 was one ``make signoff`` at 8 threads from an empty build/ on a 
 earlier start on commit 831c533 stopped in the ECO's func session, because ``flow/lib/spef_filter.py`` had lost its
 ``import sys`` with its header after trial eco-1, and 11a625f restored it. Every database up to the detailed route
 was byte-equal to release-1's, and the ECO printed the same lines as trial eco-1 (func 179 s, shift 68 s, route 2,478
-s). Setup at SS read +3.9 ps and hold at FF +5.2 ps, in func and in shift, and ``make check-views`` passed (the views
+s). The ECO's and the final database, the DEF and the netlist were byte-equal to trial eco-1's, and the SPEF differed
+only in its date line. Setup at SS read +3.9 ps and hold at FF +5.2 ps, in func and in shift, and ``make check-views`` passed (the views
 record). Sign-off:
 
 ::

@@ -34,7 +34,7 @@ fixes and tests are in doc/design_review.rst, and doc/integration.rst gives the 
 | equivalence | every register's next state equals the RTL's, none moved across a recurrence | `rtl` passed: 9,173 registers and every output equal to the RTL's | release-1.1 sign-off, 11a625f |
 | mutants, coverage | sign-off bars, 90% of lines and branches | passed; 99.9% of lines, 99.7% of branches (the generated cosine table excluded, with its reason) | release-1.1 sign-off, 11a625f |
 | hand-off views | each read back as the chip reads it | each mode's SDC alone gives the final timing within 0.3 ps at SS and FF; every driver with a wire annotated in the SPEF; models under a propagated clock match the block's input slacks within 1.7 ps | release-1.1 sign-off, 11a625f |
-| reproducibility | the same database from each rebuild at a pinned thread count | release-1 and release-1.1 gave byte-equal databases through detailed routing, and the ECO gave the same figures as trial eco-1 from the same routed database | release-1, eco-1, release-1.1 |
+| reproducibility | the same database from each rebuild at a pinned thread count | release-1 and release-1.1 gave byte-equal databases through detailed routing; release-1.1 and trial eco-1 gave byte-equal ECO and final databases, DEF and netlist, and the same SPEF apart from its date line | release-1, eco-1, release-1.1 |
 
 ## Status
 
@@ -68,7 +68,7 @@ its recorded figures, gave SIGNOFF PASS (29 passed).
   repairs func and then shift with each mode's budgets, and leaves hold at +5.2 ps at FF.
 
 Still open: the timing models carry no derates and one output table, so the chip's hold on the outputs reads up to
-31.2 ps at SS more slack than the block's, the feed model is an assumption on the chip's bumps, the ECO routes every data
+31.2 ps more slack at SS than the block's, the feed model is an assumption on the chip's bumps, the ECO routes every data
 net again, and setup at SS stays thin (+3.9 ps on `res_ready`). The integration notes list the rest.
 
 ## Release 1.0
