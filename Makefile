@@ -149,8 +149,8 @@ $(OUT)/5_2_detail_route.odb: $(OUT)/stamps/5_2_detail_route
 	$(call run,5_2_detail_route,$(OPENROAD) flow/lib/detail_route.tcl)
 
 # clock slew and hold on the extracted wires, mended by an ECO whose cells are then routed in with the rest
-$(OUT)/stamps/5_3_eco: $(OUT)/5_2_detail_route.odb flow/lib/eco.tcl flow/lib/spef_filter.py flow/lib/timing.tcl \
-		flow/$(BLOCK)/clock.tcl $(COMMON) $(SDC) FORCE
+$(OUT)/stamps/5_3_eco: $(OUT)/5_2_detail_route.odb flow/lib/eco.tcl flow/lib/spef_filter.py flow/lib/spef_compare.py \
+		flow/lib/timing.tcl flow/$(BLOCK)/clock.tcl $(COMMON) $(SDC) FORCE
 	$(call stamp)
 $(OUT)/5_3_eco.odb: $(OUT)/stamps/5_3_eco
 	$(call run,5_3_eco_measure,env ECO_STEP=measure $(OPENROAD) flow/lib/eco.tcl)

@@ -520,6 +520,11 @@ sources.VSS = [
     ["M9", 155.680, 125.811],
 ]
 
+# Power is taken over steady streaming, from the workload's first result (3,817.3 ns) to its last sample (15,531.1 ns),
+# while every unit holds a pixel (doc/plan.rst, Power).
+from_ns = 3817.0
+to_ns = 15532.0
+
 [[mode]]
 name = "func"
 sdc = [

@@ -33,6 +33,13 @@ if {$step eq "route"} {
     global_connect
     check_supplies
     save_stage 5_3_eco
+
+    # the new route's change to the wires of the nets that the repair left as they were, against the 1 ps allowance
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+    write_spef $out/reports/eco_route.spef
+    puts "eco: unchanged nets after the new route, wire capacitance change in fF at the 99th percentile:\
+        [exec python3 flow/lib/spef_compare.py shift $out/reports/eco_route.spef $out/reports/eco_restore.spef 0.99]"
     exit
 }
 
@@ -107,15 +114,52 @@ if {$step eq "measure"} {
     close $channel
     puts [format "eco: worst clock slew %.1f ps on the routed wires, %d nets with a pin over %.1f ps" [worst_clock_slew] \
         [dict size $slow] $eco_clock_slew_limit]
+
+    # The nets that the hold repair can try are those into and out of the registers within reach of the margin. Their
+    # extracted wires against the global route's estimate at the technology's layer RC set the repair's scale, such
+    # that the scaled estimate lies at or below the extraction on 96% of them.
+    set sample {}
+    foreach corner $corners {
+        foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 20000 -endpoint_path_count 1 \
+                -slack_max [expr {$eco_hold_margin + $eco_reroute_allowance + 10.0}]] {
+            dict set sample [get_full_name [get_nets -of_objects [get_property $path endpoint]]] 1
+            set start [get_property $path startpoint]
+            if {[get_property $start direction] eq "output"} {
+                dict set sample [get_full_name [get_nets -of_objects $start]] 1
+            }
+        }
+    }
+    set channel [open $out/reports/eco_sample.txt w]
+    puts $channel [join [dict keys $sample] \n]
+    close $channel
+    foreach layer [[ord::get_db_tech] getLayers] {
+        if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] > 7} continue
+        lassign [est::dblayer_wire_rc $layer] resistance capacitance
+        foreach corner $corners {
+            set_layer_rc -layer [$layer getName] -corner $corner -resistance [expr {$resistance * 1e-9}] \
+                -capacitance [expr {$capacitance * 1e9}]
+        }
+    }
+    estimate_parasitics -global_routing -spef_file $out/reports/eco_estimate.spef
+    set ratio [exec python3 flow/lib/spef_compare.py ratio $out/reports/eco_measure.spef \
+        $out/reports/eco_estimate_[lindex $corners 0].spef 0.96 $out/reports/eco_sample.txt]
+    if {![regexp {scale ([0-9.]+)$} $ratio -> scale] || $scale <= 0.0 || $scale > 1.0} {
+        error "eco: no estimate scale from '$ratio'"
+    }
+    set channel [open $out/reports/eco_scale.txt w]
+    puts $channel $scale
+    close $channel
+    puts "eco: extracted against estimated wires of the [dict size $sample] nets near a hold miss: $ratio"
     exit
 }
 
 # The repair estimates every net that it changes or only tries from the global route, and keeps that estimate in
 # place of the extracted wires. At the technology's layer RC the estimate was 1.67 times the extraction at the
 # median of 2,806 sampled nets, and 1.56 and 1.35 times on two scan links, which the repair then took as repaired
-# and which ended at +0.4 and +1.0 ps once routed (run release-1). So the estimate is made from a quarter of the
-# layers' RC, which lay at or below the extraction on 96% of those nets, and after each round every net whose pins
-# the repair left as they were gets its extracted wires back before hold is measured again.
+# and which ended at +0.4 and +1.0 ps once routed (run release-1). So the estimate is made from the share of the
+# layers' RC that the measure step found at or below the extraction on 96% of the nets near a hold miss, and after
+# each round every net whose pins the repair left as they were gets its extracted wires back before hold is measured
+# again.
 proc net_pins {} {
     set pins {}
     foreach net [[block_db] getNets] {
@@ -153,7 +197,13 @@ proc hold_wns {} {
     return [tcl::mathfunc::min {*}[lmap corner $corners { sta::worst_slack -corner $corner -min }]]
 }
 
-set eco_estimate_scale 0.25
+set channel [open $out/reports/eco_scale.txt]
+set eco_estimate_scale [string trim [read $channel]]
+close $channel
+if {![string is double -strict $eco_estimate_scale]} {
+    error "eco: eco_scale.txt holds no scale"
+}
+puts "eco $mode: the repair estimates wires at $eco_estimate_scale of the layers' RC"
 foreach layer [[ord::get_db_tech] getLayers] {
     if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] > 7} continue
     lassign [est::dblayer_wire_rc $layer] resistance capacitance
