@@ -3,6 +3,7 @@ module zalau_delay_ram #(
   parameter int WIDTH = 32
 ) (
   input  logic                     clk,
+  input  logic                     register_clk,
   input  logic                     read_enable,
   input  logic [$clog2(DEPTH)-1:0] read_address,
   output logic [WIDTH-1:0]         read_data,
@@ -24,7 +25,7 @@ module zalau_delay_ram #(
   logic [MACRO_WIDTH-1:0]   macro_read_data;
 
   // macro inputs from flops at the macro
-  always_ff @(posedge clk) begin
+  always_ff @(posedge register_clk) begin
     read_enable_q <= read_enable;
     read_address_q <= read_address;
     write_enable_q <= write_enable;
@@ -77,7 +78,7 @@ module zalau_delay_ram #(
   endgenerate
 
   // output registered at the macro
-  always_ff @(posedge clk) begin
+  always_ff @(posedge register_clk) begin
     read_data <= macro_read_data[WIDTH-1:0];
   end
 

@@ -25,7 +25,12 @@ module zalau_fft (
   logic                        clock_2;
   logic                        clock_3;
   logic                        clock_4;
-  logic [2:0]                  stage_active;
+  logic                        control_clock;
+  logic [3:0]                  stage_active;
+  logic [1:0]                  memory_trail_1;
+  logic [1:0]                  memory_trail_2;
+  logic                        memory_clock_1;
+  logic                        memory_clock_2;
   logic                        sample_valid;
   logic [7:0]                  position_1;
   logic [5:0]                  position_2;
@@ -42,7 +47,7 @@ module zalau_fft (
   logic signed [WIDTH_OUT-1:0] spectrum_re;
   logic signed [WIDTH_OUT-1:0] spectrum_im;
 
-  // clock gates, the last one also serves control and power
+  // clock gates, one a stage, the last stage's also serves the power
   zalau_clock_gate gate_1 (
     .clk_in      (clk),
     .enable      (stage_active[0] | start | reset),
@@ -52,27 +57,60 @@ module zalau_fft (
 
   zalau_clock_gate gate_2 (
     .clk_in      (clk),
-    .enable      (stage_active[1] | start | reset),
+    .enable      (stage_active[1] | reset),
     .test_enable (scan_en),
     .clk_out     (clock_2)
   );
 
   zalau_clock_gate gate_3 (
     .clk_in      (clk),
-    .enable      (stage_active[2] | start | reset),
+    .enable      (stage_active[2] | reset),
     .test_enable (scan_en),
     .clk_out     (clock_3)
   );
 
   zalau_clock_gate gate_4 (
     .clk_in      (clk),
-    .enable      (busy | start | reset),
+    .enable      (stage_active[3] | reset),
     .test_enable (scan_en),
     .clk_out     (clock_4)
   );
 
+  zalau_clock_gate control_gate (
+    .clk_in      (clk),
+    .enable      (busy | start | reset),
+    .test_enable (scan_en),
+    .clk_out     (control_clock)
+  );
+
+  // The flops beside the delay macros run two cycles past their stage, so that the read enables return low and
+  // the last read reaches its register.
+  always_ff @(posedge control_clock) begin
+    if (reset) begin
+      memory_trail_1 <= '0;
+      memory_trail_2 <= '0;
+    end else begin
+      memory_trail_1 <= {memory_trail_1[0], stage_active[0]};
+      memory_trail_2 <= {memory_trail_2[0], stage_active[1]};
+    end
+  end
+
+  zalau_clock_gate memory_gate_1 (
+    .clk_in      (clk),
+    .enable      (stage_active[0] | (|memory_trail_1) | reset),
+    .test_enable (scan_en),
+    .clk_out     (memory_clock_1)
+  );
+
+  zalau_clock_gate memory_gate_2 (
+    .clk_in      (clk),
+    .enable      (stage_active[1] | (|memory_trail_2) | reset),
+    .test_enable (scan_en),
+    .clk_out     (memory_clock_2)
+  );
+
   zalau_fft_controller controller (
-    .clk          (clock_4),
+    .clk          (control_clock),
     .reset        (reset),
     .start        (start),
     .busy         (busy),
@@ -102,15 +140,16 @@ module zalau_fft (
     .INPUT_WIDTH  (WIDTH_1),
     .OUTPUT_WIDTH (WIDTH_2)
   ) stage_1 (
-    .clk           (clock_1),
-    .memory_clk    (clk),
-    .reset         (reset),
-    .memory_enable (stage_active[0]),
-    .position      (position_1),
-    .in_re         (sample_re),
-    .in_im         (sample_im),
-    .out_re        (stage_1_re),
-    .out_im        (stage_1_im)
+    .clk                 (clock_1),
+    .memory_clk          (clk),
+    .memory_register_clk (memory_clock_1),
+    .reset               (reset),
+    .memory_enable       (stage_active[0]),
+    .position            (position_1),
+    .in_re               (sample_re),
+    .in_im               (sample_im),
+    .out_re              (stage_1_re),
+    .out_im              (stage_1_im)
   );
 
   zalau_fft_stage #(
@@ -118,15 +157,16 @@ module zalau_fft (
     .INPUT_WIDTH  (WIDTH_2),
     .OUTPUT_WIDTH (WIDTH_3)
   ) stage_2 (
-    .clk           (clock_2),
-    .memory_clk    (clk),
-    .reset         (reset),
-    .memory_enable (stage_active[1]),
-    .position      (position_2),
-    .in_re         (stage_1_re),
-    .in_im         (stage_1_im),
-    .out_re        (stage_2_re),
-    .out_im        (stage_2_im)
+    .clk                 (clock_2),
+    .memory_clk          (clk),
+    .memory_register_clk (memory_clock_2),
+    .reset               (reset),
+    .memory_enable       (stage_active[1]),
+    .position            (position_2),
+    .in_re               (stage_1_re),
+    .in_im               (stage_1_im),
+    .out_re              (stage_2_re),
+    .out_im              (stage_2_im)
   );
 
   zalau_fft_stage #(
@@ -134,15 +174,16 @@ module zalau_fft (
     .INPUT_WIDTH  (WIDTH_3),
     .OUTPUT_WIDTH (WIDTH_4)
   ) stage_3 (
-    .clk           (clock_3),
-    .memory_clk    (clk),
-    .reset         (reset),
-    .memory_enable (stage_active[2]),
-    .position      (position_3),
-    .in_re         (stage_2_re),
-    .in_im         (stage_2_im),
-    .out_re        (stage_3_re),
-    .out_im        (stage_3_im)
+    .clk                 (clock_3),
+    .memory_clk          (clk),
+    .memory_register_clk (clock_3),
+    .reset               (reset),
+    .memory_enable       (stage_active[2]),
+    .position            (position_3),
+    .in_re               (stage_2_re),
+    .in_im               (stage_2_im),
+    .out_re              (stage_3_re),
+    .out_im              (stage_3_im)
   );
 
   zalau_fft_stage #(
@@ -150,15 +191,16 @@ module zalau_fft (
     .INPUT_WIDTH  (WIDTH_4),
     .OUTPUT_WIDTH (WIDTH_OUT)
   ) stage_4 (
-    .clk           (clock_4),
-    .memory_clk    (clk),
-    .reset         (reset),
-    .memory_enable (busy),
-    .position      (position_4),
-    .in_re         (stage_3_re),
-    .in_im         (stage_3_im),
-    .out_re        (spectrum_re),
-    .out_im        (spectrum_im)
+    .clk                 (clock_4),
+    .memory_clk          (clk),
+    .memory_register_clk (clock_4),
+    .reset               (reset),
+    .memory_enable       (stage_active[3]),
+    .position            (position_4),
+    .in_re               (stage_3_re),
+    .in_im               (stage_3_im),
+    .out_re              (spectrum_re),
+    .out_im              (spectrum_im)
   );
 
   // power, 2^31 at most, so 32 bits hold it unsigned

@@ -4,6 +4,7 @@ module zalau_fft_butterfly_two #(
 ) (
   input  logic                    clk,
   input  logic                    memory_clk,
+  input  logic                    memory_register_clk,
   input  logic                    reset,
   input  logic                    memory_enable,
   input  logic [1:0]              quarter,
@@ -54,12 +55,13 @@ module zalau_fft_butterfly_two #(
     .DEPTH (DEPTH),
     .WIDTH (2 * WIDTH + 2)
   ) delay (
-    .clk           (clk),
-    .memory_clk    (memory_clk),
-    .reset         (reset),
-    .memory_enable (memory_enable),
-    .in_data       ({store_re, store_im}),
-    .out_data      (held)
+    .clk                 (clk),
+    .memory_clk          (memory_clk),
+    .memory_register_clk (memory_register_clk),
+    .reset               (reset),
+    .memory_enable       (memory_enable),
+    .in_data             ({store_re, store_im}),
+    .out_data            (held)
   );
 
   always_ff @(posedge clk) begin

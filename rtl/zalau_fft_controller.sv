@@ -3,7 +3,7 @@ module zalau_fft_controller (
   input  logic       reset,
   input  logic       start,
   output logic       busy,
-  output logic [2:0] stage_active,
+  output logic [3:0] stage_active,
   output logic       read_enable,
   output logic [7:0] read_address,
   output logic       sample_valid,
@@ -44,22 +44,33 @@ module zalau_fft_controller (
     end
   end
 
-  // A stage's clock stops once point 511 has reached its output register, since the stage after it holds
-  // its positions from this counter and needs no further input.
+  // A stage's clock starts two cycles before its point 0 arrives, since what it holds before then only reaches
+  // outputs that come ahead of point 0. It stops once point 511 has reached its output register, since the stage
+  // after it holds its positions from this counter and needs no further input. The last stage and the power run
+  // until the last output.
   always_ff @(posedge clk) begin
     if (reset) begin
       stage_active <= '0;
     end else if (start) begin
-      stage_active <= '1;
+      stage_active <= 4'b0001;
     end else begin
       if (count == 10'(INPUT_2 + 510)) begin
         stage_active[0] <= 1'b0;
       end
-      if (count == 10'(INPUT_3 + 510)) begin
+      if (count == 10'(INPUT_2 - 3)) begin
+        stage_active[1] <= 1'b1;
+      end else if (count == 10'(INPUT_3 + 510)) begin
         stage_active[1] <= 1'b0;
       end
-      if (count == 10'(INPUT_4 + 510)) begin
+      if (count == 10'(INPUT_3 - 3)) begin
+        stage_active[2] <= 1'b1;
+      end else if (count == 10'(INPUT_4 + 510)) begin
         stage_active[2] <= 1'b0;
+      end
+      if (count == 10'(INPUT_4 - 3)) begin
+        stage_active[3] <= 1'b1;
+      end else if (count == 10'(LAST_OUTPUT)) begin
+        stage_active[3] <= 1'b0;
       end
     end
   end

@@ -4,6 +4,7 @@ module zalau_fft_delay #(
 ) (
   input  logic             clk,
   input  logic             memory_clk,
+  input  logic             memory_register_clk,
   input  logic             reset,
   input  logic             memory_enable,
   input  logic [WIDTH-1:0] in_data,
@@ -45,6 +46,7 @@ module zalau_fft_delay #(
         .WIDTH (WIDTH)
       ) ram (
         .clk           (memory_clk),
+        .register_clk  (memory_register_clk),
         .read_enable   (memory_enable),
         .read_address  (read_address),
         .read_data     (read_data),

@@ -5,6 +5,7 @@ module zalau_fft_stage #(
 ) (
   input  logic                           clk,
   input  logic                           memory_clk,
+  input  logic                           memory_register_clk,
   input  logic                           reset,
   input  logic                           memory_enable,
   input  logic [$clog2(POINTS)-1:0]      position,
@@ -28,15 +29,16 @@ module zalau_fft_stage #(
     .DEPTH (HALF),
     .WIDTH (INPUT_WIDTH)
   ) butterfly_one (
-    .clk           (clk),
-    .memory_clk    (memory_clk),
-    .reset         (reset),
-    .memory_enable (memory_enable),
-    .second_half   (position[BITS-1]),
-    .in_re         (in_re),
-    .in_im         (in_im),
-    .out_re        (first_re),
-    .out_im        (first_im)
+    .clk                 (clk),
+    .memory_clk          (memory_clk),
+    .memory_register_clk (memory_register_clk),
+    .reset               (reset),
+    .memory_enable       (memory_enable),
+    .second_half         (position[BITS-1]),
+    .in_re               (in_re),
+    .in_im               (in_im),
+    .out_re              (first_re),
+    .out_im              (first_im)
   );
 
   // first butterfly output, half a block behind its input
@@ -48,15 +50,16 @@ module zalau_fft_stage #(
     .DEPTH (QUARTER),
     .WIDTH (INPUT_WIDTH + 1)
   ) butterfly_two (
-    .clk           (clk),
-    .memory_clk    (memory_clk),
-    .reset         (reset),
-    .memory_enable (memory_enable),
-    .quarter       (second_position[BITS-1:BITS-2]),
-    .in_re         (first_re),
-    .in_im         (first_im),
-    .out_re        (second_re),
-    .out_im        (second_im)
+    .clk                 (clk),
+    .memory_clk          (memory_clk),
+    .memory_register_clk (memory_register_clk),
+    .reset               (reset),
+    .memory_enable       (memory_enable),
+    .quarter             (second_position[BITS-1:BITS-2]),
+    .in_re               (first_re),
+    .in_im               (first_im),
+    .out_re              (second_re),
+    .out_im              (second_im)
   );
 
   generate
