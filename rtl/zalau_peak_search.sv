@@ -28,6 +28,14 @@ module zalau_peak_search (
 
   logic unit_clk;
   logic busy;
+  logic threshold_clk;
+  logic write_clk;
+  logic search_clk;
+  logic arrival_clk;
+  logic window_clk;
+  logic candidate_clk;
+  logic list_clk;
+  logic copy_clk;
 
   // spectrum write
   logic        write_valid;
@@ -88,11 +96,66 @@ module zalau_peak_search (
     .clk_out     (unit_clk)
   );
 
-  always_ff @(posedge unit_clk) begin
-    if (start) begin
-      pixel_threshold_up <= threshold_up;
-      pixel_threshold_down <= threshold_down;
-    end
+  // register groups, each on its load enable under the unit gate
+  zalau_clock_gate threshold_gate (
+    .clk_in      (unit_clk),
+    .enable      (start | reset),
+    .test_enable (scan_en),
+    .clk_out     (threshold_clk)
+  );
+
+  zalau_clock_gate write_gate (
+    .clk_in      (unit_clk),
+    .enable      (in_valid | reset),
+    .test_enable (scan_en),
+    .clk_out     (write_clk)
+  );
+
+  zalau_clock_gate search_gate (
+    .clk_in      (unit_clk),
+    .enable      (search_begins | reset),
+    .test_enable (scan_en),
+    .clk_out     (search_clk)
+  );
+
+  zalau_clock_gate arrival_gate (
+    .clk_in      (unit_clk),
+    .enable      (read_delay[READ_LATENCY-1] | reset),
+    .test_enable (scan_en),
+    .clk_out     (arrival_clk)
+  );
+
+  zalau_clock_gate window_gate (
+    .clk_in      (unit_clk),
+    .enable      (arrival_valid | reset),
+    .test_enable (scan_en),
+    .clk_out     (window_clk)
+  );
+
+  zalau_clock_gate candidate_gate (
+    .clk_in      (unit_clk),
+    .enable      (window_valid | reset),
+    .test_enable (scan_en),
+    .clk_out     (candidate_clk)
+  );
+
+  zalau_clock_gate list_gate (
+    .clk_in      (unit_clk),
+    .enable      (search_begins | candidate_peak | reset),
+    .test_enable (scan_en),
+    .clk_out     (list_clk)
+  );
+
+  zalau_clock_gate copy_gate (
+    .clk_in      (unit_clk),
+    .enable      (list_done | reset),
+    .test_enable (scan_en),
+    .clk_out     (copy_clk)
+  );
+
+  always_ff @(posedge threshold_clk) begin
+    pixel_threshold_up <= threshold_up;
+    pixel_threshold_down <= threshold_down;
   end
 
   always_ff @(posedge unit_clk) begin
@@ -103,12 +166,10 @@ module zalau_peak_search (
     end
   end
 
-  always_ff @(posedge unit_clk) begin
-    if (in_valid) begin
-      write_chirp <= in_chirp;
-      write_bin <= in_bin;
-      write_power <= in_power;
-    end
+  always_ff @(posedge write_clk) begin
+    write_chirp <= in_chirp;
+    write_bin <= in_bin;
+    write_power <= in_power;
   end
 
   // every bin of a chirp is written once, in any order
@@ -166,11 +227,9 @@ module zalau_peak_search (
     end
   end
 
-  always_ff @(posedge unit_clk) begin
-    if (search_begins) begin
-      search_chirp <= next_chirp;
-      search_threshold <= next_chirp ? pixel_threshold_down : pixel_threshold_up;
-    end
+  always_ff @(posedge search_clk) begin
+    search_chirp <= next_chirp;
+    search_threshold <= next_chirp ? pixel_threshold_down : pixel_threshold_up;
   end
 
   // bins 255, 0, 1, ..., 255, 0 give every bin both neighbours
@@ -187,6 +246,8 @@ module zalau_peak_search (
 
     zalau_spectrum_bank bank_memory (
       .clk     (clk),
+      .reset   (reset),
+      .scan_en (scan_en),
       .ce_in   (writing | reading),
       .we_in   (writing),
       .addr_in (address),
@@ -208,10 +269,8 @@ module zalau_peak_search (
   end
 
   // the bank output is registered again beside the search logic
-  always_ff @(posedge unit_clk) begin
-    if (read_delay[READ_LATENCY-1]) begin
-      arrival_power <= read_data;
-    end
+  always_ff @(posedge arrival_clk) begin
+    arrival_power <= read_data;
   end
 
   always_ff @(posedge unit_clk) begin
@@ -229,22 +288,20 @@ module zalau_peak_search (
   // Each bin is compared byte by byte with its left neighbour and the threshold
   // as it arrives, and the byte results are joined a cycle later, so that no
   // stage holds a 32-bit carry chain.
-  always_ff @(posedge unit_clk) begin
-    if (arrival_valid) begin
-      power_current <= power_next;
-      power_next <= arrival_power;
-      for (int part = 0; part < 4; part++) begin
-        rising_greater[part] <= arrival_power[8*part+:8] > power_next[8*part+:8];
-        above_greater[part] <= arrival_power[8*part+:8] > search_threshold[8*part+:8];
-      end
-      for (int part = 1; part < 4; part++) begin
-        rising_equal[part] <= arrival_power[8*part+:8] == power_next[8*part+:8];
-        above_equal[part] <= arrival_power[8*part+:8] == search_threshold[8*part+:8];
-      end
-      rising_current <= rising_next;
-      above_current <= greater_by_bytes(above_greater, above_equal);
-      window_bin <= 8'(receive_count - 9'd2);
+  always_ff @(posedge window_clk) begin
+    power_current <= power_next;
+    power_next <= arrival_power;
+    for (int part = 0; part < 4; part++) begin
+      rising_greater[part] <= arrival_power[8*part+:8] > power_next[8*part+:8];
+      above_greater[part] <= arrival_power[8*part+:8] > search_threshold[8*part+:8];
     end
+    for (int part = 1; part < 4; part++) begin
+      rising_equal[part] <= arrival_power[8*part+:8] == power_next[8*part+:8];
+      above_equal[part] <= arrival_power[8*part+:8] == search_threshold[8*part+:8];
+    end
+    rising_current <= rising_next;
+    above_current <= greater_by_bytes(above_greater, above_equal);
+    window_bin <= 8'(receive_count - 9'd2);
   end
 
   assign rising_next = greater_by_bytes(rising_greater, rising_equal);
@@ -262,11 +319,9 @@ module zalau_peak_search (
     end
   end
 
-  always_ff @(posedge unit_clk) begin
-    if (window_valid) begin
-      candidate_bin <= window_bin;
-      candidate_power <= power_current;
-    end
+  always_ff @(posedge candidate_clk) begin
+    candidate_bin <= window_bin;
+    candidate_power <= power_current;
   end
 
   assign search_done = candidate_last;
@@ -318,10 +373,10 @@ module zalau_peak_search (
   assign inserted[2] = lower[1] ? list[1] : (lower[2] ? candidate_entry : list[2]);
 
   // one working list for both chirps, so the chirp select stays out of the recurrence
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge list_clk) begin
     if (search_begins) begin
       list <= '0;
-    end else if (candidate_peak) begin
+    end else begin
       list <= inserted;
     end
   end
@@ -337,25 +392,38 @@ module zalau_peak_search (
 
   always_ff @(posedge unit_clk) begin
     if (reset) begin
-      up_list <= '0;
       up_ready <= 1'b0;
     end else if (search_begins & ~next_chirp) begin
       up_ready <= 1'b0;
     end else if (list_done & ~search_chirp) begin
-      up_list <= list;
       up_ready <= 1'b1;
     end
   end
 
   always_ff @(posedge unit_clk) begin
     if (reset) begin
-      down_list <= '0;
       down_ready <= 1'b0;
     end else if (search_begins & next_chirp) begin
       down_ready <= 1'b0;
     end else if (list_done & search_chirp) begin
-      down_list <= list;
       down_ready <= 1'b1;
+    end
+  end
+
+  // Both copies share one gate on the end of a search, so each keeps its own select.
+  always_ff @(posedge copy_clk) begin
+    if (reset) begin
+      up_list <= '0;
+    end else if (list_done & ~search_chirp & ~(search_begins & ~next_chirp)) begin
+      up_list <= list;
+    end
+  end
+
+  always_ff @(posedge copy_clk) begin
+    if (reset) begin
+      down_list <= '0;
+    end else if (list_done & search_chirp & ~(search_begins & next_chirp)) begin
+      down_list <= list;
     end
   end
 
