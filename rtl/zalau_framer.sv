@@ -112,6 +112,9 @@ module zalau_framer (
 
   logic unit_clk;
   logic busy;
+  logic sample_clk;
+  logic sum_clk;
+  logic output_clk;
 
   // sample index and coefficient
   logic [8:0]  sample_index;
@@ -172,6 +175,28 @@ module zalau_framer (
     .clk_out     (unit_clk)
   );
 
+  // Each pipeline stage loads one cycle in four, so it has a gate of its own on its valid under the unit gate.
+  zalau_clock_gate sample_gate (
+    .clk_in      (unit_clk),
+    .enable      (in_valid | reset),
+    .test_enable (scan_en),
+    .clk_out     (sample_clk)
+  );
+
+  zalau_clock_gate sum_gate (
+    .clk_in      (unit_clk),
+    .enable      (valid_1 | reset),
+    .test_enable (scan_en),
+    .clk_out     (sum_clk)
+  );
+
+  zalau_clock_gate output_gate (
+    .clk_in      (unit_clk),
+    .enable      (valid_2 | reset),
+    .test_enable (scan_en),
+    .clk_out     (output_clk)
+  );
+
   // Each coefficient is looked up and Booth coded while the sample before it
   // passes, so a product starts from a register and the select for a pixel start.
   // The index two samples ahead is held as well, so no increment comes before the table.
@@ -211,32 +236,34 @@ module zalau_framer (
   always_ff @(posedge unit_clk) begin
     if (reset) begin
       valid_1 <= 1'b0;
+    end else begin
+      valid_1 <= in_valid;
+    end
+  end
+
+  always_ff @(posedge sample_clk) begin
+    if (reset) begin
       sample_index <= INDEX_OUTSIDE;
       following_index <= INDEX_OUTSIDE;
       after_index <= INDEX_OUTSIDE;
       pixel_window <= 1'b0;
       following_digits <= booth_digits({1'b0, UNITY});
     end else begin
-      valid_1 <= in_valid;
-      if (in_valid) begin
-        sample_index <= next_index;
-        following_index <= next_following;
-        after_index <= next_after;
-        pixel_window <= next_window;
-        following_digits <= booth_digits(next_window ? {2'b00, hann_value} : {1'b0, UNITY});
-      end
+      sample_index <= next_index;
+      following_index <= next_following;
+      after_index <= next_after;
+      pixel_window <= next_window;
+      following_digits <= booth_digits(next_window ? {2'b00, hann_value} : {1'b0, UNITY});
     end
   end
 
-  always_ff @(posedge unit_clk) begin
-    if (in_valid) begin
-      chirp_start_1 <= in_chirp_start;
-      pixel_start_1 <= in_pixel_start;
-      frame_start_1 <= in_frame_start;
-      tagged_1 <= in_tagged;
-      product_i_1 <= product(in_i, digits);
-      product_q_1 <= product(in_q, digits);
-    end
+  always_ff @(posedge sample_clk) begin
+    chirp_start_1 <= in_chirp_start;
+    pixel_start_1 <= in_pixel_start;
+    frame_start_1 <= in_frame_start;
+    tagged_1 <= in_tagged;
+    product_i_1 <= product(in_i, digits);
+    product_q_1 <= product(in_q, digits);
   end
 
   // The rounding constant joins the carry-save pair, whose sum is formed in three
@@ -260,22 +287,20 @@ module zalau_framer (
     end
   end
 
-  always_ff @(posedge unit_clk) begin
-    if (valid_1) begin
-      chirp_start_2 <= chirp_start_1;
-      pixel_start_2 <= pixel_start_1;
-      frame_start_2 <= frame_start_1;
-      tagged_2 <= tagged_1;
-      index_2 <= sample_index;
-      middle_i_2 <= middle_i[7:0];
-      middle_q_2 <= middle_q[7:0];
-      top_i_2 <= top_i;
-      top_q_2 <= top_q;
-      lower_carry_i_2 <= lower_i[SHIFT];
-      lower_carry_q_2 <= lower_q[SHIFT];
-      middle_carry_i_2 <= middle_i[8];
-      middle_carry_q_2 <= middle_q[8];
-    end
+  always_ff @(posedge sum_clk) begin
+    chirp_start_2 <= chirp_start_1;
+    pixel_start_2 <= pixel_start_1;
+    frame_start_2 <= frame_start_1;
+    tagged_2 <= tagged_1;
+    index_2 <= sample_index;
+    middle_i_2 <= middle_i[7:0];
+    middle_q_2 <= middle_q[7:0];
+    top_i_2 <= top_i;
+    top_q_2 <= top_q;
+    lower_carry_i_2 <= lower_i[SHIFT];
+    lower_carry_q_2 <= lower_q[SHIFT];
+    middle_carry_i_2 <= middle_i[8];
+    middle_carry_q_2 <= middle_q[8];
   end
 
   // A middle part that overflows has at most 254 in its bits, so its carry and
@@ -291,16 +316,14 @@ module zalau_framer (
     end
   end
 
-  always_ff @(posedge unit_clk) begin
-    if (valid_2) begin
-      out_chirp_start <= chirp_start_2;
-      out_pixel_start <= pixel_start_2;
-      out_frame_start <= frame_start_2;
-      out_tagged <= tagged_2;
-      out_index <= index_2;
-      out_data <= {top_q_2 + 8'(top_carry_q), middle_q_2 + 8'(lower_carry_q_2),
-                   top_i_2 + 8'(top_carry_i), middle_i_2 + 8'(lower_carry_i_2)};
-    end
+  always_ff @(posedge output_clk) begin
+    out_chirp_start <= chirp_start_2;
+    out_pixel_start <= pixel_start_2;
+    out_frame_start <= frame_start_2;
+    out_tagged <= tagged_2;
+    out_index <= index_2;
+    out_data <= {top_q_2 + 8'(top_carry_q), middle_q_2 + 8'(lower_carry_q_2),
+                 top_i_2 + 8'(top_carry_i), middle_i_2 + 8'(lower_carry_i_2)};
   end
 
 endmodule
