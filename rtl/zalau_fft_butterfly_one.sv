@@ -6,6 +6,7 @@ module zalau_fft_butterfly_one #(
   input  logic                    memory_clk,
   input  logic                    memory_register_clk,
   input  logic                    reset,
+  input  logic                    scan_en,
   input  logic                    memory_enable,
   input  logic                    second_half,
   input  logic signed [WIDTH-1:0] in_re,
@@ -44,6 +45,7 @@ module zalau_fft_butterfly_one #(
     .memory_clk          (memory_clk),
     .memory_register_clk (memory_register_clk),
     .reset               (reset),
+    .scan_en             (scan_en),
     .memory_enable       (memory_enable),
     .in_data             ({store_re, store_im}),
     .out_data            (held)

@@ -6,6 +6,7 @@ module zalau_fft_butterfly_two #(
   input  logic                    memory_clk,
   input  logic                    memory_register_clk,
   input  logic                    reset,
+  input  logic                    scan_en,
   input  logic                    memory_enable,
   input  logic [1:0]              quarter,
   input  logic signed [WIDTH-1:0] in_re,
@@ -59,6 +60,7 @@ module zalau_fft_butterfly_two #(
     .memory_clk          (memory_clk),
     .memory_register_clk (memory_register_clk),
     .reset               (reset),
+    .scan_en             (scan_en),
     .memory_enable       (memory_enable),
     .in_data             ({store_re, store_im}),
     .out_data            (held)

@@ -6,6 +6,7 @@ module zalau_fft_delay #(
   input  logic             memory_clk,
   input  logic             memory_register_clk,
   input  logic             reset,
+  input  logic             scan_en,
   input  logic             memory_enable,
   input  logic [WIDTH-1:0] in_data,
   output logic [WIDTH-1:0] out_data
@@ -54,6 +55,51 @@ module zalau_fft_delay #(
         .write_address (write_address),
         .write_data    (write_data)
       );
+    end else if (DEPTH >= 4) begin : ring_delay
+      localparam int ROWS = DEPTH - 1;
+
+      logic [ROWS-1:0]            select;
+      logic [ROWS-1:0][WIDTH-1:0] selected;
+      logic [WIDTH-1:0]           oldest;
+
+      // A word is written to one row of a ring and read a lap later into the output register, so each row is
+      // clocked once a lap. The row that the pointer selects is read in the cycle it is written again.
+      always_ff @(posedge clk) begin
+        if (reset) begin
+          select <= ROWS'(1);
+        end else begin
+          select <= {select[ROWS-2:0], select[ROWS-1]};
+        end
+      end
+
+      for (genvar row = 0; row < ROWS; row++) begin : entries
+        logic             row_clk;
+        logic [WIDTH-1:0] value;
+
+        zalau_clock_gate gate (
+          .clk_in      (clk),
+          .enable      (select[row] | reset),
+          .test_enable (scan_en),
+          .clk_out     (row_clk)
+        );
+
+        always_ff @(posedge row_clk) begin
+          value <= in_data;
+        end
+
+        assign selected[row] = value & {WIDTH{select[row]}};
+      end
+
+      always_comb begin
+        oldest = '0;
+        for (int row = 0; row < ROWS; row++) begin
+          oldest = oldest | selected[row];
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        out_data <= oldest;
+      end
     end else begin : flop_delay
       logic [WIDTH-1:0] line [DEPTH];
 
