@@ -4,7 +4,9 @@ module zalau_fft_butterfly_one #(
 ) (
   input  logic                    clk,
   input  logic                    memory_clk,
+  input  logic                    memory_register_clk,
   input  logic                    reset,
+  input  logic                    scan_en,
   input  logic                    memory_enable,
   input  logic                    second_half,
   input  logic signed [WIDTH-1:0] in_re,
@@ -39,12 +41,14 @@ module zalau_fft_butterfly_one #(
     .DEPTH (DEPTH),
     .WIDTH (2 * WIDTH + 2)
   ) delay (
-    .clk           (clk),
-    .memory_clk    (memory_clk),
-    .reset         (reset),
-    .memory_enable (memory_enable),
-    .in_data       ({store_re, store_im}),
-    .out_data      (held)
+    .clk                 (clk),
+    .memory_clk          (memory_clk),
+    .memory_register_clk (memory_register_clk),
+    .reset               (reset),
+    .scan_en             (scan_en),
+    .memory_enable       (memory_enable),
+    .in_data             ({store_re, store_im}),
+    .out_data            (held)
   );
 
   always_ff @(posedge clk) begin
