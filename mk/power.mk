@@ -1,0 +1,65 @@
+# power at TT on the locked bench's workload, simulated on a final netlist
+POWER_BUILD ?= build/power
+POWER_DB ?= $(OUT)/6_final.odb
+POWER_NETLIST ?= $(OUT)/6_final.v
+POWER_SPEF ?= $(OUT)/6_final.spef
+POWER_VIEWS ?= build/views/power
+POWER_TEST ?= workload
+POWER_SCOPE ?= zalau_dce_tb/dut
+POWER_MEMORY_MW ?= 1.2
+POWER_THREADS ?= 4
+POWER_WINDOWS := steady whole idle
+POWER_PERIOD_NS := 0.888889
+POWER_HCLK_NS := 2.5
+POWER_BENCH := tb/zalau_dce_tb.sv
+POWER_MODELS := $(sort $(wildcard tb/models/*.sv))
+POWER_SOURCES := scripts/power/zalau_power_probe.sv scripts/power/zalau_power_bind.sv
+POWER_SIMULATION := $(POWER_BUILD)/Vpower
+POWER_SESSION := env BLOCK=$(BLOCK) POWER_DB=$(POWER_DB) POWER_SPEF=$(POWER_SPEF) POWER_SCOPE=$(POWER_SCOPE) \
+	POWER_MEMORY_VIEWS=$(POWER_VIEWS) POWER_MEMORY_MW=$(POWER_MEMORY_MW) \
+	POWER_RUN="$(POWER_SIMULATION) +verilator+rand+reset+2 +verilator+seed+7 +test=$(POWER_TEST) +period_ns=$(POWER_PERIOD_NS)"
+POWER_REPORTS := $(POWER_WINDOWS:%=$(POWER_BUILD)/window_%/report.txt)
+
+.PHONY: power power-window power-bad-inputs
+
+power: $(POWER_BUILD)/breakdown.txt
+	@cat $(POWER_BUILD)/windows.txt $(POWER_BUILD)/breakdown.txt
+
+# cell models from the kit's Liberty, and the probe's gate list and trace settings for this netlist
+$(POWER_BUILD)/cells.v: scripts/checks/scan_cells.tcl
+	@mkdir -p $(@D)
+	env BLOCK=$(BLOCK) CHECK_CELLS=$@ yosys -q -c scripts/checks/scan_cells.tcl
+
+$(POWER_BUILD)/power.vlt: $(POWER_NETLIST) $(POWER_BENCH) scripts/power/power_sources.py
+	@mkdir -p $(@D)
+	python3 scripts/power/power_sources.py $(POWER_NETLIST) $(POWER_BENCH) $(POWER_BUILD)/power_gates.svh $@
+
+$(POWER_SIMULATION): $(POWER_BUILD)/cells.v $(POWER_BUILD)/power.vlt $(POWER_NETLIST) $(POWER_MODELS) $(POWER_BENCH) \
+		$(POWER_SOURCES)
+	verilator --binary --timing --trace-saif -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j $(POWER_THREADS) \
+		--top-module zalau_dce_tb -Mdir $(POWER_BUILD)/obj -o ../Vpower +incdir+$(POWER_BUILD) \
+		$(POWER_BUILD)/power.vlt $(POWER_BUILD)/cells.v $(POWER_MODELS) $(POWER_NETLIST) $(POWER_BENCH) \
+		$(POWER_SOURCES) > $(POWER_BUILD)/verilator.log 2>&1 || { tail -20 $(POWER_BUILD)/verilator.log; exit 1; }
+
+# the run's event times and the windows
+$(POWER_BUILD)/windows.txt: $(POWER_SIMULATION) scripts/power/windows.py
+	$(POWER_SIMULATION) +verilator+rand+reset+2 +verilator+seed+7 +test=$(POWER_TEST) \
+		+period_ns=$(POWER_PERIOD_NS) > $(POWER_BUILD)/times.log 2>&1
+	python3 scripts/power/windows.py $(POWER_BUILD)/times.log $@ $(POWER_PERIOD_NS) $(POWER_HCLK_NS)
+
+# one session per window
+$(POWER_REPORTS): $(POWER_BUILD)/window_%/report.txt: $(POWER_BUILD)/windows.txt scripts/power/window.sh \
+		scripts/power/saif_window.py scripts/power/power.tcl $(POWER_DB) $(POWER_SPEF)
+	@test -n "$$(awk '$$1 == "window" && $$2 == "$*"' $<)" || { echo "FAIL power: no window $* in $<"; exit 1; }
+	$(POWER_SESSION) bash scripts/power/window.sh $(@D) $$(awk '$$1 == "window" && $$2 == "$*" { print $$3, $$4 }' $<)
+
+$(POWER_BUILD)/breakdown.txt: $(POWER_REPORTS) scripts/power/breakdown.py
+	python3 scripts/power/breakdown.py --netlist $(POWER_NETLIST) --cells $(POWER_BUILD)/cells.v \
+		--models $(POWER_MODELS) --memory-mw $(POWER_MEMORY_MW) --clk-ns $(POWER_PERIOD_NS) --hclk-ns $(POWER_HCLK_NS) \
+		$(foreach window,$(POWER_WINDOWS),--window $(window):$(POWER_BUILD)/window_$(window):$$(awk '$$1 == "window" \
+		&& $$2 == "$(window)" { print $$3 ":" $$4 }' $(POWER_BUILD)/windows.txt)) > $@.new
+	mv $@.new $@
+
+# any window: make power-window POWER_FROM_NS=... POWER_TO_NS=...
+power-window: $(POWER_SIMULATION)
+	$(POWER_SESSION) bash scripts/power/window.sh $(POWER_BUILD)/window_custom $(POWER_FROM_NS) $(POWER_TO_NS)

@@ -1,0 +1,1 @@
+bind zalau_dce_tb zalau_power_probe probe ();
