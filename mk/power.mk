@@ -16,6 +16,7 @@ POWER_MODELS := $(sort $(wildcard tb/models/*.sv))
 POWER_SOURCES := scripts/power/zalau_power_probe.sv scripts/power/zalau_power_bind.sv
 POWER_SIMULATION := $(POWER_BUILD)/Vpower
 POWER_SESSION := env BLOCK=$(BLOCK) POWER_DB=$(POWER_DB) POWER_SPEF=$(POWER_SPEF) POWER_SCOPE=$(POWER_SCOPE) \
+	POWER_NETLIST=$(POWER_NETLIST) \
 	POWER_MEMORY_VIEWS=$(POWER_VIEWS) POWER_MEMORY_MW=$(POWER_MEMORY_MW) \
 	POWER_RUN="$(POWER_SIMULATION) +verilator+rand+reset+2 +verilator+seed+7 +test=$(POWER_TEST) +period_ns=$(POWER_PERIOD_NS)"
 POWER_REPORTS := $(POWER_WINDOWS:%=$(POWER_BUILD)/window_%/report.txt)
@@ -36,7 +37,7 @@ $(POWER_BUILD)/power.vlt: $(POWER_NETLIST) $(POWER_BENCH) scripts/power/power_so
 
 $(POWER_SIMULATION): $(POWER_BUILD)/cells.v $(POWER_BUILD)/power.vlt $(POWER_NETLIST) $(POWER_MODELS) $(POWER_BENCH) \
 		$(POWER_SOURCES)
-	verilator --binary --timing --trace-saif -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j $(POWER_THREADS) \
+	verilator --binary --timing --trace-saif --trace-underscore -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j $(POWER_THREADS) \
 		--top-module zalau_dce_tb -Mdir $(POWER_BUILD)/obj -o ../Vpower +incdir+$(POWER_BUILD) \
 		$(POWER_BUILD)/power.vlt $(POWER_BUILD)/cells.v $(POWER_MODELS) $(POWER_NETLIST) $(POWER_BENCH) \
 		$(POWER_SOURCES) > $(POWER_BUILD)/verilator.log 2>&1 || { tail -20 $(POWER_BUILD)/verilator.log; exit 1; }
@@ -63,3 +64,31 @@ $(POWER_BUILD)/breakdown.txt: $(POWER_REPORTS) scripts/power/breakdown.py
 # any window: make power-window POWER_FROM_NS=... POWER_TO_NS=...
 power-window: $(POWER_SIMULATION)
 	$(POWER_SESSION) bash scripts/power/window.sh $(POWER_BUILD)/window_custom $(POWER_FROM_NS) $(POWER_TO_NS)
+
+# Each bad input must stop the measurement for its own reason: an empty window, a window past the run's end, a
+# scope that is not the bench's DUT, and an activity file without the unnamed cells (about three quarters of the
+# pins). The last two reuse the steady window's activity.
+POWER_BAD := $(POWER_BUILD)/bad
+
+power-bad-inputs: $(POWER_SIMULATION) $(POWER_BUILD)/window_steady/report.txt
+	@rm -rf $(POWER_BAD) && mkdir -p $(POWER_BAD)
+	awk '/^   \(INSTANCE _/ { skip = 1 } !skip { print } skip && /^   \)$$/ { skip = 0 }' \
+		$(POWER_BUILD)/window_steady/activity.saif > $(POWER_BAD)/few_pins.saif
+	@failed=0; \
+	check() { \
+		name=$$1; reason=$$2; shift 2; \
+		if "$$@" > $(POWER_BAD)/$$name.log 2>&1; then echo "MISSED: $$name passed"; failed=1; \
+		elif ! grep -q "$$reason" $(POWER_BAD)/$$name.log; then echo "WRONG REASON for $$name: $$(grep -m 1 FAIL $(POWER_BAD)/$$name.log)"; failed=1; \
+		else echo "rejected as expected: $$name: $$(grep -m 1 "$$reason" $(POWER_BAD)/$$name.log)"; fi; \
+	}; \
+	check empty_window 'FAIL power window: empty window' \
+		$(POWER_SESSION) bash scripts/power/window.sh $(POWER_BAD)/empty 5000.000 5000.000; \
+	check outside_run 'FAIL power window: the run ended at' \
+		$(POWER_SESSION) bash scripts/power/window.sh $(POWER_BAD)/outside 18000.000 30000.000; \
+	check wrong_scope 'FAIL power: the activity annotates 0.00% of the pins' \
+		$(POWER_SESSION) POWER_SCOPE=zalau_dce_tb/duv POWER_SAIF=$(POWER_BUILD)/window_steady/activity.saif \
+		POWER_OUT=$(POWER_BAD)/scope openroad -no_init -exit -threads 1 scripts/power/power.tcl; \
+	check few_pins 'FAIL power: the activity annotates .* under 95%' \
+		$(POWER_SESSION) POWER_SAIF=$(POWER_BAD)/few_pins.saif POWER_OUT=$(POWER_BAD)/pins \
+		openroad -no_init -exit -threads 1 scripts/power/power.tcl; \
+	[ $$failed -eq 0 ] && echo "PASS power-bad-inputs: all four bad inputs rejected for their fault"

@@ -4,7 +4,7 @@ registers' load against clock duty, from the power sessions' instance tables, th
 netlist they ran on."""
 import argparse
 import collections
-import glob
+import os
 import re
 import sys
 
@@ -24,61 +24,27 @@ def fail(message):
     sys.exit(1)
 
 
-def plain(name):
-    return name.replace("\\", "").strip()
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from netlist import plain, read_directions, read_netlist  # noqa: E402
 
-
-# pin directions of every cell and model
-outputs = collections.defaultdict(set)
-for path in [arguments.cells] + arguments.models:
-    text = open(path).read()
-    for module in re.finditer(r"module\s+(\w+)\s*(?:#\(.*?\))?\s*\((.*?)\);(.*?)endmodule", text, re.S):
-        name, header, body = module.groups()
-        for declaration in re.finditer(r"\boutput\s+(?:logic\s+|wire\s+|reg\s+)?(?:\[[^\]]*\]\s*)?(\w+)", header + body):
-            outputs[name].add(declaration.group(1))
-
-# netlist: instances, their pins and nets
-instances = {}
-net_pins = collections.defaultdict(list)
-aliases = {}
-body = open(arguments.netlist).read()
-statements = body.split(";")
-instance_pattern = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*)\)\s*$", re.S)
-pin_pattern = re.compile(r"\.(\w+)\(\s*(\\\S+|[^()\s]+)?\s*\)")
-for statement in statements:
-    stripped = statement.strip()
-    if stripped.startswith("assign"):
-        left, right = stripped[len("assign"):].split("=")
-        aliases[plain(left)] = plain(right)
-        continue
-    match = instance_pattern.match(statement)
-    if not match or match.group(1) in ("module", "input", "output", "wire"):
-        continue
-    master, name, connections = match.group(1), plain(match.group(2)), match.group(3)
-    if master not in outputs:
-        fail(f"no model for {master} ({name})")
-    pins = {}
-    for pin, net in pin_pattern.findall(connections):
-        if net:
-            pins[pin] = plain(net)
-            net_pins[plain(net)].append((name, pin))
-    instances[name] = (master, pins)
+outputs = read_directions([arguments.cells] + arguments.models)
+instances, aliases, port_directions = read_netlist(arguments.netlist)
 if not instances:
     fail(f"no instance read from {arguments.netlist}")
-ports = set()
-for match in re.finditer(r"^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s*)?(\w+);", body, re.M):
-    direction, high, low, name = match.groups()
-    if high is None:
-        ports.add((name, direction))
-    else:
-        for bit in range(int(low), int(high) + 1):
-            ports.add((f"{name}[{bit}]", direction))
+for name, (master, pins) in instances.items():
+    if master not in outputs:
+        fail(f"no model for {master} ({name})")
+net_pins = collections.defaultdict(list)
+for name, (master, pins) in instances.items():
+    for pin, net in pins.items():
+        net_pins[net].append((name, pin))
+ports = set(port_directions.items())
 output_ports = {name for name, direction in ports if direction == "output"}
 port_aliases = {right: left for left, right in aliases.items()}
 
 
 def is_output(master, pin):
-    return pin in outputs[master]
+    return pin.split("[")[0] in outputs[master]
 
 
 def loads(net):
@@ -407,8 +373,6 @@ for name, table, held, toggles, report, duration in windows:
     flops = [inst for inst in instances if is_flop(instances[inst][0])]
     held_internal = sum(held[inst][1] for inst in flops)
     all_internal = sum(table[inst][1] for inst in flops)
-    gated_flops = sum(held[inst][1] for inst in flops if domain.get(inst) == "clk" and clock_sinks_gate(inst)) \
-        if False else None
     print("level | cells | power")
     for level in levels:
         print(f"{level} | {counts[level]} | {mw(sums[level])}")

@@ -1,61 +1,117 @@
 #!/usr/bin/env python3
-"""Restate a Verilator SAIF dumped from one window start to the run's stop as that window alone.
+"""Restate Verilator's SAIF of one window as one entry per pin of every netlist instance.
 
 Verilator counts T1 and TC from $dumpvars on but states DURATION and T0 from time 0, so DURATION becomes the window
-and T0 the rest of it. Each net of a cell instance one level below the scope is also listed with its toggles.
+and T0 the rest of it. It also writes a net once, under one of the names that share it, so a pin takes the state
+of its net from whichever name was written (a net of the netlist, or a pin of any instance on that net).
 """
+import os
 import re
 import sys
 
-source, target, pins_file = sys.argv[1:4]
-window_from_ns, window_to_ns = float(sys.argv[4]), float(sys.argv[5])
-scope = sys.argv[6].split("/")
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from netlist import plain, read_netlist  # noqa: E402
 
-state = re.compile(r"\(T0 (\d+)\) \(T1 (\d+)\) \(TZ (\d+)\) \(TX (\d+)\)")
-entry = re.compile(r"^\s*\((\S+) \(T0")
-duration_line = re.compile(r"^\(DURATION (\d+)\)")
-instance_line = re.compile(r"^\s*\(INSTANCE (\S+)")
+source, target, pins_file, netlist_file = sys.argv[1:5]
+window_from_ns, window_to_ns = float(sys.argv[5]), float(sys.argv[6])
+scope = sys.argv[7].split("/")
 
+instances, aliases, ports = read_netlist(netlist_file)
+if not instances:
+    sys.exit(f"FAIL saif window: no instance in {netlist_file}")
+
+state = re.compile(r"^\s*\((\S+) \(T0 (\d+)\) \(T1 (\d+)\) \(TZ (\d+)\) \(TX (\d+)\)(?: \(TB \d+\))? \(TC (\d+)\)\)")
 duration = None
 groups = []
-nets = 0
-with open(source) as saif, open(target, "w") as out, open(pins_file, "w") as pins:
-    pins.write("instance\tpin\ttoggles\thigh_ps\n")
+scope_nets = {}
+pin_states = {}
+with open(source) as saif:
     for line in saif:
         stripped = line.strip()
-        match = duration_line.match(stripped)
+        match = re.match(r"\(DURATION (\d+)\)", stripped)
         if match:
             stop_ps = int(match.group(1))
             if abs(stop_ps - round(window_to_ns * 1000)) > 1:
                 sys.exit(f"FAIL saif window: the dump stops at {stop_ps} ps, not at the window's end {window_to_ns} ns")
             duration = round((window_to_ns - window_from_ns) * 1000)
-            out.write(f"(DURATION {duration})\n")
             continue
         if stripped == ")":
             groups.pop()
-            out.write(line)
             continue
-        match = state.search(line)
+        match = state.match(line)
         if match:
-            if duration is None:
-                sys.exit("FAIL saif window: a net comes before DURATION")
-            high, z, x = int(match.group(2)), int(match.group(3)), int(match.group(4))
-            low = duration - high - z - x
-            if low < 0:
-                sys.exit(f"FAIL saif window: a net is high for longer than the window: {stripped}")
-            line = line[:match.start()] + f"(T0 {low}) (T1 {high}) (TZ {z}) (TX {x})" + line[match.end():]
-            nets += 1
             path = [name for kind, name in groups if kind == "INSTANCE"]
-            if len(path) == len(scope) + 1 and path[:-1] == scope:
-                name = entry.match(line).group(1)
-                toggles = re.search(r"\(TC (\d+)\)", line).group(1)
-                pins.write(f"{path[-1]}\t{name}\t{toggles}\t{high}\n")
+            if path[:len(scope)] != scope:
+                continue
+            name = plain(match.group(1))
+            high, z, x, toggles = (int(match.group(index)) for index in (3, 4, 5, 6))
+            if len(path) == len(scope):
+                scope_nets[name] = (high, z, x, toggles)
+            elif len(path) == len(scope) + 1:
+                pin_states[(plain(path[-1]), name)] = (high, z, x, toggles)
         elif stripped.count("(") > stripped.count(")"):
             words = stripped[1:].split()
             groups.append((words[0], words[1] if len(words) > 1 else ""))
-        out.write(line)
 if duration is None:
     sys.exit("FAIL saif window: no DURATION in the dump")
 if groups:
     sys.exit(f"FAIL saif window: the dump ends inside {groups[-1]}")
-print(f"saif window: {nets} nets over {duration} ps")
+if not scope_nets and not pin_states:
+    sys.exit(f"FAIL saif window: nothing in the dump under the scope {'/'.join(scope)}")
+
+# one state per net
+net_states = dict(scope_nets)
+for (inst, pin), values in pin_states.items():
+    if inst in instances:
+        net = instances[inst][1].get(pin)
+        if net is not None:
+            net_states.setdefault(net, values)
+for port, net in aliases.items():
+    if net in net_states:
+        net_states.setdefault(port, net_states[net])
+
+
+def entry(name, values, indent):
+    high, z, x, toggles = values
+    low = duration - high - z - x
+    if low < 0:
+        sys.exit(f"FAIL saif window: {name} is high for longer than the window")
+    escaped = name.replace("[", "\\[").replace("]", "\\]")
+    return f"{indent}({escaped} (T0 {low}) (T1 {high}) (TZ {z}) (TX {x}) (TC {toggles}))\n"
+
+
+written = 0
+missing = 0
+with open(target, "w") as out, open(pins_file, "w") as pins:
+    pins.write("instance\tpin\ttoggles\thigh_ps\n")
+    out.write(f'(SAIFILE\n(SAIFVERSION "2.0")\n(DIRECTION "backward")\n(DIVIDER / )\n(TIMESCALE 1ps)\n'
+              f"(DURATION {duration})\n")
+    for depth, name in enumerate(scope):
+        out.write(" " * (depth + 1) + f"(INSTANCE {name}\n")
+    indent = " " * (len(scope) + 1)
+    out.write(f"{indent}(NET\n")
+    for port in sorted(ports):
+        if port in net_states:
+            out.write(entry(port, net_states[port], indent + " "))
+            written += 1
+        else:
+            missing += 1
+    out.write(f"{indent})\n")
+    for inst in sorted(instances):
+        master, connections = instances[inst]
+        lines = []
+        for pin, net in sorted(connections.items()):
+            values = net_states.get(net)
+            if values is None:
+                missing += 1
+                continue
+            lines.append(entry(pin, values, indent + "  "))
+            pins.write(f"{inst}\t{pin}\t{values[3]}\t{values[0]}\n")
+        if lines:
+            escaped = inst.replace("[", "\\[").replace("]", "\\]")
+            out.write(f"{indent}(INSTANCE {escaped}\n{indent} (NET\n{''.join(lines)}{indent} )\n{indent})\n")
+            written += len(lines)
+    for depth in reversed(range(len(scope))):
+        out.write(" " * (depth + 1) + ")\n")
+    out.write(")\n")
+print(f"saif window: {duration} ps, {written} connected pins with a state, {missing} without")

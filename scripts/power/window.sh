@@ -13,12 +13,12 @@ $POWER_RUN +power_saif="$directory/raw.saif" +power_from_ns="$from_ns" +power_to
 if grep -m 1 '^FAIL' "$directory/simulation.log"; then
     exit 1
 fi
-if ! grep -q "^POWER window $from_ns" "$directory/simulation.log" && ! grep -q '^POWER window ' "$directory/simulation.log"; then
+if ! grep -q '^POWER window ' "$directory/simulation.log"; then
     echo "FAIL power window: the simulation did not reach the window's end, see $directory/simulation.log"
     exit 1
 fi
 python3 scripts/power/saif_window.py "$directory/raw.saif" "$directory/activity.saif" "$directory/pins.tsv" \
-    "$from_ns" "$to_ns" "$POWER_SCOPE" || exit 1
+    "$POWER_NETLIST" "$from_ns" "$to_ns" "$POWER_SCOPE" || exit 1
 rm -f "$directory/raw.saif"
 
 # power at TT
