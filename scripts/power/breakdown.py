@@ -79,7 +79,8 @@ for root in ("clk", "hclk"):
         for net in nets:
             for inst, pin in loads(net):
                 master = instances[inst][0]
-                if re.match(r"(BUF|INV|HB)", master) or (is_gate(master) and pin == "CLK"):
+                balancing = inst.startswith("clkload")
+                if (re.match(r"(BUF|INV|HB)", master) and not balancing) or (is_gate(master) and pin == "CLK"):
                     if inst not in clock_cells:
                         clock_cells[inst] = (root, depth)
                         following.extend(driven_nets(inst))
@@ -153,7 +154,17 @@ for inst in clock_cells:
     if len(counts) == 1:
         unit[inst] = next(iter(counts))
     else:
-        unit[inst] = "clock trunk"
+        unit[inst] = "shared clock buffers"
+
+# balancing loads go with the buffer that drives them
+clock_driver = {}
+for inst in clock_cells:
+    for child in clock_children[inst]:
+        clock_driver[child] = inst
+for inst in instances:
+    if inst.startswith("clkload") and inst in clock_driver:
+        driver = clock_driver[inst]
+        unit[inst] = unit.get(driver, "shared clock buffers")
 
 # Other cells take the unit of the registers, memories and ports that their output feeds, by majority, through
 # other such cells; output ports count as the unit of their name. Cells that feed nothing are left to their inputs.
@@ -208,9 +219,7 @@ for name in instances:
 dangling = set()
 for name, (master, pins) in instances.items():
     nets = driven_nets(name)
-    if nets and all(not loads(net) and net not in output_ports and net not in port_aliases for net in nets):
-        dangling.add(name)
-    elif not nets and not is_memory(master) and master not in outputs:
+    if all(not loads(net) and net not in output_ports and net not in port_aliases for net in nets):
         dangling.add(name)
 
 
@@ -313,18 +322,19 @@ def mw(value):
 
 
 print("== totals (mW)")
-print("window | total | internal | switching | leakage | clock | sequential | combinational | memories | duration ns")
+print("window | total | logic (no memories) | internal | switching | leakage | clock | sequential | combinational | "
+      "memories | duration ns")
 for name, table, held, toggles, report, duration in windows:
     total = report["Total"]
     macro = report.get("Macro", [0, 0, 0, 0])
-    print(f"{name} | {total[3] + memory_mw:.3f} | {total[0]:.3f} | {total[1]:.3f} | {total[2]:.3f} | "
+    print(f"{name} | {total[3] + memory_mw:.3f} | {total[3] - macro[3]:.3f} | {total[0]:.3f} | {total[1]:.3f} | {total[2]:.3f} | "
           f"{report['Clock'][3]:.3f} | {report['Sequential'][3]:.3f} | {report['Combinational'][3]:.3f} | "
           f"{macro[3] + memory_mw:.3f} | {duration:.3f}")
 print(f"memories: {memory_count} macros at {arguments.memory_mw} mW each ({memory_mw:.2f} mW) added to the report")
 
 unit_order = ["framer", "FFT stage 1", "FFT stage 2", "FFT stage 3", "FFT stage 4", "FFT control and power",
               "peak search", "engine 0", "engine 1", "engine 2", "refinement control", "pairing", "result buffer",
-              "fabric", "rest", "clock trunk"]
+              "fabric", "rest", "shared clock buffers"]
 
 
 def category(inst):
@@ -380,6 +390,47 @@ for name, table, held, toggles, report, duration in windows:
     print(f"flops' internal power with the data as simulated | {len(flops)} | {mw(all_internal)}")
     print(f"sum of the levels and the clock pins | | {mw(sum(sums.values()) + held_internal)}")
 
+def gate_of(inst):
+    driver = clock_driver.get(inst)
+    if driver is None:
+        return None
+    if is_gate(instances[driver][0]):
+        return driver
+    return gated.get(driver)
+
+
+print("\n== below each clock gate (mW): buffers and balancing loads, the flops' clock pins with data held, the flops'")
+print("== whole power; and the same for the ungated compute tree")
+groups = collections.defaultdict(lambda: {"buffers": [], "flops": []})
+for inst in instances:
+    master = instances[inst][0]
+    if inst in clock_cells and not is_gate(master) and clock_cells[inst][0] == "clk" and not below_gate(inst):
+        groups[gated.get(inst, "ungated")]["buffers"].append(inst)
+    elif inst.startswith("clkload") and domain.get(inst) == "clk":
+        groups[gate_of(inst) or "ungated"]["buffers"].append(inst)
+    elif is_flop(master) and domain.get(inst) == "clk":
+        groups[gate_of(inst) or "ungated"]["flops"].append(inst)
+for name, table, held, toggles, report, duration in windows:
+    print(f"-- {name}")
+    print("gate | buffers and loads | their power | flops | clock pins (data held) | flops' power")
+    for gate in sorted(groups, key=lambda key: (key == "ungated", key)):
+        group = groups[gate]
+        print(f"{gate} | {len(group['buffers'])} | {mw(sum(table[inst][4] for inst in group['buffers']))} | "
+              f"{len(group['flops'])} | {mw(sum(held[inst][1] for inst in group['flops']))} | "
+              f"{mw(sum(table[inst][4] for inst in group['flops']))}")
+
+print("\n== registers of the rest by their RTL name (mW)")
+for name, table, held, toggles, report, duration in windows:
+    sums = collections.defaultdict(float)
+    counts = collections.Counter()
+    for inst, (master, pins) in instances.items():
+        if unit[inst] == "rest" and (is_flop(master) or is_gate(master)):
+            prefix = re.sub(r"\[\d+\].*|\$.*", "", inst.split(".")[0])
+            sums[prefix] += table[inst][4]
+            counts[prefix] += 1
+    print(f"-- {name}: " + ", ".join(f"{prefix} {counts[prefix]} flops {mw(sums[prefix])}"
+                                      for prefix in sorted(sums, key=sums.get, reverse=True)))
+
 print("\n== clock gates: open fraction (GCLK rising edges over CLK rising edges)")
 gates = sorted(inst for inst in instances if is_gate(instances[inst][0]))
 print("gate | " + " | ".join(name for name, *rest in windows))
@@ -433,7 +484,30 @@ for name, table, held, toggles, report, duration in windows:
         print(f"{key} | {row['flops']} | {row['clocked'] / row['flops']:.3f} | {row['idle']} | "
               + " | ".join(str(row["bins"][label]) for low, high, label in bins) + f" | {mw(row['wasted'])}")
 
+# a hold buffer serves the scan chain when every pin its output reaches through other buffers is a scan input
+def hold_kind(inst, seen=None):
+    seen = seen if seen is not None else set()
+    kinds = set()
+    for net in driven_nets(inst):
+        if net in output_ports or net in port_aliases:
+            kinds.add("port")
+        for load, pin in loads(net):
+            master = instances[load][0]
+            if re.match(r"(BUF|HB)", master) and load not in clock_cells and load not in seen:
+                seen.add(load)
+                kinds |= hold_kind(load, seen)
+            else:
+                kinds.add("scan" if is_flop(master) and pin == "SI" else "function")
+    return kinds
+
+
+hold_cells = [inst for inst in instances if inst.startswith("hold")]
+hold_scan = {inst for inst in hold_cells if hold_kind(inst) == {"scan"}}
 print("\n== hold buffers and cells that feed nothing (mW)")
+for name, table, held, toggles, report, duration in windows:
+    print(f"{name}: hold buffers on scan links only {len(hold_scan)} cells {mw(sum(table[inst][4] for inst in hold_scan))}, "
+          f"on functional paths {len(hold_cells) - len(hold_scan)} cells "
+          f"{mw(sum(table[inst][4] for inst in hold_cells if inst not in hold_scan))}")
 for name, table, held, toggles, report, duration in windows:
     hold = [inst for inst in instances if inst.startswith("hold")]
     hold_units = collections.Counter(unit[inst] for inst in hold)

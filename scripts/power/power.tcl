@@ -39,10 +39,13 @@ read_spef $parasitics
 foreach file $mode_sdc(func) {
     read_sdc $file
 }
+# the tree is built, so its slews reach the clock pins
+set_propagated_clock [all_clocks]
 
 # activity of the window
 read_saif -scope $scope $activity
 report_activity_annotation > $out/annotation.txt
+report_activity_annotation -report_unannotated > $out/unannotated.txt
 set annotation [read [open $out/annotation.txt]]
 puts $annotation
 
