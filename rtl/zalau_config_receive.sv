@@ -1,6 +1,7 @@
 module zalau_config_receive (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
 
   input  logic        config_request,
   input  logic        shadow_enable,
@@ -41,8 +42,17 @@ module zalau_config_receive (
     end
   end
 
-  // compute copy; the shadow holds still for as long as the synchronised request is high
-  always_ff @(posedge clk) begin
+  // compute copy, clocked only while the synchronised request is high, for which time the shadow holds still
+  logic copy_clock;
+
+  zalau_clock_gate copy_gate (
+    .clk_in      (clk),
+    .enable      (request_sync | reset),
+    .test_enable (scan_en),
+    .clk_out     (copy_clock)
+  );
+
+  always_ff @(posedge copy_clock) begin
     if (reset) begin
       enable <= 1'b0;
       window_enable <= 1'b1;
@@ -50,7 +60,7 @@ module zalau_config_receive (
       threshold_down <= 32'h0001_0000;
       cost_limit <= 19'h7FFFF;
       config_valid <= 1'b0;
-    end else if (request_sync) begin
+    end else begin
       enable <= shadow_enable;
       window_enable <= shadow_window_enable;
       threshold_up <= shadow_threshold_up;

@@ -1,6 +1,7 @@
 module zalau_counters (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
 
   input  logic        marker_error,
   input  logic        pixel_discarded,
@@ -23,7 +24,16 @@ module zalau_counters (
   logic [15:0] results_dropped;
   logic [15:0] results_sent;
 
-  always_ff @(posedge clk) begin
+  logic counter_clock;
+
+  zalau_clock_gate counter_gate (
+    .clk_in      (clk),
+    .enable      (marker_error | pixel_discarded | result_dropped | result_sent | reset),
+    .test_enable (scan_en),
+    .clk_out     (counter_clock)
+  );
+
+  always_ff @(posedge counter_clock) begin
     if (reset) begin
       marker_errors <= 16'd0;
       pixels_discarded <= 16'd0;
@@ -67,8 +77,18 @@ module zalau_counters (
     end
   end
 
-  // the snapshot has no reset, so a compute reset cannot change it while the fabric reads it
-  always_ff @(posedge clk) begin
+  // The snapshot has no reset, so a compute reset cannot change it while the fabric reads it. The reset opens its
+  // gate as it opens every gate, so the load still selects.
+  logic snapshot_clock;
+
+  zalau_clock_gate snapshot_gate (
+    .clk_in      (clk),
+    .enable      (snapshot_load | reset),
+    .test_enable (scan_en),
+    .clk_out     (snapshot_clock)
+  );
+
+  always_ff @(posedge snapshot_clock) begin
     if (snapshot_load) begin
       snapshot_marker_errors <= marker_errors;
       snapshot_pixels_discarded <= pixels_discarded;

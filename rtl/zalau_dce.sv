@@ -129,6 +129,7 @@ module zalau_dce #(
   zalau_config_receive config_receive (
     .clk                   (clk),
     .reset                 (reset),
+    .scan_en               (scan_en),
     .config_request        (config_request),
     .shadow_enable         (shadow_enable),
     .shadow_window_enable  (shadow_window_enable),
@@ -363,6 +364,7 @@ module zalau_dce #(
   zalau_counters counters (
     .clk                       (clk),
     .reset                     (reset),
+    .scan_en                   (scan_en),
     .marker_error              (marker_error),
     .pixel_discarded           (pixel_discarded),
     .result_dropped            (result_dropped),

@@ -1,6 +1,7 @@
 module zalau_engine (
   input  logic              clk,
   input  logic              reset,
+  input  logic              scan_en,
   input  logic              cancel,
   input  logic              step_first,
   input  logic              step_last,
@@ -44,6 +45,9 @@ module zalau_engine (
   logic                     square_sum_final;
   logic                     accumulate_busy;
   logic                     newton_busy;
+  logic                     pipeline_busy;
+  logic                     pipeline_clock;
+  logic                     frequency_clock;
 
   // step broadcast, registered at the engine
   always_ff @(posedge clk) begin
@@ -54,9 +58,18 @@ module zalau_engine (
     end
     tone_first <= step_first;
     tone_last <= step_last;
-    if (step_first) begin
-      tone_frequency <= frequency;
-    end
+  end
+
+  // pass frequency, loaded with the first step
+  zalau_clock_gate frequency_gate (
+    .clk_in      (clk),
+    .enable      (step_first | reset),
+    .test_enable (scan_en),
+    .clk_out     (frequency_clock)
+  );
+
+  always_ff @(posedge frequency_clock) begin
+    tone_frequency <= frequency;
   end
 
   // step flags travelling with the sample
@@ -70,8 +83,19 @@ module zalau_engine (
     stage_last <= {stage_last[STAGES-2:0], tone_last};
   end
 
+  // Tone, rotation and weight data are clocked only while an item is in them, so the rotate multipliers see no
+  // new operands between passes or while the Newton step runs.
+  assign pipeline_busy = tone_valid | (|stage_valid) | accumulate_busy;
+
+  zalau_clock_gate pipeline_gate (
+    .clk_in      (clk),
+    .enable      (pipeline_busy | reset),
+    .test_enable (scan_en),
+    .clk_out     (pipeline_clock)
+  );
+
   // sample index n, ready with the rotated sample
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clock) begin
     if (stage_valid[STAGES-2]) begin
       if (stage_first[STAGES-2]) begin
         sample_index <= 7'd0;
@@ -83,13 +107,13 @@ module zalau_engine (
 
   // sample broadcast, registered at the engine beside the tone it meets;
   // the framer bounds every bank sample to [-4096, 4095], so 13 bits of each 16-bit half are kept
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clock) begin
     sample_real <= sample[12:0];
     sample_imag <= sample[28:16];
   end
 
   zalau_engine_tone tone (
-    .clk              (clk),
+    .clk              (pipeline_clock),
     .advance          (tone_valid),
     .restart          (tone_first),
     .frequency        (tone_frequency),
@@ -100,7 +124,7 @@ module zalau_engine (
   );
 
   zalau_engine_rotate rotate (
-    .clk              (clk),
+    .clk              (pipeline_clock),
     .sample_real      (sample_real),
     .sample_imag      (sample_imag),
     .cosine_magnitude (cosine_magnitude),
@@ -113,6 +137,7 @@ module zalau_engine (
 
   zalau_engine_accumulate accumulate (
     .clk                (clk),
+    .data_clk           (pipeline_clock),
     .reset              (reset),
     .cancel             (cancel),
     .sample_valid       (stage_valid[STAGES-1]),
@@ -136,6 +161,7 @@ module zalau_engine (
   zalau_newton newton (
     .clk                  (clk),
     .reset                (reset),
+    .scan_en              (scan_en),
     .cancel               (cancel),
     .sum_capture          (sum_final),
     .weighted_sum_capture (weighted_sum_final),
@@ -152,6 +178,6 @@ module zalau_engine (
     .result_step          (result_step)
   );
 
-  assign busy = tone_valid | (|stage_valid) | accumulate_busy | newton_busy;
+  assign busy = pipeline_busy | newton_busy;
 
 endmodule

@@ -1,5 +1,6 @@
 module zalau_engine_accumulate (
   input  logic               clk,
+  input  logic               data_clk,
   input  logic               reset,
   input  logic               cancel,
   input  logic               sample_valid,
@@ -53,12 +54,15 @@ module zalau_engine_accumulate (
     end
     stage_first <= {stage_first[STAGES-2:0], sample_first};
     stage_last <= {stage_last[STAGES-2:0], sample_last};
+  end
+
+  always_ff @(posedge data_clk) begin
     stage_index[0] <= sample_index;
     stage_index[1] <= stage_index[0];
   end
 
   // A0
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     if (sample_valid) begin
       if (sample_first) begin
         sum_real <= 22'(rotated_real);
@@ -71,20 +75,20 @@ module zalau_engine_accumulate (
   end
 
   // n * v, split at bit 8 of the sample
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     weighted_real_low <= $signed({1'b0, sample_index}) * $signed({1'b0, rotated_real[7:0]});
     weighted_real_high <= $signed({1'b0, sample_index}) * $signed(rotated_real[14:8]);
     weighted_imag_low <= $signed({1'b0, sample_index}) * $signed({1'b0, rotated_imag[7:0]});
     weighted_imag_high <= $signed({1'b0, sample_index}) * $signed(rotated_imag[14:8]);
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     weighted_real <= (22'(weighted_real_high) <<< 8) + 22'(weighted_real_low);
     weighted_imag <= (22'(weighted_imag_high) <<< 8) + 22'(weighted_imag_low);
   end
 
   // A1
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     if (stage_valid[WEIGHTED]) begin
       if (stage_first[WEIGHTED]) begin
         weighted_sum_real <= 28'(weighted_real);
@@ -97,20 +101,20 @@ module zalau_engine_accumulate (
   end
 
   // n * n * v, split at bit 11 of n * v
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     squared_real_low <= $signed({1'b0, stage_index[1]}) * $signed({1'b0, weighted_real[10:0]});
     squared_real_high <= $signed({1'b0, stage_index[1]}) * $signed(weighted_real[21:11]);
     squared_imag_low <= $signed({1'b0, stage_index[1]}) * $signed({1'b0, weighted_imag[10:0]});
     squared_imag_high <= $signed({1'b0, stage_index[1]}) * $signed(weighted_imag[21:11]);
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     squared_real <= (29'(squared_real_high) <<< 11) + 29'(squared_real_low);
     squared_imag <= (29'(squared_imag_high) <<< 11) + 29'(squared_imag_low);
   end
 
   // A2
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     if (stage_valid[SQUARED]) begin
       if (stage_first[SQUARED]) begin
         square_sum_real <= 34'(squared_real);

@@ -1,6 +1,7 @@
 module zalau_newton (
   input  logic               clk,
   input  logic               reset,
+  input  logic               scan_en,
   input  logic               cancel,
   input  logic               sum_capture,
   input  logic               weighted_sum_capture,
@@ -126,24 +127,60 @@ module zalau_newton (
   logic [8:0]              rounded;
   logic [8:0]              magnitude;
 
-  // accumulator capture
-  always_ff @(posedge clk) begin
-    if (sum_capture) begin
-      a0_real <= sum_real;
-      a0_imag <= sum_imag;
-    end
-    if (weighted_sum_capture) begin
-      a1_real <= weighted_sum_real;
-      a1_imag <= weighted_sum_imag;
-    end
-    if (square_sum_capture) begin
-      a2_real <= square_sum_real;
-      a2_imag <= square_sum_imag;
-    end
+  logic                    a0_clock;
+  logic                    a1_clock;
+  logic                    a2_clock;
+  logic                    step_clock;
+
+  // accumulator capture, once a pass
+  zalau_clock_gate a0_gate (
+    .clk_in      (clk),
+    .enable      (sum_capture | reset),
+    .test_enable (scan_en),
+    .clk_out     (a0_clock)
+  );
+
+  zalau_clock_gate a1_gate (
+    .clk_in      (clk),
+    .enable      (weighted_sum_capture | reset),
+    .test_enable (scan_en),
+    .clk_out     (a1_clock)
+  );
+
+  zalau_clock_gate a2_gate (
+    .clk_in      (clk),
+    .enable      (square_sum_capture | reset),
+    .test_enable (scan_en),
+    .clk_out     (a2_clock)
+  );
+
+  always_ff @(posedge a0_clock) begin
+    a0_real <= sum_real;
+    a0_imag <= sum_imag;
   end
 
+  always_ff @(posedge a1_clock) begin
+    a1_real <= weighted_sum_real;
+    a1_imag <= weighted_sum_imag;
+  end
+
+  always_ff @(posedge a2_clock) begin
+    a2_real <= square_sum_real;
+    a2_imag <= square_sum_imag;
+  end
+
+  // The step logic below is clocked from the last capture to the result. Outside that time its valid flags are
+  // already clear, so a cancel that finds the gate shut has nothing to clear but the count, which the next capture
+  // clears.
+  zalau_clock_gate step_gate (
+    .clk_in      (clk),
+    .enable      (square_sum_capture | running | result_valid | reset),
+    .test_enable (scan_en),
+    .clk_out     (step_clock)
+  );
+
   // step counter
-  always_ff @(posedge clk) begin
+  always_ff @(posedge step_clock) begin
     if (reset || cancel) begin
       running <= 1'b0;
       count <= 7'd0;
@@ -228,7 +265,7 @@ module zalau_newton (
   assign digit_field = multiplier_word[7 * operation.digit +: 8];
   assign digit = operation.digit_signed ? $signed(digit_field) : $signed({1'b0, digit_field[6:0]});
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge step_clock) begin
     operand <= multiplicand;
     operand_digit <= digit;
     operand_flags <= issue_flags;
@@ -240,7 +277,7 @@ module zalau_newton (
   end
 
   // shared multiplier: nine-bit pieces of the multiplicand, then pairs of pieces, then the product
-  always_ff @(posedge clk) begin
+  always_ff @(posedge step_clock) begin
     piece_0 <= $signed({1'b0, operand[8:0]}) * operand_digit;
     piece_1 <= $signed({1'b0, operand[17:9]}) * operand_digit;
     piece_2 <= $signed({1'b0, operand[26:18]}) * operand_digit;
@@ -253,7 +290,7 @@ module zalau_newton (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge step_clock) begin
     pair_low <= (26'(piece_1) <<< 9) + 26'(piece_0);
     pair_high <= (24'(piece_3) <<< 9) + 24'(piece_2);
     pair_flags <= piece_flags;
@@ -268,7 +305,7 @@ module zalau_newton (
 
   // The addend register holds each product for both of its halves, and during the division the divisor, shifted
   // right after every step, so that the adders never select between the two.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge step_clock) begin
     if (count == 7'(DIVIDE_FIRST - 1)) begin
       addend <= divisor;
     end else if (dividing) begin
@@ -288,7 +325,7 @@ module zalau_newton (
   end
 
   // a division step subtracts while the remainder is not negative, so its flag is the sign of the last high half
-  always_ff @(posedge clk) begin
+  always_ff @(posedge step_clock) begin
     addend_flags.first <= pair_flags.first;
     addend_flags.shift <= pair_flags.shift;
     addend_flags.numerator_last <= pair_flags.numerator_last;
@@ -300,7 +337,7 @@ module zalau_newton (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge step_clock) begin
     if (reset || cancel) begin
       dividing <= 1'b0;
     end else if (running && count == 7'(DIVIDE_FIRST - 1)) begin
@@ -334,7 +371,7 @@ module zalau_newton (
                    + (HALF + 1)'(addend_flags.negate);
   assign total_high = base_high + (addend[2*HALF-1:HALF] ^ {HALF{addend_flags.negate}}) + HALF'(carry);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge step_clock) begin
     if (low_step) begin
       accumulator_low <= total_low[HALF-1:0];
       carry <= total_low[HALF];
@@ -346,7 +383,7 @@ module zalau_newton (
   end
 
   // Num, and D scaled by 256 for the first step of the division
-  always_ff @(posedge clk) begin
+  always_ff @(posedge step_clock) begin
     if (addend_valid && addend_flags.numerator_last) begin
       numerator[HALF-1:0] <= total_low[HALF-1:0];
     end
@@ -362,7 +399,7 @@ module zalau_newton (
   end
 
   // quotient of 2M by D: bit 8 is the clamp at M >= 128 D, bits 7:0 give floor(2M / D)
-  always_ff @(posedge clk) begin
+  always_ff @(posedge step_clock) begin
     if (dividing && count[0]) begin
       quotient <= {quotient[7:0], !total_high[HALF-1]};
     end
@@ -375,7 +412,7 @@ module zalau_newton (
   assign rounded = ({1'b0, quotient[7:0]} + 9'd1) >> 1;
   assign magnitude = quotient[8] ? 9'd128 : rounded;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge step_clock) begin
     if (reset || cancel) begin
       result_valid <= 1'b0;
     end else begin

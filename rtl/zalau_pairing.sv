@@ -81,26 +81,33 @@ module zalau_pairing #(
   logic [18:0]      cost_limit;
   logic             accept;
 
+  logic             pixel_clock;
+
   assign accept = start & (state == IDLE);
 
-  always_ff @(posedge gated_clk) begin
-    if (accept) begin
-      for (int entry = 0; entry < 3; entry++) begin
-        up_valid[entry] <= refined_up[50 * entry + 49];
-        up_frequency[entry] <= refined_up[50 * entry + 33 +: 16];
-        up_noconv[entry] <= refined_up[50 * entry + 32];
-        up_power[entry] <= refined_up[50 * entry +: 32];
-        down_valid[entry] <= refined_down[50 * entry + 49];
-        down_frequency[entry] <= refined_down[50 * entry + 33 +: 16];
-        down_noconv[entry] <= refined_down[50 * entry + 32];
-        down_power[entry] <= refined_down[50 * entry +: 32];
-      end
-      row <= tag_row;
-      column <= tag_column;
-      frame <= tag_frame;
-      window_enable <= tag_window_enable;
-      cost_limit <= tag_cost_limit;
+  zalau_clock_gate pixel_gate (
+    .clk_in      (gated_clk),
+    .enable      (accept | reset),
+    .test_enable (scan_en),
+    .clk_out     (pixel_clock)
+  );
+
+  always_ff @(posedge pixel_clock) begin
+    for (int entry = 0; entry < 3; entry++) begin
+      up_valid[entry] <= refined_up[50 * entry + 49];
+      up_frequency[entry] <= refined_up[50 * entry + 33 +: 16];
+      up_noconv[entry] <= refined_up[50 * entry + 32];
+      up_power[entry] <= refined_up[50 * entry +: 32];
+      down_valid[entry] <= refined_down[50 * entry + 49];
+      down_frequency[entry] <= refined_down[50 * entry + 33 +: 16];
+      down_noconv[entry] <= refined_down[50 * entry + 32];
+      down_power[entry] <= refined_down[50 * entry +: 32];
     end
+    row <= tag_row;
+    column <= tag_column;
+    frame <= tag_frame;
+    window_enable <= tag_window_enable;
+    cost_limit <= tag_cost_limit;
   end
 
   // row history
@@ -125,6 +132,7 @@ module zalau_pairing #(
   zalau_history_ram history (
     .clk          (clk),
     .reset        (reset),
+    .scan_en      (scan_en),
     .enable       (history_enable),
     .write_enable (history_write),
     .address      (history_address),

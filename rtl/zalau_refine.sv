@@ -177,18 +177,39 @@ module zalau_refine #(
     assign stepped_frequency[engine] = candidate_frequency[newton_entry[engine]] + 16'(result_step[engine]);
   end
 
+  // list copies, one gate a list
+  logic up_copy_clock;
+  logic down_copy_clock;
+
+  zalau_clock_gate up_copy_gate (
+    .clk_in      (clk),
+    .enable      (start | reset),
+    .test_enable (scan_en),
+    .clk_out     (up_copy_clock)
+  );
+
+  zalau_clock_gate down_copy_gate (
+    .clk_in      (clk),
+    .enable      (capture_down | reset),
+    .test_enable (scan_en),
+    .clk_out     (down_copy_clock)
+  );
+
   // candidate entries: captured with their list, then updated by each Newton step
   for (genvar entry = 0; entry < 6; entry++) begin : gen_candidate
     localparam int LIST_INDEX = entry % 3;
 
     logic        capture;
+    logic        copy_clock;
     logic [40:0] list_entry;
 
     if (entry < 3) begin : gen_up
       assign capture = start;
+      assign copy_clock = up_copy_clock;
       assign list_entry = up_list[LIST_INDEX];
     end else begin : gen_down
       assign capture = capture_down;
+      assign copy_clock = down_copy_clock;
       assign list_entry = down_list[LIST_INDEX];
     end
 
@@ -212,8 +233,6 @@ module zalau_refine #(
 
     always_ff @(posedge clk) begin
       if (capture) begin
-        candidate_bin[entry] <= list_entry[39:32];
-        candidate_power[entry] <= list_entry[31:0];
         candidate_coarse[entry] <= 1'b1;
       end else begin
         for (int engine = 0; engine < ENGINES; engine++) begin
@@ -224,12 +243,37 @@ module zalau_refine #(
       end
     end
 
-    always_ff @(posedge clk) begin
+    // list copy, loaded once a pixel
+    always_ff @(posedge copy_clock) begin
+      candidate_bin[entry] <= list_entry[39:32];
+      candidate_power[entry] <= list_entry[31:0];
+    end
+
+    // stepped frequency, loaded by a converged Newton step of this entry
+    logic        step_load;
+    logic [15:0] step_value;
+    logic        step_clock;
+
+    always_comb begin
+      step_load = 1'b0;
+      step_value = stepped_frequency[0];
       for (int engine = 0; engine < ENGINES; engine++) begin
         if (result_valid[engine] && newton_entry[engine] == 3'(entry) && !result_noconv[engine]) begin
-          candidate_stepped[entry] <= stepped_frequency[engine];
+          step_load = 1'b1;
+          step_value = stepped_frequency[engine];
         end
       end
+    end
+
+    zalau_clock_gate step_gate (
+      .clk_in      (clk),
+      .enable      (step_load | reset),
+      .test_enable (scan_en),
+      .clk_out     (step_clock)
+    );
+
+    always_ff @(posedge step_clock) begin
+      candidate_stepped[entry] <= step_value;
     end
 
     assign candidate_frequency[entry] = candidate_coarse[entry] ? {candidate_bin[entry], 8'd0}
@@ -262,6 +306,7 @@ module zalau_refine #(
     zalau_engine engine_unit (
       .clk           (engine_clock[engine]),
       .reset         (reset),
+      .scan_en       (scan_en),
       .cancel        (start),
       .step_first    (step_first),
       .step_last     (last_step),

@@ -18,6 +18,8 @@ BUFFER_SOURCES := \
   zalau_result_buffer_tb.sv
 
 INTERFACE_SOURCES := \
+  $(ROOT)/tb/models/ICGx2_ASAP7_75t_L.sv \
+  $(ROOT)/rtl/zalau_clock_gate.sv \
   $(ROOT)/rtl/zalau_synchronizer.sv \
   $(ROOT)/rtl/zalau_registers.sv \
   $(ROOT)/rtl/zalau_config_receive.sv \

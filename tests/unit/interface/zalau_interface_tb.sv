@@ -106,6 +106,7 @@ module zalau_interface_tb;
   zalau_config_receive u_config (
     .clk                   (clk),
     .reset                 (reset),
+    .scan_en               (1'b0),
     .config_request        (config_request),
     .shadow_enable         (shadow_enable),
     .shadow_window_enable  (shadow_window_enable),
@@ -125,6 +126,7 @@ module zalau_interface_tb;
   zalau_counters u_counters (
     .clk                       (clk),
     .reset                     (reset),
+    .scan_en                   (1'b0),
     .marker_error              (increment[0]),
     .pixel_discarded           (increment[1]),
     .result_dropped            (increment[2]),
