@@ -177,22 +177,26 @@ module zalau_refine #(
     assign stepped_frequency[engine] = candidate_frequency[newton_entry[engine]] + 16'(result_step[engine]);
   end
 
-  // list copies, one gate a list
-  logic up_copy_clock;
-  logic down_copy_clock;
+  // List copies and stepped frequencies each share one gate, so that every entry of an array is written on one clock
+  // and the arrays stay flops. A copy loads once a pixel and a step six times.
+  logic copy_clock;
+  logic step_clock;
+  logic step_any;
 
-  zalau_clock_gate up_copy_gate (
+  zalau_clock_gate copy_gate (
     .clk_in      (clk),
-    .enable      (start | reset),
+    .enable      (start | capture_down | reset),
     .test_enable (scan_en),
-    .clk_out     (up_copy_clock)
+    .clk_out     (copy_clock)
   );
 
-  zalau_clock_gate down_copy_gate (
+  assign step_any = |(result_valid & ~result_noconv);
+
+  zalau_clock_gate step_gate (
     .clk_in      (clk),
-    .enable      (capture_down | reset),
+    .enable      (step_any | reset),
     .test_enable (scan_en),
-    .clk_out     (down_copy_clock)
+    .clk_out     (step_clock)
   );
 
   // candidate entries: captured with their list, then updated by each Newton step
@@ -200,16 +204,13 @@ module zalau_refine #(
     localparam int LIST_INDEX = entry % 3;
 
     logic        capture;
-    logic        copy_clock;
     logic [40:0] list_entry;
 
     if (entry < 3) begin : gen_up
       assign capture = start;
-      assign copy_clock = up_copy_clock;
       assign list_entry = up_list[LIST_INDEX];
     end else begin : gen_down
       assign capture = capture_down;
-      assign copy_clock = down_copy_clock;
       assign list_entry = down_list[LIST_INDEX];
     end
 
@@ -243,37 +244,19 @@ module zalau_refine #(
       end
     end
 
-    // list copy, loaded once a pixel
     always_ff @(posedge copy_clock) begin
-      candidate_bin[entry] <= list_entry[39:32];
-      candidate_power[entry] <= list_entry[31:0];
-    end
-
-    // stepped frequency, loaded by a converged Newton step of this entry
-    logic        step_load;
-    logic [15:0] step_value;
-    logic        step_clock;
-
-    always_comb begin
-      step_load = 1'b0;
-      step_value = stepped_frequency[0];
-      for (int engine = 0; engine < ENGINES; engine++) begin
-        if (result_valid[engine] && newton_entry[engine] == 3'(entry) && !result_noconv[engine]) begin
-          step_load = 1'b1;
-          step_value = stepped_frequency[engine];
-        end
+      if (capture) begin
+        candidate_bin[entry] <= list_entry[39:32];
+        candidate_power[entry] <= list_entry[31:0];
       end
     end
 
-    zalau_clock_gate step_gate (
-      .clk_in      (clk),
-      .enable      (step_load | reset),
-      .test_enable (scan_en),
-      .clk_out     (step_clock)
-    );
-
     always_ff @(posedge step_clock) begin
-      candidate_stepped[entry] <= step_value;
+      for (int engine = 0; engine < ENGINES; engine++) begin
+        if (result_valid[engine] && newton_entry[engine] == 3'(entry) && !result_noconv[engine]) begin
+          candidate_stepped[entry] <= stepped_frequency[engine];
+        end
+      end
     end
 
     assign candidate_frequency[entry] = candidate_coarse[entry] ? {candidate_bin[entry], 8'd0}
