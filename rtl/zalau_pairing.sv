@@ -415,6 +415,15 @@ module zalau_pairing #(
   logic [31:0] finish_down_power;
   logic [4:0]  finish_exponent;
   logic        down_weaker;
+  logic        record_clock;
+
+  // winner record, clocked from WINNER to MANTISSA only
+  zalau_clock_gate record_gate (
+    .clk_in      (gated_clk),
+    .enable      ((state == WINNER) | (state == MINIMUM) | (state == EXPONENT) | (state == MANTISSA) | reset),
+    .test_enable (scan_en),
+    .clk_out     (record_clock)
+  );
 
   // weaker power, compared by bytes
   (* keep *) logic [3:0] power_byte_greater;
@@ -430,7 +439,7 @@ module zalau_pairing #(
 
   assign down_weaker = greater_by_parts(power_byte_greater, power_byte_equal);
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge record_clock) begin
     if (state == WINNER) begin
       finish_valid <= best_valid;
       finish_hypothesis <= issue_offset_top;
@@ -456,7 +465,7 @@ module zalau_pairing #(
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge record_clock) begin
     if (state == EXPONENT) begin
       finish_exponent <= leading_one;
     end
@@ -467,7 +476,7 @@ module zalau_pairing #(
   assign record = finish_valid ? {1'b1, finish_hypothesis, finish_noconv, finish_exponent, aligned[7:0],
                                   s2_velocity_high[5:0], s2_velocity_low, s2_range} : 52'd0;
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge record_clock) begin
     if (state == MANTISSA) begin
       if (round) begin
         target1 <= record;
