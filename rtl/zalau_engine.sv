@@ -1,5 +1,6 @@
 module zalau_engine (
   input  logic              clk,
+  input  logic              free_clk,
   input  logic              reset,
   input  logic              scan_en,
   input  logic              cancel,
@@ -60,10 +61,13 @@ module zalau_engine (
     tone_last <= step_last;
   end
 
+  // The data gates below take the free clock, not the engine's gated clock, so that no gate sits below another in
+  // the tree. Each enable implies the engine gate's own.
+
   // pass frequency, loaded with the first step
   zalau_clock_gate frequency_gate (
-    .clk_in      (clk),
-    .enable      (step_first | reset),
+    .clk_in      (free_clk),
+    .enable      ((step_first & active) | reset),
     .test_enable (scan_en),
     .clk_out     (frequency_clock)
   );
@@ -88,7 +92,7 @@ module zalau_engine (
   assign pipeline_busy = tone_valid | (|stage_valid) | accumulate_busy;
 
   zalau_clock_gate pipeline_gate (
-    .clk_in      (clk),
+    .clk_in      (free_clk),
     .enable      (pipeline_busy | reset),
     .test_enable (scan_en),
     .clk_out     (pipeline_clock)
@@ -159,7 +163,7 @@ module zalau_engine (
   );
 
   zalau_newton newton (
-    .clk                  (clk),
+    .clk                  (free_clk),
     .reset                (reset),
     .scan_en              (scan_en),
     .cancel               (cancel),

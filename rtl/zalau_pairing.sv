@@ -86,7 +86,7 @@ module zalau_pairing #(
   assign accept = start & (state == IDLE);
 
   zalau_clock_gate pixel_gate (
-    .clk_in      (gated_clk),
+    .clk_in      (clk),
     .enable      (accept | reset),
     .test_enable (scan_en),
     .clk_out     (pixel_clock)
@@ -417,9 +417,10 @@ module zalau_pairing #(
   logic        down_weaker;
   logic        record_clock;
 
-  // winner record, clocked from WINNER to MANTISSA only
+  // winner record, clocked from WINNER to MANTISSA only; like the pixel gate it takes the free clock, since its
+  // enable implies the unit gate's
   zalau_clock_gate record_gate (
-    .clk_in      (gated_clk),
+    .clk_in      (clk),
     .enable      ((state == WINNER) | (state == MINIMUM) | (state == EXPONENT) | (state == MANTISSA) | reset),
     .test_enable (scan_en),
     .clk_out     (record_clock)

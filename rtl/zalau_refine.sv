@@ -288,6 +288,7 @@ module zalau_refine #(
 
     zalau_engine engine_unit (
       .clk           (engine_clock[engine]),
+      .free_clk      (clk),
       .reset         (reset),
       .scan_en       (scan_en),
       .cancel        (start),
