@@ -81,26 +81,33 @@ module zalau_pairing #(
   logic [18:0]      cost_limit;
   logic             accept;
 
+  logic             pixel_clock;
+
   assign accept = start & (state == IDLE);
 
-  always_ff @(posedge gated_clk) begin
-    if (accept) begin
-      for (int entry = 0; entry < 3; entry++) begin
-        up_valid[entry] <= refined_up[50 * entry + 49];
-        up_frequency[entry] <= refined_up[50 * entry + 33 +: 16];
-        up_noconv[entry] <= refined_up[50 * entry + 32];
-        up_power[entry] <= refined_up[50 * entry +: 32];
-        down_valid[entry] <= refined_down[50 * entry + 49];
-        down_frequency[entry] <= refined_down[50 * entry + 33 +: 16];
-        down_noconv[entry] <= refined_down[50 * entry + 32];
-        down_power[entry] <= refined_down[50 * entry +: 32];
-      end
-      row <= tag_row;
-      column <= tag_column;
-      frame <= tag_frame;
-      window_enable <= tag_window_enable;
-      cost_limit <= tag_cost_limit;
+  zalau_clock_gate pixel_gate (
+    .clk_in      (clk),
+    .enable      (accept | reset),
+    .test_enable (scan_en),
+    .clk_out     (pixel_clock)
+  );
+
+  always_ff @(posedge pixel_clock) begin
+    for (int entry = 0; entry < 3; entry++) begin
+      up_valid[entry] <= refined_up[50 * entry + 49];
+      up_frequency[entry] <= refined_up[50 * entry + 33 +: 16];
+      up_noconv[entry] <= refined_up[50 * entry + 32];
+      up_power[entry] <= refined_up[50 * entry +: 32];
+      down_valid[entry] <= refined_down[50 * entry + 49];
+      down_frequency[entry] <= refined_down[50 * entry + 33 +: 16];
+      down_noconv[entry] <= refined_down[50 * entry + 32];
+      down_power[entry] <= refined_down[50 * entry +: 32];
     end
+    row <= tag_row;
+    column <= tag_column;
+    frame <= tag_frame;
+    window_enable <= tag_window_enable;
+    cost_limit <= tag_cost_limit;
   end
 
   // row history
@@ -125,6 +132,7 @@ module zalau_pairing #(
   zalau_history_ram history (
     .clk          (clk),
     .reset        (reset),
+    .scan_en      (scan_en),
     .enable       (history_enable),
     .write_enable (history_write),
     .address      (history_address),
@@ -407,6 +415,16 @@ module zalau_pairing #(
   logic [31:0] finish_down_power;
   logic [4:0]  finish_exponent;
   logic        down_weaker;
+  logic        record_clock;
+
+  // winner record, clocked from WINNER to MANTISSA only; like the pixel gate it takes the free clock, since its
+  // enable implies the unit gate's
+  zalau_clock_gate record_gate (
+    .clk_in      (clk),
+    .enable      ((state == WINNER) | (state == MINIMUM) | (state == EXPONENT) | (state == MANTISSA) | reset),
+    .test_enable (scan_en),
+    .clk_out     (record_clock)
+  );
 
   // weaker power, compared by bytes
   (* keep *) logic [3:0] power_byte_greater;
@@ -422,7 +440,7 @@ module zalau_pairing #(
 
   assign down_weaker = greater_by_parts(power_byte_greater, power_byte_equal);
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge record_clock) begin
     if (state == WINNER) begin
       finish_valid <= best_valid;
       finish_hypothesis <= issue_offset_top;
@@ -448,7 +466,7 @@ module zalau_pairing #(
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge record_clock) begin
     if (state == EXPONENT) begin
       finish_exponent <= leading_one;
     end
@@ -459,7 +477,7 @@ module zalau_pairing #(
   assign record = finish_valid ? {1'b1, finish_hypothesis, finish_noconv, finish_exponent, aligned[7:0],
                                   s2_velocity_high[5:0], s2_velocity_low, s2_range} : 52'd0;
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge record_clock) begin
     if (state == MANTISSA) begin
       if (round) begin
         target1 <= record;

@@ -177,6 +177,28 @@ module zalau_refine #(
     assign stepped_frequency[engine] = candidate_frequency[newton_entry[engine]] + 16'(result_step[engine]);
   end
 
+  // List copies and stepped frequencies each share one gate, so that every entry of an array is written on one clock
+  // and the arrays stay flops. A copy loads once a pixel and a step six times.
+  logic copy_clock;
+  logic step_clock;
+  logic step_any;
+
+  zalau_clock_gate copy_gate (
+    .clk_in      (clk),
+    .enable      (start | capture_down | reset),
+    .test_enable (scan_en),
+    .clk_out     (copy_clock)
+  );
+
+  assign step_any = |(result_valid & ~result_noconv);
+
+  zalau_clock_gate step_gate (
+    .clk_in      (clk),
+    .enable      (step_any | reset),
+    .test_enable (scan_en),
+    .clk_out     (step_clock)
+  );
+
   // candidate entries: captured with their list, then updated by each Newton step
   for (genvar entry = 0; entry < 6; entry++) begin : gen_candidate
     localparam int LIST_INDEX = entry % 3;
@@ -212,8 +234,6 @@ module zalau_refine #(
 
     always_ff @(posedge clk) begin
       if (capture) begin
-        candidate_bin[entry] <= list_entry[39:32];
-        candidate_power[entry] <= list_entry[31:0];
         candidate_coarse[entry] <= 1'b1;
       end else begin
         for (int engine = 0; engine < ENGINES; engine++) begin
@@ -224,7 +244,14 @@ module zalau_refine #(
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge copy_clock) begin
+      if (capture) begin
+        candidate_bin[entry] <= list_entry[39:32];
+        candidate_power[entry] <= list_entry[31:0];
+      end
+    end
+
+    always_ff @(posedge step_clock) begin
       for (int engine = 0; engine < ENGINES; engine++) begin
         if (result_valid[engine] && newton_entry[engine] == 3'(entry) && !result_noconv[engine]) begin
           candidate_stepped[entry] <= stepped_frequency[engine];
@@ -261,7 +288,9 @@ module zalau_refine #(
 
     zalau_engine engine_unit (
       .clk           (engine_clock[engine]),
+      .free_clk      (clk),
       .reset         (reset),
+      .scan_en       (scan_en),
       .cancel        (start),
       .step_first    (step_first),
       .step_last     (last_step),
