@@ -132,7 +132,7 @@ $(OUT)/3_3_detail_place.odb: $(OUT)/stamps/3_3_detail_place
 	$(call run,3_3_detail_place,env FLOW_INPUT=$(PLACED) $(OPENROAD) flow/lib/detail_place.tcl)
 
 # clock tree, then setup and hold repair at SS and FF
-$(OUT)/stamps/4_1_cts: $(OUT)/3_3_detail_place.odb flow/lib/cts.tcl flow/lib/timing.tcl flow/$(BLOCK)/clock.tcl $(COMMON) $(SDC) FORCE
+$(OUT)/stamps/4_1_cts: $(OUT)/3_3_detail_place.odb flow/lib/cts.tcl flow/lib/scan_restitch.tcl flow/lib/scan_stitch.tcl flow/lib/timing.tcl flow/$(BLOCK)/clock.tcl $(COMMON) $(SDC) FORCE
 	$(call stamp)
 $(OUT)/4_1_cts.odb: $(OUT)/stamps/4_1_cts
 	$(call run,4_1_cts,$(OPENROAD) flow/lib/cts.tcl)

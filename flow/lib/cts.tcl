@@ -97,6 +97,7 @@ detailed_placement
 
 set_propagated_clock [all_clocks]
 repair_clock_slew $clock_slew_limit $clock_upsizes
+source flow/lib/scan_restitch.tcl
 
 # Port budgets count from the registers' mean clock arrival, which the SDC reads once the tree stands.
 set ::clock_tree_built 1
