@@ -64,10 +64,23 @@ puts $channel_file "set_load 3.898"
 close $channel_file
 abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$lib_args {*}$dont_use_args -D $synth_clock_period -constr $constraints
 
+# The RTL keeps the compare trees' partial results on wires of their own, and abc may still rebuild such a bit inside
+# the logic that reads it, which leaves the kept wire's gate without a load. The wires lose their keep once abc has
+# run, so that these gates go.
+setattr -unset keep w:*
 splitnets
 opt_clean -purge
 hilomap -singleton -hicell [kit_cell TIEHIx1 [lindex $flavours 0]] H -locell [kit_cell TIELOx1 [lindex $flavours 0]] L
 insbuf -buf [kit_cell BUFx2 [lindex $flavours 0]] A Y
+
+# every cell drives a load or a port, and every cell input has a driver
+select -set driven t:* %co1 w:* %i
+select -set read t:* %ci1 w:* %i
+select -set loadless t:* @read o:* %u %ci1 t:* %i %d
+select -set driverless @read @driven %d i:* %d %co1 t:* %i
+tee -o $out/reports/synth_loads.txt select -list @loadless @driverless %u
+select -assert-none @loadless
+select -assert-none @driverless
 
 # reports
 tee -o $out/reports/synth_check.txt check -assert -mapped
