@@ -198,6 +198,7 @@ module zalau_dce #(
   zalau_sequencer sequencer (
     .clk                   (clk),
     .reset                 (reset),
+    .scan_en               (scan_en),
     .config_valid          (config_valid),
     .enable                (config_enable),
     .window_enable         (config_window_enable),
@@ -243,6 +244,8 @@ module zalau_dce #(
 
   zalau_sample_banks sample_banks (
     .clk            (clk),
+    .reset          (reset),
+    .scan_en        (scan_en),
     .write_bank     (write_bank),
     .wr_en          (bank_write_enable),
     .wr_addr        (bank_write_address),

@@ -1,5 +1,7 @@
 module zalau_sample_banks (
   input  logic        clk,
+  input  logic        reset,
+  input  logic        scan_en,
   input  logic [1:0]  write_bank,
 
   input  logic        wr_en,
@@ -65,6 +67,8 @@ module zalau_sample_banks (
 
     zalau_sample_bank bank_memory (
       .clk     (clk),
+      .reset   (reset),
+      .scan_en (scan_en),
       .ce_in   (chip_enable),
       .we_in   (writing),
       .addr_in (address),

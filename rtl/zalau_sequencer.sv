@@ -1,6 +1,7 @@
 module zalau_sequencer (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
 
   input  logic        config_valid,
   input  logic        enable,
@@ -124,8 +125,18 @@ module zalau_sequencer (
   pixel_tag_t  front_tag;
   logic [31:0] front_threshold_up;
   logic [31:0] front_threshold_down;
+  logic        front_clk;
 
-  always_ff @(posedge clk) begin
+  // The gate opens on every pixel start, a superset of a tagged one, because the tag decision is too deep for a
+  // gate's enable. The registers keep their own select.
+  zalau_clock_gate front_gate (
+    .clk_in      (clk),
+    .enable      ((front_valid & front_pixel_start) | reset),
+    .test_enable (scan_en),
+    .clk_out     (front_clk)
+  );
+
+  always_ff @(posedge front_clk) begin
     if (front_tagged) begin
       front_tag.row <= next_row;
       front_tag.column <= next_column;
@@ -184,12 +195,19 @@ module zalau_sequencer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pixel_opens) begin
-      write_tag <= front_tag;
-      write_threshold_up <= front_threshold_up;
-      write_threshold_down <= front_threshold_down;
-    end
+  logic write_clk;
+
+  zalau_clock_gate write_gate (
+    .clk_in      (clk),
+    .enable      (pixel_opens | reset),
+    .test_enable (scan_en),
+    .clk_out     (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_tag <= front_tag;
+    write_threshold_up <= front_threshold_up;
+    write_threshold_down <= front_threshold_down;
   end
 
   assign wr_en = pixel_opens | sample_continues;
@@ -233,7 +251,17 @@ module zalau_sequencer (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // A rotation needs a full bank or a held pixel after a whole period, which the gate takes as its enable.
+  logic rotation_clk;
+
+  zalau_clock_gate rotation_gate (
+    .clk_in      (clk),
+    .enable      ((period_elapsed & (bank_full | transform_holds | refine_holds)) | reset),
+    .test_enable (scan_en),
+    .clk_out     (rotation_clk)
+  );
+
+  always_ff @(posedge rotation_clk) begin
     if (rotate) begin
       transform_tag <= write_tag;
       refine_tag <= transform_tag;

@@ -99,6 +99,7 @@ module zalau_sequencer_tb;
   zalau_sequencer sequencer (
     .clk                   (clk),
     .reset                 (reset),
+    .scan_en               (1'b0),
     .config_valid          (config_valid),
     .enable                (config_enable),
     .window_enable         (config_window_enable),
@@ -136,6 +137,8 @@ module zalau_sequencer_tb;
 
   zalau_sample_banks sample_banks (
     .clk            (clk),
+    .reset          (reset),
+    .scan_en        (1'b0),
     .write_bank     (write_bank),
     .wr_en          (wr_en),
     .wr_addr        (wr_addr),
