@@ -1,7 +1,4 @@
 #!/usr/bin/env python3
-"""Power of one or more activity windows by unit, by clock-tree level, the clock gates' open fractions and the
-registers' load against clock duty, from the power sessions' instance tables, the windows' pin toggles and the
-netlist they ran on."""
 import argparse
 import collections
 import os
@@ -130,8 +127,7 @@ for name, (master, pins) in instances.items():
         unit[name] = "fabric" if domain.get(name) == "hclk" else unit_of_name(name)
 
 
-# Clock cells: each buffer takes the unit holding most of the registers below it, and one serving several units
-# is the trunk.
+# A clock buffer takes the unit of all the registers below it, or is shared when they belong to several.
 def clock_unit(inst, memo={}):
     if inst in memo:
         return memo[inst]
@@ -166,8 +162,8 @@ for inst in instances:
         driver = clock_driver[inst]
         unit[inst] = unit.get(driver, "shared clock buffers")
 
-# Other cells take the unit of the registers, memories and ports that their output feeds, by majority, through
-# other such cells; output ports count as the unit of their name. Cells that feed nothing are left to their inputs.
+# Any other cell takes the unit found most often among its loads: registers, memories and output ports by name,
+# other cells by their own unit, so the rule resolves backwards from the registers.
 port_unit = {}
 for name, direction in ports:
     if direction == "output":
@@ -195,7 +191,7 @@ def endpoint_unit(inst, stack=set()):
 sys.setrecursionlimit(200000)
 for name in instances:
     endpoint_unit(name, {name})
-# cells that feed nothing: the unit of what drives their inputs
+# cells without loads take their drivers' unit
 undriven = [name for name in instances if unit[name] is None]
 for _ in range(3):
     for name in undriven:
@@ -215,7 +211,7 @@ for name in instances:
     if unit[name] is None:
         unit[name] = "rest"
 
-# feeds nothing: no load on any output net and no port there
+# cells that feed nothing
 dangling = set()
 for name, (master, pins) in instances.items():
     nets = driven_nets(name)

@@ -30,13 +30,15 @@ with open(include, "w") as out:
     out.write('      $display("POWER gate %s last_edge %0.3f edges %0d", gate_names[index], gate_last_ns[index],\n')
     out.write("               gate_edges[index]);\n    end\n  endtask\n")
 
-# The tracer fails inside Verilator (V3Localize, AstVarRef not under function) on any traced signal that the
-# bench's tasks write, the DUT's ports included, so only the instance line of the bench and the netlist below its
-# port declarations are traced, without the wires that an assign joins to a port, and the bench's variables are
-# made public so that no traced net is merged into one of them. A scope is traced only when the line that instantiates it is.
+# Verilator stops with an internal error (V3Localize, AstVarRef not under function) when a traced signal is merged
+# with a variable of the bench. Only the bench's DUT instance lines and the netlist below its port declarations are
+# traced, without the wires that an assign joins to a port, and the bench's variables are made public. The instance
+# lines must stay traced, because a scope is traced only when the line that instantiates it is.
 bench_lines = open(bench).read().split("\n")
-first = next((number for number, line in enumerate(bench_lines, 1) if re.match(r"\s*zalau_dce\s+dut\s*\(", line)), None)
-last = next((number for number, line in enumerate(bench_lines, 1) if first and number > first and line.strip() == ");"), None)
+first = next((number for number, line in enumerate(bench_lines, 1)
+              if re.match(r"\s*zalau_dce\s+dut\s*\(", line)), None)
+last = next((number for number, line in enumerate(bench_lines, 1)
+             if first and number > first and line.strip() == ");"), None)
 netlist_lines = open(netlist).read().split("\n")
 module = next((number for number, line in enumerate(netlist_lines, 1) if line.startswith("module zalau_dce")), None)
 wires = next((number for number, line in enumerate(netlist_lines, 1) if module and number > module

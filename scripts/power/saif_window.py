@@ -1,10 +1,4 @@
 #!/usr/bin/env python3
-"""Restate Verilator's SAIF of one window as one entry per pin of every netlist instance.
-
-Verilator counts T1 and TC from $dumpvars on but states DURATION and T0 from time 0, so DURATION becomes the window
-and T0 the rest of it. It also writes a net once, under one of the names that share it, so a pin takes the state
-of its net from whichever name was written (a net of the netlist, or a pin of any instance on that net).
-"""
 import os
 import re
 import sys
@@ -20,6 +14,8 @@ instances, aliases, ports = read_netlist(netlist_file)
 if not instances:
     sys.exit(f"FAIL saif window: no instance in {netlist_file}")
 
+# Verilator counts T1 and TC from $dumpvars on but states DURATION and T0 from time 0, so DURATION is restated as
+# the window and T0 as the rest of it.
 state = re.compile(r"^\s*\((\S+) \(T0 (\d+)\) \(T1 (\d+)\) \(TZ (\d+)\) \(TX (\d+)\)(?: \(TB \d+\))? \(TC (\d+)\)\)")
 duration = None
 groups = []
@@ -59,7 +55,8 @@ if groups:
 if not scope_nets and not pin_states:
     sys.exit(f"FAIL saif window: nothing in the dump under the scope {'/'.join(scope)}")
 
-# one state per net
+# Verilator writes a net once, under any one of the names that share it, so each pin takes its net's state from
+# whichever name was written.
 net_states = dict(scope_nets)
 for (inst, pin), values in pin_states.items():
     if inst in instances:

@@ -1,6 +1,4 @@
 #!/bin/bash
-# usage: window.sh DIRECTORY FROM_NS TO_NS, with the simulation command in POWER_RUN and the session's inputs in
-# the environment of scripts/power/power.tcl
 set -o pipefail
 directory=$1
 from_ns=$2

@@ -1,7 +1,6 @@
 `timescale 1ns / 1ps
 
-// A second top beside the locked bench: it reads the bench and the netlist by hierarchical name and changes
-// nothing in them. It prints the run's event times and, with +power_saif, dumps the activity of one window.
+// Bound into the locked bench, the probe reads the DUT's ports and gates by hierarchical name and drives nothing.
 module zalau_power_probe;
 
   real reset_release_ns = -1.0;
@@ -80,8 +79,7 @@ module zalau_power_probe;
     end
   end
 
-  // The SAIF is closed after the final blocks, so a window that the run does not reach is reported here and the
-  // dump is then left incomplete on purpose.
+  // the bench's own $finish ends a window that lies past the run
   final begin
     $display("POWER time reset_release %0.3f", reset_release_ns);
     $display("POWER time first_result %0.3f", first_result_ns);
