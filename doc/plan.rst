@@ -751,9 +751,13 @@ has its own clock gate, placed in the unit.
      - Open while
    * - framer
      - a sample is in its pipeline
-   * - FFT stages 1 to 3, one each
+   * - FFT stage 1
      - from the start of the transform until point 511 has left the stage
-   * - FFT stage 4, control and power
+   * - FFT stages 2 and 3, one each
+     - from two cycles before the stage's first point until point 511 has left the stage
+   * - FFT stage 4 and power
+     - from two cycles before the stage's first point until the last down bin has left
+   * - FFT control
      - from the start of the transform until the last down bin has left
    * - peak search
      - a spectrum bank is being written or searched
@@ -764,14 +768,89 @@ has its own clock gate, placed in the unit.
    * - result buffer
      - a result is held or arriving
 
-Each gate's enable is the unit's busy signal, its start or the domain's reset, and ``scan_en`` drives the test enable of
-each gate. The sequencer, the refinement's scheduler, the sample bank multiplexer, the reset synchroniser, the
-configuration receiver, the counters and the whole fabric domain are not gated. The SRAM clock pins and the wrapper
-flops at the macros join the ungated register tree.
+Each unit gate's enable is the unit's busy signal, its start or the domain's reset, and ``scan_en`` drives the test
+enable of every gate. In idle every unit gate is closed: the framer's busy falls with the last sample, each FFT gate
+closes once its stage has finished, the peak search's once the last down list is copied, the engine's with the last
+Newton result, the pairing's when it returns to its idle state and the result buffer's one cycle after the last result
+is taken. The refinement's scheduler, the sample bank multiplexer, the reset synchroniser, the configuration
+receiver's handshake, the counters' control and the whole fabric domain are not gated.
 
-The SDC limits clock-path transition to 60 ps, and the tree is built to meet that limit at SS. A tree built for 60 ps
-at TT shows about 91 ps at SS. A project script reads the slew at each clock-tree pin (buffers, gates and clock pins)
-in each corner and mode and fails on any pin above 60 ps.
+The SRAM clock pins join the ungated register tree. The SDC limits clock-path transition to 60 ps, and the tree is built
+to meet that limit at SS. A tree built for 60 ps at TT shows about 91 ps at SS. A project script reads the slew at each
+clock-tree pin (buffers, gates and clock pins) in each corner and mode and fails on any pin above 60 ps.
+
+Register group gates
+--------------------
+
+Inside a unit, a group of registers that loads far less often than the unit's gate opens has a gate of its own on its
+load enable, and its registers load at every edge of that gated clock. A group gate sits below its unit gate, or beside
+it on the free clock where its enable implies the unit's. Each group gate's enable includes the domain's reset. The
+flops at the memories load on gates opened by the memory's access or their stage's window. Open fractions are the
+share of ``clk`` edges while streaming, measured on the workload.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Group
+     - Gated on
+     - Open
+   * - framer
+     - sample, sum and output stages (153, 49 and 45 bits)
+     - the stage's valid
+     - 0.250
+   * - FFT stages 2, 3, 4
+     - the stage's registers outside the delays
+     - the stage's window, from two cycles before its first point
+     - 0.560, 0.525, 0.517
+   * - FFT stages 2 and 3
+     - each row of the delays of 16, 8 and 4 (15, 7 and 3 rows)
+     - the ring pointer's row
+     - 0.037, 0.075, 0.175
+   * - FFT stages 1 and 2
+     - flops at the delay macros
+     - the stage's window and two cycles
+     - 0.697, 0.562
+   * - peak search
+     - thresholds, write, search and arrival registers, compare and candidate registers
+     - start, the FFT's valid, the search start, the arrival and window valids
+     - 0.001 to 0.505
+   * - peak search
+     - top-three list, up and down copies (123 and 246 bits)
+     - a search start or a candidate, the list's end
+     - 0.008, 0.002
+   * - spectrum and sample banks
+     - write data and read registers beside each macro
+     - a write, a returned read
+     - 0.25 to 0.38
+   * - sequencer
+     - front, write, transform and refinement tags and thresholds (304 bits)
+     - the pixel start, the rotation
+     - 0.001
+   * - refinement
+     - up and down list copies (240 bits), stepped frequencies (96 bits)
+     - the list captures, a converged Newton result
+     - 0.002, 0.006
+   * - engine
+     - tone, rotation and weight data (1,009 bits), pass frequency (16 bits)
+     - the pipeline's valids, the pass's first step
+     - 0.761, 0.006
+   * - Newton step
+     - the A0, A1 and A2 captures, the step's counter, multiplier, accumulator and divider
+     - each capture's last item, the running step
+     - 0.006, 0.479
+   * - pairing
+     - pixel registers (344 bits), winner record (177 bits)
+     - the pixel's start, the winner's transfer
+     - 0.001, 0.007
+   * - row history
+     - address and write data, read register
+     - a request, the cycle after a read
+     - 0.002, 0.001
+   * - configuration receiver and counters
+     - compute copy, event counters, snapshot
+     - a transfer, an event, a snapshot request
+     - 0 to 0.055
 
 Clock tree
 ----------
@@ -1003,6 +1082,36 @@ review or a failing test, and is recorded with it.
      - The bench run reset_crossing found counter reads after ``hresetn`` up to 12.6 ns over the 50 ns age bound
        with the minimum fabric reset, and 97.6 ns over with a 64-cycle one, because the fabric copied a snapshot
        taken before or during the reset (Reset behaviour, ``hresetn`` falls during a counter snapshot).
+   * - Register groups that load far less often than their unit's gate opens are clocked through gates of their own
+       on their load enables, and the hold multiplexers that those gates replace are removed. The groups and their
+       open fractions are listed under Clocking (Register group gates).
+     - Release 1.1 drew 46.27 mW over steady streaming, and the flops' clock pins and the clock tree took 18 mW of
+       the 35.45 mW of logic. On that workload 3,656 of the 9,173 flops changed state at 5% or less of the clock
+       edges that they received (Power).
+   * - FFT stages 2, 3 and 4 with the power clock from two cycles before the stage's first point rather than from
+       the start of the transform, and stage 4 with the power has a gate apart from the control.
+     - The stages were clocked 200 to 280 cycles a transform before their first point. The stages' open fractions
+       while streaming fell from 0.750, 0.768 and 0.779 to 0.560, 0.525 and 0.517. Anything a stage holds before
+       its first point reaches only outputs ahead of that point, which no list reads.
+   * - The flop delays of 16, 8 and 4 in FFT stages 2 and 3 are rings of gated rows behind a one-hot pointer, read
+       into an output register. The delays of 2 and 1 stay shift registers.
+     - Every flop of a shift delay was clocked at each point. A ring row is clocked once a lap (0.037, 0.075 and
+       0.175 of the cycles while streaming), with the loop lengths unchanged. After a compute reset the pointers
+       restart, which reorders only values held from before the reset.
+   * - The flops at the delay macros, the spectrum banks and the sample banks, and the row history's address,
+       write-data and read registers, load on a gate opened by their memory's access or their stage's window, where
+       they were on the ungated tree.
+     - They were clocked at every edge, also in idle, and load 0.1 to 70% of the cycles while streaming. The history's
+       read register loads the cycle after a read, marked by the new flop ``macro_reading``.
+   * - The sequencer's tag and threshold copies, the refinement's list copies and stepped frequencies, the Newton
+       step's captures, the pairing's pixel registers and winner record, the configuration receiver's compute copy
+       and the event counters and snapshot each load on a gate of their own.
+     - Each loads once a pixel, a pass or a transfer (0 to 5.5% of the cycles while streaming) and was clocked at
+       every edge of its unit's gate or of the free clock.
+   * - Data gates of the engine pipeline, the Newton step and the pairing sit on the free clock beside their unit gate,
+       and each enable implies its unit's.
+     - Nested below the unit gates they put the engine's registers about 100 ps later than the latest register of
+       release 1.1 on the clock-tree stage.
 
 Each macro has its signal pins on M4 along its west long side in R0. M4 runs horizontally, so only R0, MX, MY and R180
 are usable, and all macros stand 16.8 to 42 um tall. A sample or spectrum bank is 42 um tall, a third of the 124.74 um
@@ -1116,6 +1225,85 @@ wire and its via to M5 stay 2 um clear of the keep-out. The 130 result pins then
 to the north edge. The floorplan, macro placement and pin placement are scripts that find their objects by query, and
 a CI check holds the globally placed design to this section.
 
+Power
+=====
+
+Power is figured at TT on the workload run of the testbench, with extracted parasitics and each memory at 1.2 mW. The
+figure of record is sign-off's ``power_mw`` over steady streaming, from the workload's first result (3,817.3 ns) to
+its last sample (15,531.1 ns). In that window every unit holds a pixel, so it shows the block as it runs in a frame.
+Before it the pipeline fills and after it the pipeline drains, and the whole workload's figure mixes both in. Idle
+power is taken with both clocks running and no samples, from one cycle after the last clock gate has closed behind the
+last result (17,472.4 ns) to the testbench's final bus read (18,768.2 ns). ``make power`` measures the three windows on
+a final netlist (scripts/power), and its steady and whole figures lie within 0.2% of sign-off's.
+
+The steady power must not exceed 85% of release 1.1's in the same window (46.27 mW, so 39.33 mW), and the idle
+logic power, without the memories, must not exceed a quarter of the steady logic power. In idle every clock gate of
+``clk`` is closed, so only the trunk, the ungated registers of the sequencer, the counters, the configuration
+receiver and the sample bank multiplexer, and the fabric domain keep their clocks.
+
+.. list-table:: Power budget over steady streaming (mW at TT)
+   :header-rows: 1
+
+   * - Unit
+     - Release 1.1
+     - Budget
+   * - framer
+     - 1.54
+     - 1.10
+   * - FFT stage 1
+     - 3.46
+     - 3.00
+   * - FFT stage 2
+     - 5.03
+     - 3.60
+   * - FFT stage 3
+     - 4.70
+     - 3.40
+   * - FFT stage 4
+     - 0.96
+     - 0.70
+   * - FFT control and power
+     - 1.49
+     - 1.10
+   * - peak search
+     - 1.73
+     - 0.90
+   * - engine
+     - 10.54
+     - 9.00
+   * - refinement control
+     - 1.03
+     - 0.30
+   * - pairing
+     - 0.56
+     - 0.35
+   * - result buffer
+     - 0.01
+     - 0.01
+   * - fabric domain
+     - 0.32
+     - 0.30
+   * - sequencer, banks, counters and the rest
+     - 2.01
+     - 1.20
+   * - clock buffers shared by units
+     - 2.09
+     - 1.20
+   * - logic
+     - 35.45
+     - 26.16
+   * - memories (9 x 1.2)
+     - 10.80
+     - 10.80
+   * - total
+     - 46.25
+     - 36.96
+
+By group the budget is 5.5 mW for the clock network (release 1.1: 9.69), 8.0 mW sequential (12.13) and 12.7 mW
+combinational (13.63). A unit's figure holds its registers, the logic that feeds them and the clock buffers that serve
+it alone. A cell that is not a register takes the unit that most of its loads belong to. The idle budget is 4.0 mW of
+logic (release 1.1: 6.11 mW), most of it the trunk, the ungated leaves and the fabric domain.
+
 Power grid
 ==========
 
@@ -1225,3 +1413,10 @@ Full scan uses eight chains. Chains 0 to 6 are on ``clk`` and balanced to within
 chain mixes clocks or ends on a synchroniser's first stage. Scan flops replace the plain ones by script before the
 outline is sized, and the chains are stitched by location after global placement, because the tool's own scan
 insertion does not serve ASAP7. ``scan_out`` is tied low in the RTL.
+
+Once the clock tree is built, each chain is stitched again with the same flops. Its flops are grouped by the clock
+gates above them, the groups follow one another from the latest mean clock arrival to the earliest, and inside a group
+the leaves and then the flops keep their order along the chain. A link between two groups then runs from a later clock
+to an earlier one. A synchroniser's first stage stays next to its second. On release 1.1's tree this cut the links
+between clock leaves from 4,457 to 1,045 and those between gate groups from 1,597 to 35, and the clock-tree stage's
+hold buffers from 2,914 to 1,646, for 27.8 mm of scan wire against 18.2 mm.

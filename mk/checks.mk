@@ -4,6 +4,7 @@ CHECKS_DB ?= $(OUT)/6_final.odb
 CHECKS_THREADS ?= 3
 CHECKS_RTL ?= $(RTL)
 CHECKS_MODELS ?= $(sort $(wildcard tb/models/*.sv))
+CHECKS_CELL_MODELS := scripts/checks/clock_gate_cells.sv
 CHECKS_SCAN_REPORT ?= $(dir $(CHECKS_DB))reports/scan_chains.txt
 # the clock tree's limits are read from the specification's table
 CHECKS_SPECIFICATION ?= doc/plan.rst
@@ -79,7 +80,8 @@ check-scan-shift:
 		yosys -q -c scripts/checks/scan_cells.tcl)
 	$(call checks_step,scan-shift,$(CHECKS_SCAN)/verilator.log,verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
 		--timescale 1ns/1ps -j $(CHECKS_THREADS) --top-module zalau_scan_tb -Mdir $(CHECKS_SCAN)/obj -o ../Vzalau_scan_tb \
-		+incdir+$(CHECKS_SCAN) $(CHECKS_SCAN)/cells.v $(CHECKS_MODELS) $(CHECKS_SCAN)/final.v scripts/checks/zalau_scan_tb.sv)
+		+incdir+$(CHECKS_SCAN) $(CHECKS_SCAN)/cells.v $(CHECKS_MODELS) $(CHECKS_CELL_MODELS) $(CHECKS_SCAN)/final.v \
+		scripts/checks/zalau_scan_tb.sv)
 	@$(CHECKS_RUN) scan-shift $(CHECKS_SCAN)/run.log $(CHECKS_SCAN)/Vzalau_scan_tb +verilator+rand+reset+2 \
 		+verilator+seed+7 +chains=$(CHECKS_SCAN_REPORT)
 

@@ -2,6 +2,7 @@
 POWER_BUILD ?= build/power
 POWER_DB ?= $(OUT)/6_final.odb
 POWER_NETLIST ?= $(OUT)/6_final.v
+# placement or global_route in place of a file takes the flow's estimates, for a database before routing
 POWER_SPEF ?= $(OUT)/6_final.spef
 POWER_VIEWS ?= build/views/power
 POWER_TEST ?= workload
@@ -12,7 +13,7 @@ POWER_WINDOWS := steady whole idle
 POWER_PERIOD_NS := 0.888889
 POWER_HCLK_NS := 2.5
 POWER_BENCH := tb/zalau_dce_tb.sv
-POWER_MODELS := $(sort $(wildcard tb/models/*.sv))
+POWER_MODELS := $(sort $(wildcard tb/models/*.sv)) scripts/checks/clock_gate_cells.sv
 POWER_SOURCES := scripts/power/zalau_power_probe.sv scripts/power/zalau_power_bind.sv
 POWER_SIMULATION := $(POWER_BUILD)/Vpower
 POWER_SESSION := env BLOCK=$(BLOCK) POWER_DB=$(POWER_DB) POWER_SPEF=$(POWER_SPEF) POWER_SCOPE=$(POWER_SCOPE) \
@@ -50,7 +51,7 @@ $(POWER_BUILD)/windows.txt: $(POWER_SIMULATION) scripts/power/windows.py
 
 # one session per window
 $(POWER_REPORTS): $(POWER_BUILD)/window_%/report.txt: $(POWER_BUILD)/windows.txt scripts/power/window.sh \
-		scripts/power/saif_window.py scripts/power/power.tcl $(POWER_DB) $(POWER_SPEF)
+		scripts/power/saif_window.py scripts/power/power.tcl $(POWER_DB) $(filter-out placement global_route,$(POWER_SPEF))
 	@test -n "$$(awk '$$1 == "window" && $$2 == "$*"' $<)" || { echo "FAIL power: no window $* in $<"; exit 1; }
 	$(POWER_SESSION) bash scripts/power/window.sh $(@D) $$(awk '$$1 == "window" && $$2 == "$*" { print $$3, $$4 }' $<)
 

@@ -17,7 +17,9 @@ proc fail {message} {
     exit 1
 }
 
-foreach file [list $database $parasitics $activity] {
+# a database before routing takes the flow's estimates: placement or global_route in place of a SPEF
+set estimate [expr {$parasitics in {placement global_route}}]
+foreach file [concat $database $activity [expr {$estimate ? {} : $parasitics}]] {
     if {![file exists $file]} {
         fail "no file $file"
     }
@@ -35,12 +37,18 @@ foreach master $macro_masters {
     read_liberty $memory_views/$master.lib
 }
 read_db $database
-read_spef $parasitics
 foreach file $mode_sdc(func) {
     read_sdc $file
 }
 # the tree is built, so its slews reach the clock pins
 set_propagated_clock [all_clocks]
+if {$estimate} {
+    source $kit_dir/setRC.tcl
+    set_wire_rc -clock -layer M5
+    estimate_parasitics [dict get {placement -placement global_route -global_routing} $parasitics]
+} else {
+    read_spef $parasitics
+}
 
 # activity of the window
 read_saif -scope $scope $activity
