@@ -155,6 +155,7 @@ proc remove_idle_buffers {block nets} {
     return $removed
 }
 
+# clock arrivals for the gate groups
 estimate_parasitics -placement
 set block [block_db]
 set chains {}
@@ -183,6 +184,11 @@ for {set chain 0} {$chain < 8} {incr chain} {
     lappend chains [list $chain $clock $ordered]
 }
 puts "scan restitch: [remove_idle_buffers $block $released] buffers without a load removed"
+
+# Moved in this session, the scan inputs left the timer with stale delays: one flop's QN read 55 ps at SS in place
+# of 108 ps, and the hold repair that followed stopped at -19 ps at FF. The timer is told that the netlist changed.
+sta::network_changed
+sta::delays_invalid
 
 # the chain report, which the scan-shift check reads, in the new order
 set report [open $out/reports/scan_chains.txt w]
