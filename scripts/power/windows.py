@@ -16,9 +16,14 @@ for name in ("reset_release", "first_result", "last_sample", "last_result", "fin
 if not gates:
     sys.exit(f"FAIL power windows: no clock gate edges in {log}")
 
-# Idle starts one clock after the last rising edge of any unit gate, so every gated register has stopped. It ends
-# when the bench drives the final read's address phase, half an hclk period before the edge that takes it.
-last_gate = max(gates, key=gates.get)
+# Idle starts one clock after the last rising edge of any gate that closes behind the last result, so every unit has
+# stopped. A gate that still opens 16 cycles later (the counter snapshot on a bus read, the writing bank's data
+# register) opens in idle by design and stays in the idle figure. Idle ends when the bench drives the final read's
+# address phase, half an hclk period before the edge that takes it.
+closing = {name: edge for name, edge in gates.items() if edge <= times["last_result"] + 16 * clk_ns}
+if not closing:
+    sys.exit(f"FAIL power windows: no clock gate closes behind the last result in {log}")
+last_gate = max(closing, key=closing.get)
 idle_from = gates[last_gate] + clk_ns
 idle_to = times["final_read"] - hclk_ns / 2.0
 windows = {
@@ -35,6 +40,8 @@ with open(windows_file, "w") as out:
         out.write(f"time {name} {times[name]:.3f}\n")
     out.write(f"time last_gate_edge {gates[last_gate]:.3f} {last_gate}\n")
     out.write(f"settle {gates[last_gate] + clk_ns - times['last_result']:.3f} ns after the last result\n")
+    for name in sorted(set(gates) - set(closing)):
+        out.write(f"open_in_idle {name} {gates[name]:.3f}\n")
     for name, (start, stop) in windows.items():
         out.write(f"window {name} {start:.3f} {stop:.3f} {stop - start:.3f}\n")
 print(open(windows_file).read(), end="")
