@@ -81,7 +81,17 @@ set place_density 0.62
 
 # clock tree
 set clock_root_buffer BUFx12_ASAP7_75t_L
-set clock_buffers {BUFx12_ASAP7_75t_L}
+set clock_trunk_buffer ""
+set clock_leaf_buffer ""
+set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_cluster_size 30
+set clock_cluster_diameter 50
+set clock_leaf_cap_derate ""
+set clock_cluster_levels ""
+set clock_buffer_distance ""
+set clock_branch_distance ""
+set clock_static_layers 0
+set clock_balance_loads 0
 set hold_margin 5
 
 # The SDC's clock slew limit is 60 ps. The global route's estimate of the tree reads more than the placement's, by
@@ -93,7 +103,7 @@ set clock_slew_limit 40
 set clock_split_loads 12
 set clock_repeater_distance 20.0
 set clock_upsizes {
-    {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+    {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
     {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
 }
 
