@@ -22,64 +22,11 @@ foreach inst [[block_db] getInsts] {
 }
 puts "cts: [llength $memory_clocks] memory clock pins held out of the tree"
 
-# the flops below a clock gate, through buffers and nested gates
-proc gate_flops {gate} {
-    set flops {}
-    set nets [list [[$gate findITerm GCLK] getNet]]
-    while {[llength $nets]} {
-        set next {}
-        foreach net $nets {
-            if {$net eq "NULL"} continue
-            foreach iterm [$net getITerms] {
-                if {[$iterm isOutputSignal]} continue
-                set inst [$iterm getInst]
-                set master [[$inst getMaster] getName]
-                if {[regexp {^(BUF|INV)} $master]} {
-                    lappend next [[$inst findITerm Y] getNet]
-                } elseif {[regexp {^ICG} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
-                    lappend next [[$inst findITerm GCLK] getNet]
-                } elseif {[string match SDF* $master]} {
-                    lappend flops $inst
-                }
-            }
-        }
-        set nets $next
-    }
-    return $flops
-}
-
-# The placer leaves a clock gate beside its enable logic, up to 80 um from its flops. Each gate moves to the centre
-# of its flops' box, where the tree builder roots the tree below it, so that a closed gate stops all of that tree.
-foreach gate [[block_db] getInsts] {
-    if {![regexp {^ICG} [[$gate getMaster] getName]]} continue
-    set flops [gate_flops $gate]
-    if {![llength $flops]} continue
-    set xs [lmap flop $flops { lindex [centre [$flop getBBox]] 0 }]
-    set ys [lmap flop $flops { lindex [centre [$flop getBBox]] 1 }]
-    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
-    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
-    set master [$gate getMaster]
-    $gate setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-    $gate setPlacementStatus PLACED
-    puts [format "cts: gate %s placed at (%.1f, %.1f) um for its %d flops" [$gate getName] [microns $x] [microns $y] \
-        [llength $flops]]
-}
-detailed_placement
-
-set options [list -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
-    -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
-    -num_static_layers $clock_static_layers -repair_clock_nets]
-foreach {option value} [list -sink_clustering_buffer $clock_leaf_buffer -tree_buf $clock_trunk_buffer \
-        -distance_between_buffers $clock_buffer_distance -branching_point_buffers_distance $clock_branch_distance \
-        -sink_buffer_max_cap_derate $clock_leaf_cap_derate -sink_clustering_levels $clock_cluster_levels] {
-    if {$value ne ""} {
-        lappend options $option $value
-    }
-}
-if {!$clock_balance_loads} {
-    lappend options -dont_use_dummy_load
-}
-clock_tree_synthesis {*}$options
+# The tree builder places each clock gate at the centre of its flops' box, where the tree below it is rooted, so a
+# closed gate stops all of that tree. Leaves are clustered by count and span, and left unbalanced by load cells.
+clock_tree_synthesis -root_buf $clock_root_buffer -tree_buf $clock_trunk_buffer -buf_list $clock_buffers \
+    -sink_clustering_enable -sink_clustering_buffer $clock_leaf_buffer -sink_clustering_size $clock_cluster_size \
+    -sink_clustering_max_diameter $clock_cluster_diameter -dont_use_dummy_load -repair_clock_nets
 detailed_placement
 
 # the nets of the register tree below a net, through clock buffers but not through clock gates
@@ -157,6 +104,10 @@ repair_clock_slew $clock_slew_limit $clock_upsizes
 # Port budgets count from the registers' mean clock arrival, which the SDC reads once the tree stands.
 set ::clock_tree_built 1
 read_flow_constraints
+
+# The repair's later passes read the input slew of a driver copy that it placed as under the limit, where a new
+# session reads 64.3 ps, and they read it true once the constraints are read again. So the repair runs once more.
+repair_clock_slew $clock_slew_limit $clock_upsizes
 estimate_parasitics -placement
 report_clock_tree cts_built
 report_stage_timing cts_built

@@ -81,17 +81,15 @@ set place_density 0.62
 
 # clock tree
 set clock_root_buffer BUFx12_ASAP7_75t_L
-set clock_trunk_buffer ""
-set clock_leaf_buffer ""
+set clock_trunk_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set clock_cluster_size 30
-set clock_cluster_diameter 50
-set clock_leaf_cap_derate ""
-set clock_cluster_levels ""
-set clock_buffer_distance ""
-set clock_branch_distance ""
-set clock_static_layers 0
-set clock_balance_loads 0
+
+# A BUFx8 leaf of up to 20 flops within 35 um holds 40 ps at SS on the placement estimate, with 3 of 459 leaves
+# upsized (trial cts-16). Leaves of 30 flops within 50 um left 141 clock pins over 60 ps (trial cts-1), and BUFx6f
+# leaves spread the register arrivals to 105 ps (trial cts-6).
+set clock_leaf_buffer BUFx8_ASAP7_75t_L
+set clock_cluster_size 20
+set clock_cluster_diameter 35
 set hold_margin 5
 
 # The SDC's clock slew limit is 60 ps. The global route's estimate of the tree reads more than the placement's, by
