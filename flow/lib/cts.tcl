@@ -22,8 +22,11 @@ foreach inst [[block_db] getInsts] {
 }
 puts "cts: [llength $memory_clocks] memory clock pins held out of the tree"
 
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-    -sink_clustering_enable -repair_clock_nets
+# The tree builder places each clock gate at the centre of its flops' box, where the tree below it is rooted, so a
+# closed gate stops all of that tree. Leaves are clustered by count and span, and left unbalanced by load cells.
+clock_tree_synthesis -root_buf $clock_root_buffer -tree_buf $clock_trunk_buffer -buf_list $clock_buffers \
+    -sink_clustering_enable -sink_clustering_buffer $clock_leaf_buffer -sink_clustering_size $clock_cluster_size \
+    -sink_clustering_max_diameter $clock_cluster_diameter -dont_use_dummy_load -repair_clock_nets
 detailed_placement
 
 # the nets of the register tree below a net, through clock buffers but not through clock gates
@@ -102,6 +105,10 @@ source flow/lib/scan_restitch.tcl
 # Port budgets count from the registers' mean clock arrival, which the SDC reads once the tree stands.
 set ::clock_tree_built 1
 read_flow_constraints
+
+# The repair's later passes read the input slew of a driver copy that it placed as under the limit, where a new
+# session reads 64.3 ps, and they read it true once the constraints are read again. So the repair runs once more.
+repair_clock_slew $clock_slew_limit $clock_upsizes
 estimate_parasitics -placement
 report_clock_tree cts_built
 report_stage_timing cts_built
