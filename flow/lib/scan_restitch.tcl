@@ -82,7 +82,7 @@ proc clock_gates {flop} {
 
 # Units are grouped by the net on their first flop's clock pin, and the groups by the clock gates above them. The
 # gated branches are clocked tens of picoseconds after the ungated one, so the gate groups follow each other from
-# the latest mean clock arrival to the earliest, and the few links between them never need a hold buffer. Inside a
+# a later mean clock arrival to an earlier one, and the few links between them need no hold buffer. Inside a
 # gate group, the leaf groups follow the order of their members' mean position along the old chain, and inside a
 # leaf group the old order stands, so those links run between near neighbours.
 proc leaf_order {units} {
@@ -99,8 +99,23 @@ proc leaf_order {units} {
     dict for {gates times} $arrivals {
         lappend domains [list $gates [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
     }
+    # The chain's ends are port registers, held within the port-register skew of the mean arrival, so the order
+    # starts at the gate group nearest the chain's mean and wraps round from the earliest group to the latest once.
+    set domains [lsort -real -decreasing -index 1 $domains]
+    set all_times [concat {*}[dict values $arrivals]]
+    set mean [expr {[tcl::mathop::+ {*}$all_times] / [llength $all_times]}]
+    set start 0
+    set nearest ""
+    foreach domain $domains {
+        set distance [expr {abs([lindex $domain 1] - $mean)}]
+        if {$nearest eq "" || $distance < $nearest} {
+            set nearest $distance
+            set start [lsearch -exact $domains $domain]
+        }
+    }
+    set domains [concat [lrange $domains $start end] [lrange $domains 0 [expr {$start - 1}]]]
     set ordered {}
-    foreach domain [lsort -real -decreasing -index 1 $domains] {
+    foreach domain $domains {
         set groups {}
         foreach {leaf unit} [dict get $leaves [lindex $domain 0]] {
             dict lappend groups $leaf $unit

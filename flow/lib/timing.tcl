@@ -280,17 +280,34 @@ proc repair_clock_slew {limit sizes} {
                 puts [format "clock slew: %s gets a repeater at (%.1f, %.1f) um for %d loads" $name [microns $x] [microns $y] [llength $loads]]
                 continue
             }
-            # A net of few loads that is slow has a slow input or a long wire, which a split does not mend.
-            if {[llength $all] < $::clock_split_loads} continue
             # split along the longer side of the loads' box, at the median
             set xs [lmap item $all { lindex [centre [[lindex $item 0] getBBox]] 0 }]
             set ys [lmap item $all { lindex [centre [[lindex $item 0] getBBox]] 1 }]
-            set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+            set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+            set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+            set axis [expr {$width >= $height ? 0 : 1}]
             set sorted [lsort -integer -index 1 [lmap item $all { list $item [lindex [centre [[lindex $item 0] getBBox]] $axis] }]]
             set half [expr {[llength $sorted] / 2}]
             set low [lmap pair [lrange $sorted 0 [expr {$half - 1}]] { lindex $pair 0 }]
             set high [lmap pair [lrange $sorted $half end] { lindex $pair 0 }]
             set middle [lindex $sorted $half 1]
+
+            # A net of few loads that is slow has a slow input or a long wire. Where four or more loads spread wider
+            # than two repeater distances, each half of them gets a repeater at its centre, so that all keep one level.
+            if {[llength $all] < $::clock_split_loads} {
+                if {[llength $all] < 4 || max($width, $height) < [dbu [expr {2 * $::clock_repeater_distance}]]} continue
+                foreach part [list $low $high] {
+                    set part_x [expr {[tcl::mathop::+ {*}[lmap item $part { lindex [centre [[lindex $item 0] getBBox]] 0 }]] / [llength $part]}]
+                    set part_y [expr {[tcl::mathop::+ {*}[lmap item $part { lindex [centre [[lindex $item 0] getBBox]] 1 }]] / [llength $part]}]
+                    set index 0
+                    while {[[block_db] findInst clkbuf_repeater_$index] ne "NULL"} {
+                        incr index
+                    }
+                    add_clock_buffer $net $part $largest $part_x $part_y clkbuf_repeater_$index
+                }
+                puts [format "clock slew: %s gets a repeater for each half of its %d loads" $name [llength $all]]
+                continue
+            }
             set far [expr {[lindex [list $from_x $from_y] $axis] < $middle ? $high : $low}]
             set index 0
             while {[[block_db] findInst clkbuf_split_$index] ne "NULL"} {
