@@ -109,6 +109,67 @@ read_flow_constraints
 # The repair's later passes read the input slew of a driver copy that it placed as under the limit, where a new
 # session reads 64.3 ps, and they read it true once the constraints are read again. So the repair runs once more.
 repair_clock_slew $clock_slew_limit $clock_upsizes
+
+# The registers behind the sample and result ports must lie within the port-register skew of the mean arrival. The
+# tree builder balances each branch with a chain of delay buffers, and the slew repair's repeaters make some branches
+# later still, so while a port register lies more than 10 ps after the mean, a delay buffer on its clock path is
+# taken out.
+proc clock_path {inst} {
+    set path {}
+    set iterm [$inst findITerm CLK]
+    while {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        set driver [net_driver [$iterm getNet]]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        lappend path $inst
+        set iterm [$inst findITerm A]
+        if {$iterm eq "NULL"} {
+            set iterm [$inst findITerm CLK]
+        }
+    }
+    return $path
+}
+
+set port_registers {}
+foreach pin [get_fanout -from [get_ports {smp_* res_ready}] -endpoints_only -flat] {
+    set inst [[block_db] findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {$inst ne "NULL" && [string match SDF* [[$inst getMaster] getName]]} {
+        lappend port_registers $inst
+    }
+}
+set port_registers [lsort -unique $port_registers]
+for {set round 0} {$round < 12} {incr round} {
+    estimate_parasitics -placement
+    set times [lmap pin [all_registers -clock clk -clock_pins] { get_property $pin arrival_max_rise }]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set latest ""
+    foreach inst $port_registers {
+        set arrival [get_property [sta_pin $inst CLK] arrival_max_rise]
+        if {$latest eq "" || $arrival > [lindex $latest 1]} {
+            set latest [list $inst $arrival]
+        }
+    }
+    lassign $latest inst arrival
+    if {$arrival - $mean <= 10.0} break
+    set delays [lmap cell [clock_path $inst] { expr {[string match delaybuf* [$cell getName]] ? $cell : [continue]} }]
+    if {![llength $delays]} {
+        puts [format "cts: port register %s %.1f ps after the mean, no delay buffer above it" [$inst getName] [expr {$arrival - $mean}]]
+        break
+    }
+    set buffer [lindex $delays end]
+    set input [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $input
+        }
+    }
+    puts [format "cts: port register %s %.1f ps after the mean, delay buffer %s taken out" [$inst getName] \
+        [expr {$arrival - $mean}] [$buffer getName]]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+}
 estimate_parasitics -placement
 report_clock_tree cts_built
 report_stage_timing cts_built
