@@ -855,13 +855,21 @@ share of ``clk`` edges while streaming, measured on the workload.
 Clock tree
 ----------
 
-Both trees are built from ``BUFx12_ASAP7_75t_L`` with ``BUFx24`` and ``BUFx16f`` where a driver needs more, held to
-40 ps of slew at SS on the placement estimate, with clock wires estimated on M5. The compute tree runs a trunk of
-buffers with one to three loads each, 20 to 50 um apart, from ``clk`` on the west edge to the clock gates. The gates
-sit four to seven buffers from the pin, each in its unit, and below each gate the tree fans out to leaf buffers of
-about ten flops. Every register of ``clk`` is reached through nine or ten buffers, and through one gate except in the
-ungated logic (1,677 of 8,889 registers). The fabric tree has three levels: a root buffer below the ``hclk`` pin, two
-buffers that drive 13 and 16 leaf buffers, and leaves of 6 to 13 flops.
+Both trees are built from leaf clusters of up to 20 flops within 35 um, each driven by a ``BUFx8_ASAP7_75t_L``, with
+``BUFx16f`` in the trunk and ``BUFx4f`` to ``BUFx24`` where a driver needs more, and without balancing load cells. The
+tree is held to 40 ps of slew at SS on the placement estimate, with clock wires estimated on M5. The tree builder roots
+the tree below each clock gate at the centre of its flops' box, so a closed gate stops all of it, and balances the
+branches with chains of ``BUFx12`` delay buffers. A slow net whose four or more loads spread wider than 40 um gets a
+repeater at the centre of each half of its loads. Where a register behind the sample or result ports then lies more
+than 10 ps after the mean arrival, a delay buffer on its path is taken out, so that the port registers stay within
+the port-register skew.
+
+The compute tree runs from the ``clk`` pin through a port buffer, a repeater, the root ``BUFx12``, a ``BUFx16f`` and a
+``BUFx8`` to the unit gates. The ungated registers' branch leaves the port buffer through a chain of delay buffers to
+a root near the die centre. Below a unit gate the tree fans out over one or two buffers to the group gates and the
+leaves, and below a group gate over one to three more. The latest register is reached through 15 stages with one
+gate and five delay buffers, the earliest through 11 stages with two gates. The fabric tree has three levels of
+buffers from the ``hclk`` pin to leaves of up to 20 flops.
 
 The chip can plan on the limits below in both modes. Insertion delay is the latest arrival at any register of the clock,
 counted from the clock pin. Global skew is the latest less the earliest arrival over every register of the clock.
@@ -881,173 +889,111 @@ port-register limit is sign-off's bar for ASAP7, the smaller of 5% of the period
      - Port-register skew
    * - ``clk``
      - SS
-     - 405 ps
-     - 80 ps
+     - 475 ps
+     - 105 ps
      - 30 ps
    * - ``clk``
      - TT
-     - 330 ps
-     - 65 ps
+     - 365 ps
+     - 85 ps
      - 30 ps
    * - ``clk``
      - FF
-     - 280 ps
-     - 55 ps
+     - 300 ps
+     - 70 ps
      - 30 ps
    * - ``hclk``
      - SS
      - 130 ps
-     - 20 ps
+     - 25 ps
      - 30 ps
    * - ``hclk``
      - TT
-     - 105 ps
+     - 95 ps
      - 20 ps
      - 30 ps
    * - ``hclk``
      - FF
-     - 90 ps
-     - 20 ps
+     - 75 ps
+     - 15 ps
      - 30 ps
 
-Each limit is the estimate below plus 10%, rounded up to 5 ps. The stage delays are the kit's LVT Liberty at the
-slew and load that the tree's design gives each stage. A wire hop is taken as 40 um of M5 (19 ohm/um, 0.17 fF/um)
-into 6 fF, which is 5 ps at 0.69 RC and does not change with the corner.
+Each limit is the figure that the clock-tree check measured on trial cts-b1 (commit 9daf136, the clock-tree stage on
+the placement estimate) plus 10%, rounded up to 5 ps. That trial's tree is the tree described above, and its arrivals
+below are late arrivals without derates, stage by stage, on the paths to the latest and the earliest ``clk`` register.
 
-.. list-table:: Stage delays (ps)
+.. list-table:: Arrivals on trial cts-b1 (ps)
    :header-rows: 1
 
-   * - Stage
-     - Cell, input slew, load
-     - SS
-     - TT
-     - FF
-   * - trunk buffer, one to three loads
-     - ``BUFx12``, 20 ps, 5 fF
-     - 27.3
-     - 21.5
-     - 17.6
-   * - fanning buffer, about ten loads
-     - ``BUFx12``, 25 ps, 10 fF
-     - 31.8
-     - 24.7
-     - 19.9
-   * - fabric middle buffer, 16 leaf buffers
-     - ``BUFx24``, 20 ps, 30 fF
-     - 34.4
-     - 26.8
-     - 21.9
-   * - fabric leaf buffer
-     - ``BUFx12``, 35 ps, 10 fF
-     - 34.7
-     - 26.9
-     - 21.5
-   * - clock gate, CLK to GCLK into one buffer
-     - ``ICGx2``, 25 ps, 2 fF
-     - 22.1
-     - 16.2
-     - 12.3
-   * - compute leaf load from 5 to 20 fF
-     - ``BUFx12``, 25 ps
-     - 8.3
-     - 5.7
-     - 4.1
-   * - fabric leaf load from 5 to 15 fF
-     - ``BUFx12``, 35 ps
-     - 5.7
-     - 3.9
-     - 2.8
-   * - fabric middle buffer against ``BUFx16f`` at 13 loads
-     - 20 ps, 30 fF
-     - 1.8
-     - 2.1
-     - 2.1
-
-.. list-table:: Estimates (ps)
-   :header-rows: 1
-
-   * - Figure
+   * - Path
      - Stages
      - SS
      - TT
      - FF
-   * - ``clk`` insertion delay
-     - six trunk buffers, a gate, four fanning buffers and 11 wire hops (FFT stage 2, whose gate is six buffers from
-       the pin and whose registers are ten)
-     - 368.1
-     - 299.0
-     - 252.5
-   * - ``hclk`` insertion delay
-     - a trunk buffer, the middle and a leaf buffer, and four wire hops
-     - 116.4
-     - 95.2
-     - 81.0
-   * - ``clk`` global skew
-     - a fanning buffer (nine or ten buffers), a gate (ungated logic), the leaf load and two wire hops
-     - 72.2
-     - 56.6
-     - 46.3
-   * - ``hclk`` global skew
-     - the leaf load, the two middle buffers and two wire hops
-     - 17.5
-     - 16.0
-     - 14.9
+   * - latest register (``peak_search.threshold_down[23]``), at the sequencer's write gate
+     - port buffer, repeater, root, ``BUFx16f``, ``BUFx8``, five delay buffers
+     - 297.9
+     - 225.7
+     - 184.3
+   * - the same register
+     - gate, three buffers and a repeater below it
+     - 461.2
+     - 350.5
+     - 287.0
+   * - earliest register (``framer.after_index[3]``), at the framer's unit gate
+     - port buffer, repeater, root, ``BUFx16f``, ``BUFx8``, gate
+     - 209.5
+     - 159.2
+     - 130.3
+   * - the same register
+     - two buffers, the sample stage's gate, two buffers
+     - 364.1
+     - 272.9
+     - 221.1
 
-On run release-1 the clock-tree check measured these figures in both modes. The limits hold at every corner. The
-estimates of insertion delay lie 4 to 16% above the measured figures, most at FF, where the wire hops that do not
-scale with the corner weigh more.
-
-.. list-table:: Run release-1 (ps)
+.. list-table:: Trial cts-b1, clock-tree check in mode func (ps)
    :header-rows: 1
 
    * - Clock
      - Corner
      - Insertion delay
-     - Mean arrival
      - Global skew
      - Port-register skew
    * - ``clk``
      - SS
-     - 346.7
-     - 315.1
-     - 56.7
-     - 21.3
+     - 431.8
+     - 93.5
+     - 17.3
    * - ``clk``
      - TT
-     - 265.5
-     - 238.7
-     - 47.6
-     - 16.9
+     - 328.6
+     - 74.5
+     - 13.8
    * - ``clk``
      - FF
-     - 218.9
-     - 194.9
-     - 42.3
-     - 14.3
+     - 269.5
+     - 63.4
+     - 12.3
    * - ``hclk``
      - SS
-     - 111.4
-     - 105.6
-     - 11.6
-     - 5.9
+     - 113.9
+     - 18.2
+     - 12.1
    * - ``hclk``
      - TT
-     - 84.7
-     - 79.5
-     - 10.6
-     - 5.4
+     - 84.3
+     - 13.7
+     - 8.5
    * - ``hclk``
      - FF
-     - 69.7
-     - 64.7
-     - 10.0
-     - 5.1
+     - 67.3
+     - 11.3
+     - 6.6
 
-The latest ``clk`` register at SS is in FFT stage 2 (``fft.stage_2.twiddle.rotation.real_part.cd_partial[37]``),
-whose trunk runs east to x = 97 um and back west to the gate at x = 49 um. Its 10 buffers and gate take 310.4 ps and its
-wires 36.3 ps. The flow's clock report of release-1 gives ``clk`` arrivals from 269.3 to 371.9 ps at SS, a spread of
-102.5 ps, because it takes the earliest register's early arrival and the latest register's late one with the OCV
-derates. The limits bind the midway arrivals, and the chip applies its own derates to the block's arcs.
+The check takes arrivals midway between early and late with the OCV derates, so its figures lie below the late
+arrivals above. Release 1.1's tree, with one gate a unit and leaves of about ten flops, reached its latest register in
+347.9 ps at SS with 57.4 ps of global skew. The group gates add a gate and one or two buffers to the deepest branches,
+and the builder's delay buffers carry the other branches to them, so the insertion delay and the spread both grow.
 
 Floorplan
 =========
