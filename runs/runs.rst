@@ -171,9 +171,90 @@ at the worse of SS and FF. Every slack rests on the memories' typical-only views
      - 0 (sign-off, 52 windows)
      - 71,637
      - 10,096
+   * - power-1.1
+     - 902dfc3
+     - ``make power`` on release-1.1's final database: 46.25 mW steady, 39.89 mW whole, 16.91 mW idle at TT
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - power-window-1.1
+     - 19dafea
+     - sign-off's power check on release-1.1's build over the steady window: 46.27 mW
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - cts-1 to cts-22
+     - 07654d7
+     - the compute tree built again from release-1.1's placement, through the clock-tree stage (cts-16 and cts-21 through global routing)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - restitch-1
+     - b93238f
+     - scan chains stitched again along the tree from release-1.1's placement, through the clock-tree stage: 1,675 hold buffers against 2,914
+     - 
+     - 
+     - +5.0 FF
+     - 
+     - 
+     - 
+     - 
+   * - gate-cts-1
+     - 5fe3d41
+     - the gated RTL through the clock tree with release 1.1's tree settings; 36.81 mW steady on the placement estimate
+     - -41.3
+     - -139.7
+     - +5.0 FF
+     - 
+     - 
+     - 
+     - 
+   * - gr-1
+     - f3b2b9b
+     - the gated RTL with the tree for power through global routing; 35.75 mW steady on the route's estimate
+     - -4.0
+     - -6.4
+     - +4.6 FF
+     - 0
+     - 
+     - 
+     - 
+   * - cts-b1
+     - 9daf136
+     - the clock tree with the wide-net repeaters and the port-register balance, from gr-1's placement
+     - +1.0
+     - 0
+     - +5.0 FF
+     - 
+     - 
+     - 
+     - 
+   * - gr-2
+     - 9daf136
+     - global routing of cts-b1
+     - +0.1
+     - 0
+     - +5.1 FF
+     - 0
+     - 
+     - 
+     - 
 
 The cell counts of the synthesis runs are Yosys's, with buffers and ties. Those of the placement runs exclude the
 memories and the tap cells (3,963 and 3,974). Records: trial_synthesis.rst (synth-e1 to synth-e3), placement.rst (place-1 to
 place-3), rtl_timing.rst (place-4), route_trial.rst (route-1), route_first.rst (route-2 and cts-40), signoff_first.rst (route-3), checks_first.rst (the own checks on route-2), closure.rst (closure-1 and
-release-1), release_1_1.rst (eco-1 and release-1.1), recurrences.rst (the one-cycle recurrences and the equivalence table), views.rst (the hand-off views read back). From route-2 on,
+release-1), release_1_1.rst (eco-1 and release-1.1), power_1_1.rst (power-1.1 and power-window-1.1), release_1_2.rst (cts-1 to
+cts-22, restitch-1, gate-cts-1, gr-1, cts-b1, gr-2 and release-1.2), recurrences.rst (the one-cycle recurrences and the equivalence table), views.rst (the hand-off views read back). From route-2 on,
 the cell count is sign-off's placed_cells and the area its cell_area_um2 (fill, decap and taps excluded).
