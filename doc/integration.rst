@@ -410,15 +410,19 @@ in its checks at this release.
 - The four-state check passes on the RTL only. On the final netlist Icarus keeps a flop of the framer at x in reset,
   because its next state is formed as QN and not QN.
 - The ECO routes every signal net again after its hold buffers are placed. It repairs hold to 6 ps on the extracted
-  wires, of which 1 ps covers that new route, and estimates the nets that it changes from a quarter of the layers'
-  RC, a factor taken from release-1's nets and not measured again in each run.
+  wires, of which 1 ps covers that new route. It estimates the nets that it changes from a share of the layers' RC
+  that each run measures on its own extraction, but the 1 ps allowance is only reported against the new route's
+  measured change of the other nets, not derived from it.
 - The refinement's ``stepping`` never cleared, a mutant of sign-off's count, is rejected only by the refinement's
   unit bench. The snapshot load that no longer waits for the idle handshake is rejected only by the bench's crossing
   assertion, which sign-off's bench does not include.
 - The frame-start window's closing edge is tested at its cycle bound, not at its condition that ``hresetn`` has been
   high for the last 40 ns.
-- The clock tree limits of the specification are derived from the tree's levels, gate positions and fanouts as
-  release-1 built them, which the flow does not pin. A tree built differently needs the limits derived again, and the
-  clock-tree check fails on one that exceeds them. The limits do not cover OCV-derated arrivals or the memories'
-  clock pins.
+- The clock tree limits of the specification are derived from the tree of trial cts-b1, which the flow does not
+  pin. A tree built differently needs the limits derived again, and the clock-tree check fails on one that exceeds
+  them. The limits do not cover OCV-derated arrivals or the memories' clock pins. The flow's slew repair and its
+  balance of the port registers are heuristics of the project's own, and the balance can only take delay buffers out.
+- The fabric domain has no register group gates. Gates for its programmed registers, shadow and snapshot receiver
+  passed the testbench, but the four-state check expects every gate to open within four ``clk`` cycles of a compute
+  reset and cannot judge a gate on ``hresetn``.
 - The scan shift check shifts with ``scan_en`` high only and does not check capture.
