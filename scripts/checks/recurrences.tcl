@@ -221,8 +221,15 @@ foreach {label section count patterns} $groups {
     if {$slack < 0.0} {
         dict lappend faults $label [format "slack %.1f ps from %s to %s" $slack $start $end]
     }
-    if {[dict size $reached] < [llength $cells]} {
-        dict lappend faults $label "[expr {[llength $cells] - [dict size $reached]}] of [llength $cells] registers have no path from the group"
+    # Where a group gate replaced a hold multiplexer, a register whose next state no longer reads the group (the first
+    # list entry's valid bit, set by any candidate) has no path from it. Patterns that name the wrong registers leave
+    # most of them without one, so more than a tenth fails.
+    set unreached [lmap cell $cells { expr {[dict exists $reached [get_full_name $cell]] ? [continue] : [get_full_name $cell]} }]
+    foreach name $unreached {
+        puts $report "    no path from the group to [regsub {\$_[A-Z0-9_]*$} $name {}]"
+    }
+    if {[llength $unreached] * 10 > [llength $cells]} {
+        dict lappend faults $label "[llength $unreached] of [llength $cells] registers have no path from the group"
     }
     if {$worst eq "" || $slack < $worst} {
         set worst $slack

@@ -16,7 +16,7 @@ module zalau_xcheck_tb;
   localparam int QUIET_CYCLES = 2000;
   localparam int LATER_PIXELS = 2;
   localparam int DRAIN_CYCLES = 4500;
-  localparam int ERROR_PRINT_LIMIT = 20;
+  localparam int ERROR_PRINT_LIMIT = 200;
 
   localparam logic [11:0] ADDRESS_ID = 12'h000;
   localparam logic [11:0] ADDRESS_CONTROL = 12'h004;

@@ -92,9 +92,12 @@ make_bad_input() {
                     "^FAIL xcheck: no instance of the clock-gate wrapper zalau_clock_gate in the design$")
             else
                 echo "BAD INPUT: the compute reset taken out of every clock gate's enable (design review R6)"
-                rtl_edit "$copy/zalau_fft.sv" '(\.enable\s*\([^()\n]*) \| reset\)' '\1)' 4 || return 1
-                rtl_edit "$copy/zalau_pairing.sv" '(\.enable\s*\([^()\n]*) \| reset\)' '\1)' || return 1
-                rtl_edit "$copy/zalau_result_buffer.sv" '(\.enable\s*\([^()\n]*) \| reset\)' '\1)' || return 1
+                local file count
+                for file in "$copy"/*.sv; do
+                    count=$(grep -cE '\.enable +\(.* \| reset\)' "$file")
+                    ((count)) || continue
+                    rtl_edit "$file" '(\.enable\s*\([^\n]*) \| reset\)' '\1)' "$count" || return 1
+                done
                 rtl_edit "$copy/zalau_refine.sv" '(assign engine_enable\[engine\] = [^;]*) \| reset;' '\1;' || return 1
                 rtl_edit "$copy/zalau_framer.sv" '(assign busy = [^;]*) \| reset;' '\1;' || return 1
                 rtl_edit "$copy/zalau_peak_search.sv" '(assign busy = [^;]*) \| reset;' '\1;' || return 1

@@ -135,6 +135,7 @@ installed, with the ASAP7 platform of OpenROAD-flow-scripts.
 | `make views` | the hand-off views under build/zalau_dce/views/: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC |
 | `make check-views` | each view read back as the chip reads it: the abstract and models in small tops (`make check-views-top` under a propagated clock), each mode's SDC timed alone against the final timing at SS and FF, the SPEF's annotation, the LVS netlist and the GDS; `make check-views-bad-inputs` and `make check-views-top-bad-inputs` show each reading rejecting a bad view |
 | `make power-views` | the memories' Liberty without internal power and leakage, which the power and drop checks read |
+| `make power` | the workload simulated on the final netlist with a probe bound into the testbench, then power at TT over steady streaming, the whole workload and idle, by unit, clock-tree level, gate and register load (`POWER_DB`, `POWER_NETLIST` and `POWER_SPEF=placement` or `global_route` take a database before routing); `make power-window` takes any window and `make power-bad-inputs` shows each bad input rejected |
 | `make signoff-own` | the project's own checks on the final database: four-state simulation, SLVT share, clock slew at every clock-tree pin in each mode and corner with insertion delay, global skew and port-register skew held to the specification's limits, scan shift simulation with each flop's place, floorplan, layers and pins |
 | `make check-bad-inputs` | each own check on a copy of its input with one fault put in, which it must reject for that fault |
 | `make check-floorplan` | the floorplan and scan target check on the placed database |
