@@ -167,11 +167,12 @@ Power
 =====
 
 The block has one supply pair, ``VDD`` and ``VSS``, with its pins on M9 straps over the whole area: 1.6 um wide at a
-6.4 um pitch for each rail, alternating ``VDD`` and ``VSS`` 3.2 um apart. M8 and M9 carry power only, and signals use M1
-to M7. The block's static drop is held to 3% per rail at the typical corner, from the feed points to the cells, on the
-power of the sustained workload with 1.2 mW for each of the nine SRAM macros. On run release-1 the workload drew
-39.83 mW at TT (56.9 mA a rail), of which the memories 10.81 mW, and the drop was 1.26% (8.85 mV), an estimate. The chip's own drop from the package to the feed
-points comes on top of the block's, so the chip grid must be budgeted for it.
+6.4 um pitch for each rail, alternating ``VDD`` and ``VSS`` 3.2 um apart. M8 and M9 carry power only, and signals use
+M1 to M7. The block's static drop is held to 3% per rail at the typical corner, from the feed points to the cells, on
+the power of the sustained workload with 1.2 mW for each of the nine SRAM macros. On run release-1.2 the workload drew
+34.90 mW at TT over steady streaming, of which the memories 10.81 mW, and the drop was 1.19% (8.32 mV), an estimate.
+The chip's own drop from the package to the feed points comes on top of the block's, so the chip grid must be budgeted
+for it.
 
 The block needs its feed from bumps over it, as follows. This is a requirement on the chip.
 
@@ -258,7 +259,7 @@ samples, 400 ps for the results, 1,250 ps for AHB-Lite, half the period for scan
 netlist and the SPEF, gives the slack of the flow's final timing. The final timing and sign-off load one corner a
 session, and each takes the register nearest that corner's mean, which at SS and FF is not the same register. One
 file must serve both, so the writer names the register whose early and late clock arrivals lie nearest those of the
-SS and the FF pick. The header of each file gives the offsets at SS, TT and FF. On run release-1.1's layout they are:
+SS and the FF pick. The header of each file gives the offsets at SS, TT and FF. On run release-1.2's layout they are:
 
 .. list-table::
    :header-rows: 1
@@ -268,13 +269,13 @@ SS and the FF pick. The header of each file gives the offsets at SS, TT and FF. 
      - Early and late arrival less the pick's, SS
      - FF
    * - ``clk``
-     - ``refine.gen_engine[0].engine_unit.rotate.imag_high[7]$_DFF_P_``
-     - +0.30 and -0.27 ps
-     - -0.03 and -0.05 ps
+     - ``refine.gen_engine[0].engine_unit.newton.operand[33]$_SDFF_PN0_``
+     - +0.05 and -0.08 ps
+     - -0.03 and -0.02 ps
    * - ``hclk``
-     - ``config_receive.shadow_threshold_down[17]$_DFFE_PP_``
-     - +0.47 and +0.62 ps
-     - +0.56 and -0.36 ps
+     - ``registers.write_threshold_up$_SDFF_PN0_``
+     - +0.17 and +0.23 ps
+     - +0.01 and -0.06 ps
 
 The timer takes the named register's late or its early arrival depending on the check, so both are matched, not only
 their mean, which picks the register. On run release-1's layout, naming the SS pick gave the final timing's setup
@@ -284,7 +285,7 @@ against both corners.
 A reader that drops ``-reference_pin`` counts the budgets from the clock pin, as release 1.0's files did. The block's
 inputs then gain and its outputs lose the insertion delay below, which the chip's tree must allow for in any case by
 bringing each clock to the block's pin that much ahead of the registers that talk to its ports. The figures are the
-mean over the registers in mode ``func`` on the extracted wires of run release-1.1, written by ``make views``. Mode
+mean over the registers in mode ``func`` on the extracted wires of run release-1.2, written by ``make views``. Mode
 ``shift`` uses the same tree.
 
 .. list-table::
@@ -295,13 +296,13 @@ mean over the registers in mode ``func`` on the extracted wires of run release-1
      - TT
      - FF
    * - ``clk``
-     - 315.5 ps
-     - 239.1 ps
-     - 195.2 ps
+     - 365.6 ps
+     - 276.7 ps
+     - 225.8 ps
    * - ``hclk``
-     - 105.6 ps
-     - 79.5 ps
-     - 64.8 ps
+     - 104.1 ps
+     - 76.8 ps
+     - 61.1 ps
 
 Each timing model counts its port arcs from the block's clock pin, so they hold the block's own tree. A setup or hold
 arc is the check at the register less the clock's arrival there, and a clock-to-output arc starts at the pin. The clock
@@ -395,6 +396,10 @@ The run records in runs/ give each figure with its run. What follows is known to
 in its checks at this release.
 
 - Every timing figure rests on the memories' typical-only views and is an estimate.
+- Release 1.2 is not signed off. Sign-off's mutants check caught 25 of 30 mutants drawn over all modules, one fewer
+  than its bar, and the item stands open in signoff/pending. The two new survivors are bit 0 of the transform tag's
+  frame stuck at 0, seen only in a row history that holds an entry of the frame before, and the peak search's gate
+  held open.
 - The feed model of the drop run is this block's assumption of the chip's bumps (Power). Sparser or smaller bumps
   need a new drop run.
 - The timing models carry no derates. With the chip's 5% derates the inputs read up to 29.9 ps more setup and hold

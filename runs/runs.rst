@@ -251,10 +251,30 @@ at the worse of SS and FF. Every slack rests on the memories' typical-only views
      - 
      - 
      - 
+   * - release-1.2
+     - dbf2443
+     - whole make signoff from an empty build: SIGNOFF FAIL (mutants, record), 27 passed; own checks passed at 99e6ea4
+     - +14.1 (sign-off, extracted)
+     - 0
+     - +5.4 FF (sign-off)
+     - 0
+     - 0 (sign-off, 52 windows)
+     - 66,771
+     - 9,674
+   * - power-1.2
+     - 99e6ea4
+     - ``make power`` on release-1.2's final database: 34.88 mW steady, 30.12 mW whole, 13.26 mW idle at TT
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 The cell counts of the synthesis runs are Yosys's, with buffers and ties. Those of the placement runs exclude the
 memories and the tap cells (3,963 and 3,974). Records: trial_synthesis.rst (synth-e1 to synth-e3), placement.rst (place-1 to
 place-3), rtl_timing.rst (place-4), route_trial.rst (route-1), route_first.rst (route-2 and cts-40), signoff_first.rst (route-3), checks_first.rst (the own checks on route-2), closure.rst (closure-1 and
 release-1), release_1_1.rst (eco-1 and release-1.1), power_1_1.rst (power-1.1 and power-window-1.1), release_1_2.rst (cts-1 to
-cts-22, restitch-1, gate-cts-1, gr-1, cts-b1, gr-2 and release-1.2), recurrences.rst (the one-cycle recurrences and the equivalence table), views.rst (the hand-off views read back). From route-2 on,
+cts-22, restitch-1, gate-cts-1, gr-1, cts-b1, gr-2, release-1.2 and power-1.2), recurrences.rst (the one-cycle recurrences and the equivalence table), views.rst (the hand-off views read back). From route-2 on,
 the cell count is sign-off's placed_cells and the area its cell_area_um2 (fill, decap and taps excluded).

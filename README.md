@@ -15,37 +15,64 @@ fixes and tests are in doc/design_review.rst, and doc/integration.rst gives the 
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS from one `make signoff` | SIGNOFF PASS, 29 passed, 5 not applicable; `make signoff-own` and `make check-views` passed | release-1.1 sign-off, 11a625f |
-| throughput | 1,024 cycles per pixel | 1,024 (`bench_cycles_per_pixel`); also at two and three engines (`make bench-engines`) | release-1.1 sign-off, 11a625f |
+| sign-off | SIGNOFF PASS from one `make signoff` | SIGNOFF FAIL: 27 passed, failed mutants and record (figures moved from release 1.1's as intended); `signoff run --record` on the same build: mutants open, every other check passed; `make check-views` passed, `make signoff-own` passed with the corrected recurrences check | release-1.2, dbf2443; own checks and record 99e6ea4 |
+| throughput | 1,024 cycles per pixel | 1,024 (`bench_cycles_per_pixel`); also at two and three engines (`make bench-engines`) | release-1.2, dbf2443 |
 | refinement engines | 1 to 3 after trial synthesis | 1 (nearest the planned 49,000 cells) | synth-e1 to synth-e3, dffcfe1 |
-| placed cells | about 49,000 | 71,637 (taps, fill and memories excluded), 10,096 um2; the one-engine netlist is the planned size (doc/plan.rst) | release-1.1 sign-off, 11a625f |
-| setup, func at SS | WNS >= 0 | +3.9 ps, `res_ready` to `res_data[23]` (estimate: typical-only SRAM views) | release-1.1 sign-off, 11a625f |
-| hold at SS and FF | >= 0 | +20.0 ps at SS, +5.2 ps at FF, func and shift, every endpoint at FF above the ECO's 5 ps margin (estimate) | release-1.1 sign-off, 11a625f |
-| outline | 1.5:1 at 53% starting utilisation, fixed at RTL freeze | 191.592 x 127.710 um (24,468.2 um2), 52.96% at the start, 54.4% routed; sign-off goal met | release-1.1 sign-off, 11a625f |
-| ports | samples west, results east, AHB-Lite north | as specified, held by the floorplan check | release-1.1 own checks, 11a625f |
-| keep-out | 20 x 20 um south-east, no cells, no routing on M1 to M5 | clear of cells, pins and M1 to M5 shapes | release-1.1 own checks, 11a625f |
-| SLVT share | at most 32% of cells | 11.06% (7,925 of 71,637) | release-1.1 own checks, 11a625f |
-| layers | signals M1 to M7, power on M8 and M9 | signals on M2 to M7, M8 and M9 VDD and VSS only; 0 router violations, DRC and LVS passed | release-1.1 sign-off, 11a625f |
-| clock slew | at most 60 ps at every clock-tree pin, built at SS | 51.4 ps worst (SS), under 60 ps at every pin in func and shift at SS, TT and FF | release-1.1 own checks, 11a625f |
-| clock insertion and skew | the specification's Clock tree limits (clk 405, 330, 280 ps; hclk 130, 105, 90 ps at SS, TT, FF) | latest register at SS, TT, FF: clk 347.9, 266.3, 219.5 ps (global skew 57.4, 47.9, 42.5 ps), hclk 111.3, 84.7, 69.7 ps (11.6, 10.5, 10.0 ps); port registers within 20.7 ps of the mean | release-1.1 own checks, 11a625f |
-| one-cycle recurrences | non-negative slack at SS with OCV | all ten met, worst +57.8 ps (Newton step) (estimate) | release-1.1 own checks, 11a625f |
-| power | with 1.2 mW for each SRAM | 39.84 mW at TT on the workload, of which the memories 10.81 mW (9 x 1.2) (estimate) | release-1.1 sign-off, 11a625f |
-| static IR drop | at most 3% per rail | 1.26% (8.85 mV) at the balanced bump model of the integration notes (estimate) | release-1.1 sign-off, 11a625f |
-| equivalence | every register's next state equals the RTL's, none moved across a recurrence | `rtl` passed: 9,173 registers and every output equal to the RTL's | release-1.1 sign-off, 11a625f |
-| mutants, coverage | sign-off bars, 90% of lines and branches | passed; 99.9% of lines, 99.7% of branches (the generated cosine table excluded, with its reason) | release-1.1 sign-off, 11a625f |
-| hand-off views | each read back as the chip reads it | each mode's SDC alone gives the final timing within 0.3 ps at SS and FF; every driver with a wire annotated in the SPEF; models under a propagated clock match the block's input slacks within 1.7 ps | release-1.1 sign-off, 11a625f |
-| reproducibility | the same database from each rebuild at a pinned thread count | release-1 and release-1.1 gave byte-equal databases through detailed routing; release-1.1 and trial eco-1 gave byte-equal ECO and final databases, DEF and netlist, and the same SPEF apart from its date line | release-1, eco-1, release-1.1 |
+| placed cells | about 49,000 | 66,771 (taps, fill and memories excluded), 9,674 um2; the one-engine netlist is the planned size (doc/plan.rst) | release-1.2, dbf2443 |
+| setup, func at SS | WNS >= 0 | +14.1 ps (estimate: typical-only SRAM views) | release-1.2, dbf2443 |
+| hold at SS and FF | >= 0 | +12.0 ps at SS, +5.4 ps at FF, func and shift (estimate) | release-1.2, dbf2443 |
+| outline | 1.5:1 at 53% starting utilisation, fixed at RTL freeze | 191.592 x 127.710 um (24,468.2 um2), 52.66% routed; sign-off goal met | release-1.2, dbf2443 |
+| ports | samples west, results east, AHB-Lite north | as specified, held by the floorplan check | release-1.2, dbf2443 own checks |
+| keep-out | 20 x 20 um south-east, no cells, no routing on M1 to M5 | clear of cells, pins and M1 to M5 shapes | release-1.2, dbf2443 own checks |
+| SLVT share | at most 32% of cells | 8.89% (5,937 of 66,771) | release-1.2, dbf2443 own checks |
+| layers | signals M1 to M7, power on M8 and M9 | signals on M2 to M7, M8 and M9 VDD and VSS only; 0 router violations, DRC and LVS passed | release-1.2, dbf2443 |
+| clock slew | at most 60 ps at every clock-tree pin, built at SS | 45.5 ps worst (SS), under 60 ps at every pin in func and shift at SS, TT and FF | release-1.2, dbf2443 own checks |
+| clock insertion and skew | the specification's Clock tree limits (clk 475, 365, 300 ps; hclk 130, 95, 75 ps at SS, TT, FF) | latest register at SS, TT, FF: clk 419.4, 319.3, 262.0 ps (global skew 89.1, 70.0, 59.0 ps), hclk 109.6, 81.1, 64.7 ps (17.2, 12.7, 10.2 ps); port registers within 23.8 ps of the mean | release-1.2, dbf2443 own checks |
+| one-cycle recurrences | non-negative slack at SS with OCV | all ten met, worst +27.3 ps (Newton step) (estimate) | release-1.2, dbf2443; own checks 99e6ea4 |
+| power over steady streaming | at most 85% of release 1.1's 46.27 mW in the same window (39.33 mW), 1.2 mW for each SRAM | 34.90 mW at TT (75.4%), of which the memories 10.81 mW; over the whole workload 30.12 mW against 39.89 mW (`make power`) (estimate) | release-1.2, dbf2443 |
+| idle power | logic at most a quarter of the steady logic | 2.46 mW of logic against 24.08 mW (10.2%), both clocks running, no samples (`make power`) (estimate) | release-1.2, dbf2443 |
+| static IR drop | at most 3% per rail | 1.19% (8.32 mV) at the balanced bump model of the integration notes (estimate) | release-1.2, dbf2443 |
+| equivalence | every register's next state equals the RTL's, none moved across a recurrence | `rtl` passed: 9,204 registers and every output equal to the RTL's | release-1.2, dbf2443 |
+| mutants, coverage | sign-off bars, 90% of lines and branches | mutants open: 25 of 30 over all modules (26 needed), 15 of 20 in control; coverage 99.9% of lines, 99.7% of branches (the generated cosine table excluded, with its reason) | release-1.2, dbf2443 |
+| hand-off views | each read back as the chip reads it | `make check-views` passed: each mode's SDC alone gives the final timing within 1 ps at SS and FF, the SPEF annotates every driver with a wire, the models under a propagated clock match the block's input slacks | release-1.2, dbf2443 |
+| reproducibility | the same database from each rebuild at a pinned thread count | release-1.2 gave trial gr-1's placed database byte for byte; no second build of dbf2443 to the end was run. Release-1 and release-1.1 gave byte-equal databases through detailed routing, and release-1.1 and trial eco-1 byte-equal ECO and final databases | gr-1, release-1.2; release-1, eco-1, release-1.1 |
 
 ## Status
 
-The design is signed off at release 1.1. One `make signoff` at 8 threads from an empty build/ on a fresh clone of
-commit 11a625f (run release-1.1) gave SIGNOFF PASS with 29 checks passing and 5 not applicable, and `make signoff-own` and `make check-views` passed. Every
-timing, power and drop figure rests on the memories' typical-only views and is an estimate. runs/release_1_1.rst
-records the run and the trial before it, and runs/closure.rst the runs of release 1.0.
+Release 1.2 is built and measured but not signed off. One `make signoff` at 8 threads from an empty build/ on a fresh
+clone of commit dbf2443 (run release-1.2) passed every sign-off check but two: the record check, whose figures moved
+from release 1.1's as intended and which `signoff run --record` then renewed, and the mutants check's draw over all
+modules, where the locked testbench caught 25 of 30 mutants against a bar of 26. That item stands open in
+signoff/pending with its reason. Power over steady streaming is 34.90 mW, 75.4% of release 1.1's in the same window,
+and idle logic is 10.2% of the steady logic. Every timing, power and drop figure rests on the memories' typical-only
+views and is an estimate. runs/release_1_2.rst records the run and its trials, runs/power_1_1.rst the power of
+release 1.1, runs/release_1_1.rst and runs/closure.rst the earlier releases.
 
-The RTL is frozen at the RTL of commit 4063595 with one change since, recorded with its reason in doc/plan.rst (RTL
-freeze): the counter snapshot receiver copies only a snapshot requested after `hresetn`. The outline is fixed at
-191.592 x 127.710 um (24,468.2 um2, 1.5:1), which the locked limits hold as a goal.
+Release 1.1 (commit 11a625f) remains the signed-off design. The RTL is frozen at the RTL of commit 4063595 with the
+changes recorded with their reasons in doc/plan.rst (RTL freeze). The outline is fixed at 191.592 x 127.710 um
+(24,468.2 um2, 1.5:1), which the locked limits hold as a goal.
+
+## Release 1.2
+
+Release 1.2 recovers power at the function, clocks and outline of release 1.1 (runs/release_1_2.rst). Power is now
+figured over steady streaming, from the workload's first result to its last sample, and `make power` gives it with the
+whole-workload and idle figures by unit, clock-tree level, gate and register load (runs/power_1_1.rst has release
+1.1's).
+
+- Register groups that load far less often than their unit's gate opens are clocked through gates of their own on
+  their load enables: 76 clock gates in place of 9, the hold multiplexers that they replace removed, and the flops at
+  the memories gated with their memory's access. FFT stages 2 to 4 clock from two cycles before their first point,
+  and the flop delays of 16, 8 and 4 are rings of gated rows (doc/plan.rst, Clocking and RTL freeze).
+- The compute tree is built for power: leaves of up to 20 flops within 35 um on `BUFx8`, no balancing load cells,
+  repeaters for wide slow nets, and delay buffers taken out above late port registers. The specification's clock
+  limits were derived again from the new tree.
+- The scan chains are stitched again along the clock tree once it is built, which takes most hold buffers off the
+  scan links, and synthesis no longer keeps the 11 comparator cells that drove nothing.
+- The ECO measures the scale of its wire estimate on the run's own extraction.
+
+Still open: the mutants check's draw over all modules (two mutants that the locked testbench cannot show, see
+signoff/pending), FFT stage 1 0.27 mW over its budget, a trunk that grew to 78 cells with the delay chains, and
+a second build of the release commit, which was not run in this release. The release record lists the rest.
 
 ## Release 1.1
 
