@@ -203,10 +203,10 @@ through all eight chains, the floorplan, and the ten recurrences with +27.3 ps a
 views`` passed within the make: each mode's SDC alone gives the final timing within 1 ps at SS and FF, the SPEF
 annotates every driver with a wire, and the models under a propagated clock match the block's input slacks.
 
-``signoff run --record`` from a checkout of 99e6ea4 on the same build, beside the make's own sign-off run, gave
-"SIGNOFF OPEN zalau_dce (not signed off): 27 passed; open: mutants; not applicable: frozen, antenna, rebuilt,
-levels, faults, record" and wrote runs/signoff.csv. ``signoff run --release`` was not run, since the mutants item is open and
-the release bars allow nothing open.
+``signoff run --record`` from a checkout of 99e6ea4 on the same build, beside the make's own sign-off run, gave "SIGNOFF
+OPEN zalau_dce (not signed off): 27 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults,
+record" and wrote runs/signoff.csv. ``signoff run --release`` was not run, since the mutants item is open and the
+release bars allow nothing open.
 
 .. list-table:: Sign-off figures
    :header-rows: 1
