@@ -13,6 +13,16 @@ same runs serve sign-off's bench, mutant and coverage checks. The transform also
 (tests/unit/fft), which compares the power of every bin with the model. A check marked planned does not exist yet or
 has not run on the design.
 
+``make bench`` and ``make bench-engines`` bind two checks into the design beside the testbench, which sign-off's bench
+leaves out because it may not reach inside the design and also runs on flat netlists. The crossing check fails a run
+in which a shadow changes during its handshake (R9). The clock-gate idle check watches every instance of the
+clock-gate wrapper, 76 at one engine, 83 at two and 90 at three. Idle is taken as the last 1,024 ``clk`` cycles of a
+run, which come at least 1,280 cycles after its last sample, result and reset, and there every gate must stay closed
+with its test enable low (Power). The counter snapshot repeats in idle and the writing sample bank's data register is
+gated on the whole writing role, so these two gates are held to their own enable instead. A gate open in idle prints
+an ``ERROR gate idle`` line that names it, and every run prints the number of gates checked. make fails a run on
+either check, and also when the count is missing or short.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 35 8 26 26

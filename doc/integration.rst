@@ -399,7 +399,12 @@ in its checks at this release.
 - Release 1.2 is not signed off. Sign-off's mutants check caught 25 of 30 mutants drawn over all modules, one fewer
   than its bar, and the item stands open in signoff/pending. The two new survivors are bit 0 of the transform tag's
   frame stuck at 0, seen only in a row history that holds an entry of the frame before, and the peak search's gate
-  held open.
+  held open. The gate held open changes no output, and every run of ``make bench`` and ``make bench-engines`` rejects
+  it through the testbench's clock-gate idle check, which sign-off's bench does not include.
+- The specification closes every ``clk`` gate in idle, but two open there: the counter snapshot, which repeats by
+  design, and the data register of the writing sample bank, whose gate follows the whole writing role and not each
+  write. The clock-gate idle check holds these two to their own enable only, so a fault that holds either enable
+  high is not seen.
 - The feed model of the drop run is this block's assumption of the chip's bumps (Power). Sparser or smaller bumps
   need a new drop run.
 - The timing models carry no derates. With the chip's 5% derates the inputs read up to 29.9 ps more setup and hold

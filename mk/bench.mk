@@ -27,6 +27,17 @@ $(BENCH_BUILD)/V$(BENCH_TOP): $(RTL_FILES) $(BENCH_MODELS) $(BENCH_FILES) $(BENC
 		$(RTL_FILES) $(BENCH_MODELS) $(BENCH_FILES) > $(BENCH_BUILD)/verilator.log 2>&1 \
 		|| (tail -40 $(BENCH_BUILD)/verilator.log; exit 1)
 
+# A run passes on the bench's own verdict and on the clock-gate idle check, which prints its count and verdict at
+# the end of the simulation, after the bench's. A run without the count line fails.
+bench_verdict = verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(1) | tail -1); \
+	[ -n "$$verdict" ] || verdict="BENCH FAIL (no verdict)"; \
+	gates=$$(sed -n 's/^gate idle: \([0-9]*\) of \([0-9]*\) clock gates checked.*, \([0-9]*\) open$$/\1 \2 \3/p' $(1) | tail -1); \
+	set -- $$gates 0 0 1; \
+	if [ "$$verdict" = "BENCH PASS" ] && ! { [ "$$1" -gt 0 ] && [ "$$1" = "$$2" ] && [ "$$3" = 0 ] \
+		&& grep -qx 'GATE IDLE PASS' $(1); }; then verdict="BENCH FAIL (gate idle)"; fi; \
+	gates=$${gates:+$$1 of $$2 gates checked, $$3 open}; \
+	gates=$${gates:-no gate idle count}
+
 # every run, each from a random power-up state; the make fails when one run does
 bench: bench-build
 	@failed=0; \
@@ -35,10 +46,9 @@ bench: bench-build
 		$(BENCH_BUILD)/V$(BENCH_TOP) +verilator+rand+reset+2 +verilator+seed+7 +test=$$test \
 			+period_ns=$(BENCH_PERIOD_NS) > $(BENCH_BUILD)/$$test.log 2>&1; \
 		milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
-		verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_BUILD)/$$test.log | tail -1); \
-		[ -n "$$verdict" ] || verdict="BENCH FAIL (no verdict)"; \
-		printf '%-16s %-12s %6d ms  %s\n' $$test "$$verdict" $$milliseconds \
-			"$$(grep -m1 FIGURE $(BENCH_BUILD)/$$test.log)"; \
+		$(call bench_verdict,$(BENCH_BUILD)/$$test.log); \
+		printf '%-16s %-12s %6d ms  %-30s %s\n' $$test "$$verdict" $$milliseconds \
+			"$$(grep -m1 FIGURE $(BENCH_BUILD)/$$test.log)" "$$gates"; \
 		case "$$verdict" in "BENCH PASS") ;; *) failed=1; grep -m3 ERROR $(BENCH_BUILD)/$$test.log ;; esac; \
 	done; \
 	[ $$failed -eq 0 ] && echo "bench: every run passed" || { echo "bench: some runs failed"; exit 1; }

@@ -44,10 +44,9 @@ bench-engines: $(foreach count,$(ENGINES_COUNTS),$(ENGINES_BUILD)/$(count)/V$(BE
 			(cd $$folder/run && ../V$(BENCH_TOP) +verilator+rand+reset+2 +verilator+seed+7 +test=$$test \
 				+period_ns=$(BENCH_PERIOD_NS)) > $$folder/$$test.log 2>&1; \
 			milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
-			verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$folder/$$test.log | tail -1); \
-			[ -n "$$verdict" ] || verdict="BENCH FAIL (no verdict)"; \
-			printf 'ENGINES=%s %-16s %-12s %6d ms  %s\n' $$count $$test "$$verdict" $$milliseconds \
-				"$$(grep -m1 FIGURE $$folder/$$test.log)"; \
+			$(call bench_verdict,$$folder/$$test.log); \
+			printf 'ENGINES=%s %-16s %-12s %6d ms  %-30s %s\n' $$count $$test "$$verdict" $$milliseconds \
+				"$$(grep -m1 FIGURE $$folder/$$test.log)" "$$gates"; \
 			case "$$verdict" in "BENCH PASS") ;; *) failed=1; grep -m3 ERROR $$folder/$$test.log ;; esac; \
 		done; \
 	done; \

@@ -2,16 +2,30 @@
 set -u
 cd "$(dirname "$0")/../.."
 
-if [[ -z "${CHECKS_DB:-}" ]]; then
+cases=("$@")
+if ((${#cases[@]} == 0)); then
+    cases=(xprop xprop-gates xprop-no-gates slvt clock-tree clock-insertion clock-global-skew clock-port-skew
+        clock-table-missing clock-table-value scan-shift scan-order scan-missing final-floorplan floorplan-utilisation
+        floorplan-keep-out floorplan-pins floorplan-layers floorplan-scan recurrences recurrences-missing
+        bench-gate-idle)
+fi
+
+# the bench's cases need no database
+needs_database=0
+for name in "${cases[@]}"; do
+    [[ $name == bench-* ]] || needs_database=1
+done
+if ((needs_database)) && [[ -z "${CHECKS_DB:-}" ]]; then
     echo "FAIL bad-inputs: no CHECKS_DB given (make check-bad-inputs sets it)"
     exit 1
 fi
-database=$CHECKS_DB
+database=${CHECKS_DB:-}
 chains=${CHECKS_SCAN_REPORT:-$(dirname "$database")/reports/scan_chains.txt}
 parasitics=${CHECKS_PARASITICS:-}
 threads=${CHECKS_THREADS:-3}
 build=${BAD_INPUTS_BUILD:-build/bad-inputs}
-good_checks=${BAD_INPUTS_GOOD:-xprop slvt clock-tree final-floorplan}
+good_checks=${BAD_INPUTS_GOOD:-xprop slvt clock-tree final-floorplan bench}
+bench_tests=${BENCH_TESTS:-}
 if [[ -n "${CHECKS_RTL:-}" ]]; then
     rtl=$CHECKS_RTL
 else
@@ -20,21 +34,16 @@ fi
 
 # The good and bad inputs start from one copy, so that a flow run in the meantime changes neither.
 mkdir -p "$build"
-if ! cp "$database" "$build/input.odb"; then
-    echo "FAIL bad-inputs: cannot copy $database"
-    exit 1
+if ((needs_database)); then
+    if ! cp "$database" "$build/input.odb"; then
+        echo "FAIL bad-inputs: cannot copy $database"
+        exit 1
+    fi
+    database=$build/input.odb
 fi
-database=$build/input.odb
 if [[ -f $chains ]]; then
     cp "$chains" "$build/scan_chains.txt"
     chains=$build/scan_chains.txt
-fi
-
-cases=("$@")
-if ((${#cases[@]} == 0)); then
-    cases=(xprop xprop-gates xprop-no-gates slvt clock-tree clock-insertion clock-global-skew clock-port-skew
-        clock-table-missing clock-table-value scan-shift scan-order scan-missing final-floorplan floorplan-utilisation
-        floorplan-keep-out floorplan-pins floorplan-layers floorplan-scan recurrences recurrences-missing)
 fi
 
 # the chain whose link is changed, and the SLVT share that the swapped database reaches
@@ -44,6 +53,11 @@ slvt_share=36
 # one check through make, in a build folder of its own; the caller's make flags stay out of it
 run_check() {
     local check=$1 folder=$2 input=$3 sources=$4 document=${5:-doc/plan.rst}
+    if [[ $check == bench ]]; then
+        env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make --no-print-directory bench BENCH_BUILD="$folder" \
+            RTL_FILES="$sources" > "$folder.log" 2>&1
+        return
+    fi
     env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make --no-print-directory "check-$check" \
         CHECKS_BUILD="$folder" CHECKS_DB="$input" CHECKS_RTL="$sources" CHECKS_SCAN_REPORT="$chains" \
         CHECKS_PARASITICS="$parasitics" CHECKS_THREADS="$threads" CHECKS_SPECIFICATION="$document" > "$folder.log" 2>&1
@@ -353,6 +367,27 @@ EOF
                 "^    pairing weaker power: pattern pairing\.finish_minimum\[\*\] matches no register$"
                 "$folder/bad/recurrences/run.log" ""
                 "^recurrences: pairing weaker power: no register matches pairing\.finish_minimum\[\*\]$")
+            ;;
+        bench-gate-idle)
+            check=bench
+            mkdir -p "$folder/rtl"
+            sources=""
+            for file in $rtl; do
+                cp "$file" "$folder/rtl/" || return 1
+                sources+="$folder/rtl/$(basename "$file") "
+            done
+            [[ -n $bench_tests ]] || { echo "BAD INPUT NOT MADE: no BENCH_TESTS given"; return 1; }
+            echo "BAD INPUT: the test enable of the peak search's unit gate tied to 1, so that the gate stays open"
+            rtl_edit "$folder/rtl/zalau_peak_search.sv" \
+                '(zalau_clock_gate clock_gate \(\n(?:[^\n]*\n){2}\s*\.test_enable\s*\()scan_en\)' "\\11'b1)" || return 1
+            # every run must fail on the gate alone, with the bench's own checks passing
+            local test
+            expected=()
+            unexpected=()
+            for test in $bench_tests; do
+                expected+=("$folder/bad/$test.log" "" "^ERROR gate idle: [^ ]+\.peak_search\.clock_gate ")
+                unexpected+=("$folder/bad/$test.log" "^BENCH FAIL")
+            done
             ;;
         *)
             echo "BAD INPUT NOT MADE: no case $name"

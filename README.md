@@ -123,7 +123,10 @@ measured with a probe in a copy of the RTL); it changes only the refinement's `d
 open, and its bank address while the read is off. The refinement's unit bench (`make unit`) rejects it at every
 engine count on `done`; no proof covers it. The counters' snapshot load no longer waiting for an idle request is
 rejected in every run of `make bench` by the crossing assertion (tb/zalau_dce_tb_crossings.sv), which sign-off's bench
-does not include, since that bench may not reach inside the design and also runs on flat netlists. CI runs
+does not include, since that bench may not reach inside the design and also runs on flat netlists. The peak
+search's unit gate held open by its test enable (rtl/zalau_clock_gate.sv, line 8), a survivor of release 1.2's draw,
+changes no output. The clock-gate idle check (tb/zalau_dce_tb_gates.sv) rejects it in every run of `make bench` and
+`make bench-engines`, and `make check-bad-inputs` builds that mutant and fails unless the check rejects it. CI runs
 `make bench-engines`, `make unit` and `make proofs`. The bench no longer checks `scan_out`, which the interface
 specification leaves free in mode func once the chains are stitched.
 
@@ -150,8 +153,8 @@ installed, with the ASAP7 platform of OpenROAD-flow-scripts.
 |---|---|
 | `make test` | the project's test, as CI runs it: the memories' power views, sign-off's lock, design, bench, mutants and coverage checks, the bench at two and three engines, the unit benches, the two proofs, the flow through the clock tree, `signoff run --early` on the placed database, the floorplan check and the bad-input test of the project's own checks |
 | `make signoff` | from a clean checkout: the flow to the GDS, the final timing, the hand-off views, the power views and the routed picture, then `signoff run signoff/zalau_dce.toml` and `make signoff-own`; it fails if either fails |
-| `make bench` | builds the testbench with Verilator and runs its twelve runs |
-| `make bench-engines` | builds the testbench at two and three engines and runs the twelve runs on each count's cases |
+| `make bench` | builds the testbench with Verilator and runs its twelve runs, each also held to the crossing check and the clock-gate idle check |
+| `make bench-engines` | builds the testbench at two and three engines and runs the twelve runs on each count's cases, with the same two checks |
 | `make proofs` | proves with SBY that two surviving mutants change no output (`make proofs-bad-inputs` shows each proof failing on a mutant that does) |
 | `make unit` | the unit benches of the control path, the transform, the interface and the refinement |
 | `make cases` | regenerates tests/cases/ from the model |
