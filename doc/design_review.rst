@@ -7,11 +7,12 @@ requirements and the plan. They worked concrete cases through it and recomputed 
 comes with its failing case. A second review of the fixed plan added S1 to S6. The specification carries the fixes.
 Cycle numbers count from a rotation.
 
-The last column names what covers each finding now. A run is one of the top-level testbench's twelve runs, whose
-cases are described in tests/cases/README.rst. Every run compares each result bit for bit with the model, and the
-same runs serve sign-off's bench, mutant and coverage checks. The transform also has its own unit bench
-(tests/unit/fft), which compares the power of every bin with the model. A check marked planned does not exist yet or
-has not run on the design.
+The last column names what covers each finding now. A run is one of the top-level testbench's thirteen runs. The
+cases of the first twelve are described in tests/cases/README.rst, and row_history at the end of this document.
+Every run compares each result bit for bit with the model. The first twelve serve sign-off's bench, mutant and
+coverage checks, and row_history serves the mutant and coverage checks alone. The transform also has its own unit
+bench (tests/unit/fft), which compares the power of every bin with the model. A check marked planned does not exist
+yet or has not run on the design.
 
 .. list-table::
    :header-rows: 1
@@ -193,7 +194,8 @@ has not run on the design.
      - serious
      - Enable acts only at a frame start, and rows and columns count every pixel start after an accepted frame start.
      - configuration, with enable cleared and set in mid-frame, folding, with columns skipped by one-sample pixels
-       that the marker rules discard, and marker_errors
+       that the marker rules discard, marker_errors, and row_history, with row history entries that differ from the
+       reading pixel in one frame tag bit, in row or in valid
    * - S6
      - A register written while a configuration transfer is under way is not sent again, so the compute domain keeps
        the older value and software cannot tell.
@@ -207,3 +209,40 @@ has not run on the design.
        stood within 50 ns. It found the fabric copying a snapshot taken before the reset, up to 97.6 ns old, which
        the RTL change recorded in the specification (RTL freeze) mends. The 40 ns configuration bound is not
        tested at its limit.
+
+Row history case
+================
+
+The row_history run reads row history entries that differ from the reading pixel in exactly one field of the rule,
+so that none of them may be used. Each frame from 127 to 254 whose tag differs from 255 in one bit writes one entry
+in row 0, and every other frame before 255 is a single discarded pixel. Frame 255 discards its own row 0 pixels at
+those columns with one-sample pixels, so the entries stay in place for its row 1. Frame 255 also writes, in row 0,
+an entry that its row 1 uses, an invalid entry (a pixel without peaks) and an entry that its row 2 reads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Entry read
+     - Reading pixel
+     - Entry written by
+   * - frame tag differs in bit k (k = 0 to 7)
+     - frame 255, row 1, column 8 + 16k
+     - frame 255 - 2^k, row 0
+   * - used
+     - frame 255, row 1, column 2
+     - frame 255, row 0
+   * - not valid, tags equal
+     - frame 255, row 1, column 3
+     - frame 255, row 0
+   * - row minus two
+     - frame 255, row 2, column 4
+     - frame 255, row 0
+
+Every writer has a velocity of +50.1 bins. Every reader has one up and one down tone whose first target is -57.9
+bins without a reference and +70.1 bins with the writer's, so an entry that is wrongly used changes the first target
+as well as the reference valid flag. The invalid entry can change only the flag. The generator finds each situation
+in the model and fails when one is missing or does not change the result. With bit 0 of the transform tag's frame
+stuck at 0 this run fails at row 1, column 8, and the other twelve pass.
+
+Sign-off allows twelve runs in design.json, so its configuration adds row_history as a second bench of the same
+testbench. Such a bench counts in the mutant and coverage checks but not in the bench check or at a release.

@@ -397,9 +397,10 @@ in its checks at this release.
 
 - Every timing figure rests on the memories' typical-only views and is an estimate.
 - Release 1.2 is not signed off. Sign-off's mutants check caught 25 of 30 mutants drawn over all modules, one fewer
-  than its bar, and the item stands open in signoff/pending. The two new survivors are bit 0 of the transform tag's
-  frame stuck at 0, seen only in a row history that holds an entry of the frame before, and the peak search's gate
-  held open.
+  than its bar. The two new survivors were bit 0 of the transform tag's frame stuck at 0, seen only in a row history
+  that holds an entry of the frame before, and the peak search's gate held open. The bench run row_history, added
+  since as a second sign-off bench, fails on the first at one, two and three engines, and the draw now catches 26,
+  so the item is no longer pending. A release counts only the twelve runs of design.json, which catch 25.
 - The feed model of the drop run is this block's assumption of the chip's bumps (Power). Sparser or smaller bumps
   need a new drop run.
 - The timing models carry no derates. With the chip's 5% derates the inputs read up to 29.9 ps more setup and hold

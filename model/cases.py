@@ -1190,8 +1190,148 @@ def folding(engines):
     return case
 
 
+# how a row history entry compares with the pixel that reads it
+
+def history_situation(entry, frame, row):
+    valid = bool(entry >> 36 & 1)
+    entry_frame = (entry >> 28) & 0xFF
+    entry_row = (entry >> 19) & 0x1FF
+    if row == 0:
+        return "row 0"
+    if entry_row != row - 1:
+        return f"row minus {(row - entry_row) % 512}" if valid and entry_frame == frame else "other"
+    if not valid:
+        return "invalid, tags equal" if entry_frame == frame else "other"
+    if entry_frame == frame:
+        return "used"
+    difference = entry_frame ^ frame
+    if difference & (difference - 1):
+        return "frame, several bits"
+    return f"frame bit {difference.bit_length() - 1}"
+
+
+def history_reads(case):
+    """Every row history read of the case in the model, with the pixel and the pairing's inputs."""
+    reads = []
+    specified = (model.pixel_result, model.history_reference, model.pair)
+
+    def pixel_result(words, tag, history, engines):
+        reads.append(dict(tag=tag))
+        return specified[0](words, tag, history, engines)
+
+    def history_reference(entry, frame, row):
+        reads[-1].update(entry=entry, situation=history_situation(entry, frame, row))
+        return specified[1](entry, frame, row)
+
+    def pair(up, down, vref, ref_valid, cost_limit):
+        reads[-1].update(pairing=(up, down, cost_limit), outcome=(ref_valid, specified[2](up, down, vref, ref_valid,
+                                                                                       cost_limit)))
+        return reads[-1]["outcome"][1]
+
+    model.pixel_result, model.history_reference, model.pair = pixel_result, history_reference, pair
+    try:
+        Slice(case.engines).run(case.samples, configs=sorted(case.configs, key=lambda entry: entry[0]),
+                                resets=case.resets)
+    finally:
+        model.pixel_result, model.history_reference, model.pair = specified
+    return reads
+
+
+def loosened_outcome(read, loosen):
+    # the entry as a rule that skips one of its tests would take it
+    tag = read["tag"]
+    entry = read["entry"]
+    frame = tag.frame
+    if loosen == "valid":
+        entry |= 1 << 36
+    elif loosen == "row":
+        entry = (entry & ~(0x1FF << 19)) | (((tag.row - 1) & 0x1FF) << 19)
+    else:
+        bit = int(loosen.split()[-1])
+        entry &= ~(1 << (28 + bit))
+        frame &= ~(1 << bit)
+    vref, ref_valid = model.history_reference(entry, frame, tag.row)
+    return ref_valid, model.pair(*read["pairing"][:2], vref, ref_valid, read["pairing"][2])
+
+
+def row_history(engines):
+    case = Case("row_history", engines, 13)
+    generator = case.random
+    case.opening()
+
+    def one_tone(up, down):
+        return (chirp([(up, 900, generator.uniform(0, 6.3))], generator),
+                chirp([(down, 900, generator.uniform(0, 6.3))], generator))
+
+    # With no reference the reader takes the fold of -57.9 bins, and with the writer's +50.1 that of +70.1.
+    def writer():
+        return one_tone(50.3, 150.5)
+
+    def reader():
+        return one_tone(40.2, 180.4)
+
+    def short(count, frame_start=False):
+        for number in range(count):
+            case.sample(case.cursor, 1, -1, chirp_start=True, pixel_start=True,
+                        frame_start=frame_start and number == 0)
+            case.idle(SAMPLE_GAP)
+
+    def row(pixels, frame_start=False, end=128):
+        column = 0
+        for place in sorted(pixels):
+            short(place - column, frame_start and column == 0)
+            case.pixel(*pixels[place], frame_start=frame_start and place == 0)
+            column = place + 1
+        short(end - column, frame_start and column == 0)
+
+    # Frame 255 reads, in row 1, an entry left in row 0 by each frame that differs from it in one tag bit. Every other
+    # frame before it is one discarded pixel, and frame 255 discards its own row 0 pixels at those columns.
+    columns = {bit: 8 + 16 * bit for bit in range(8)}
+    frame = 0
+    for bit in reversed(range(8)):
+        while frame + 1 < 255 ^ (1 << bit):
+            short(1, frame_start=True)
+            frame += 1
+        row({columns[bit]: writer()}, frame_start=True, end=columns[bit] + 1)
+        frame += 1
+
+    # in frame 255, an entry used, an invalid entry with equal tags and an entry two rows up
+    used, invalid, older = 2, 3, 4
+    quiet = (chirp([], generator), chirp([], generator))
+    row({used: writer(), invalid: quiet, older: writer()}, frame_start=True)
+    frame += 1
+    assert frame == 255
+    row({**{column: reader() for column in columns.values()}, used: reader(), invalid: reader()})
+    row({older: reader()}, end=older + 1)
+
+    # Each situation must occur, and its entry must decide the first target, or for an invalid entry the reference
+    # flag, since its velocity is 0.
+    reads = history_reads(case)
+    loosen = {f"frame bit {bit}": f"frame bit {bit}" for bit in range(8)}
+    loosen.update({"invalid, tags equal": "valid", "row minus 2": "row"})
+    for situation in ["used"] + list(loosen):
+        found = [read for read in reads if read["situation"] == situation]
+        assert found, f"row_history: no read in situation {situation}"
+        for read in found:
+            tag = read["tag"]
+            where = f"frame {tag.frame}, row {tag.row}, column {tag.column}"
+            ref_valid, (target, _) = read["outcome"]
+            if situation == "used":
+                up, down, cost_limit = read["pairing"]
+                other = model.pair(up, down, 0, False, cost_limit)[0]
+                assert ref_valid, f"row_history: entry at {where} not used"
+            else:
+                loose_valid, (other, _) = loosened_outcome(read, loosen[situation])
+                assert loose_valid and not ref_valid, f"row_history: entry at {where} ({situation}) used"
+            if situation != "invalid, tags equal":
+                assert other != target, f"row_history: the entry at {where} ({situation}) does not decide the target"
+            print(f"row_history: {situation} at {where}, target 0 velocity {target.velocity / 512:+.1f} bins"
+                  f" against {other.velocity / 512:+.1f} with the entry {'left out' if ref_valid else 'taken'}")
+    return case
+
+
 CASES = [workload, transform, configuration, compute_reset, bus_reset, reset_release, reset_crossing, stream_stop,
-         flush_restart, back_pressure, marker_errors, folding]
+         flush_restart, back_pressure, marker_errors, folding, row_history]
 
 
 def main():

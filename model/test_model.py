@@ -352,6 +352,18 @@ def test_row_history_reference():
     assert abs(fields[130]["target0"].velocity - 10 * 512) <= 2
 
 
+
+def test_row_history_rule():
+    target = model.Target(True, 0, False, 0, -1234, 0)
+    entry = model.history_entry(target, 254, 6)
+    assert model.history_reference(entry, 254, 7) == (-1234, True)
+    for bit in range(8):
+        assert model.history_reference(model.history_entry(target, 255 ^ (1 << bit), 6), 255, 7) == (0, False)
+    assert model.history_reference(entry, 254, 8) == (0, False)
+    assert model.history_reference(entry, 254, 6) == (0, False)
+    assert model.history_reference(model.history_entry(model.NO_TARGET, 254, 6), 254, 7) == (0, False)
+    assert model.history_reference(model.history_entry(target, 254, 511), 254, 0) == (0, False)
+
 def test_compute_reset():
     reset_start = START + 4600
     resets = [(reset_start, reset_start + 45)]

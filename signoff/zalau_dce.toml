@@ -597,6 +597,12 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "rst_n is asynchronous at the pin and reaches only the two-stage reset synchroniser"
 
+# The bench may have twelve runs in design.json, so the row history run is a second bench of the same testbench.
+[[extra_bench]]
+top = "zalau_dce_tb"
+files = ["tb/zalau_dce_tb.sv"]
+plusargs = ["+test=row_history"]
+
 # The bench's tones reach only some angles of the quarter-wave table with one engine.
 [[coverage.exclude]]
 module = "zalau_cosine_table"
