@@ -397,10 +397,12 @@ in its checks at this release.
 
 - Every timing figure rests on the memories' typical-only views and is an estimate.
 - Release 1.2 is not signed off. Sign-off's mutants check caught 25 of 30 mutants drawn over all modules, one fewer
-  than its bar, and the item stands open in signoff/pending. The two new survivors are bit 0 of the transform tag's
-  frame stuck at 0, seen only in a row history that holds an entry of the frame before, and the peak search's gate
-  held open. The gate held open changes no output, and every run of ``make bench`` and ``make bench-engines`` rejects
-  it through the testbench's clock-gate idle check, which sign-off's bench does not include.
+  than its bar. The two new survivors were bit 0 of the transform tag's frame stuck at 0, seen only in a row history
+  that holds an entry of the frame before, and the peak search's gate held open. The bench run row_history, added
+  since as a second sign-off bench, fails on the first at one, two and three engines, and the draw now catches 26,
+  so the item is no longer pending. A release counts only the twelve runs of design.json, which catch 25. The gate
+  held open changes no output, and every run of ``make bench`` and ``make bench-engines`` rejects it through the
+  testbench's clock-gate idle check, which sign-off's bench does not include.
 - The specification closes every ``clk`` gate in idle, but two open there: the counter snapshot, which repeats by
   design, and the data register of the writing sample bank, whose gate follows the whole writing role and not each
   write. The clock-gate idle check holds these two to their own enable only, so a fault that holds either enable
