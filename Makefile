@@ -159,7 +159,7 @@ $(OUT)/5_3_eco.odb: $(OUT)/stamps/5_3_eco
 	$(call run,5_3_eco,env ECO_STEP=route $(OPENROAD) flow/lib/eco.tcl)
 
 # fill, the final database, its DEF and netlist, and the extracted wires
-$(OUT)/stamps/6_final: $(OUT)/5_3_eco.odb flow/lib/final.tcl $(COMMON) FORCE
+$(OUT)/stamps/6_final: $(OUT)/5_3_eco.odb flow/lib/final.tcl flow/lib/loadless.tcl $(COMMON) FORCE
 	$(call stamp)
 $(OUT)/6_final.odb: $(OUT)/stamps/6_final
 	$(call run,6_final,$(OPENROAD) flow/lib/final.tcl)

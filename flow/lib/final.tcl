@@ -8,6 +8,7 @@ filler_placement $fillers
 check_placement -verbose
 global_connect
 check_supplies
+source flow/lib/loadless.tcl
 
 save_stage 6_final
 write_def $out/6_final.def

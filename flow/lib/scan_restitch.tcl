@@ -195,7 +195,13 @@ for {set chain 0} {$chain < 8} {incr chain} {
         $si connect $net
         set net [[$flop findITerm QN] getNet]
     }
-    drive_scan_output $block [$block findBTerm "scan_out\[$chain\]"] $net
+    # the old last link into the port's buffer may hang on repeaters of its own
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    set driver [net_driver [$port getNet]]
+    if {$driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+        lappend released [[[$driver getInst] findITerm A] getNet]
+    }
+    drive_scan_output $block $port $net
     lappend chains [list $chain $clock $ordered]
 }
 puts "scan restitch: [remove_idle_buffers $block $released] buffers without a load removed"
