@@ -18,7 +18,7 @@ CHECKS_OPENROAD := openroad -no_init -exit
 CHECKS_CLOCK := $(CHECKS_BUILD)/clock
 CHECKS_SCAN := $(CHECKS_BUILD)/scan
 CHECKS_CLOCK_SESSIONS := $(foreach mode,$(CHECKS_MODES),$(foreach corner,$(CHECKS_CORNERS),clock-tree-$(mode)-$(corner)))
-SIGNOFF_OWN := xprop slvt clock-tree scan-shift final-floorplan recurrences
+SIGNOFF_OWN := xprop slvt clock-tree scan-shift final-floorplan recurrences eco-reroute
 
 .PHONY: signoff-own $(addprefix check-,$(SIGNOFF_OWN)) $(CHECKS_CLOCK_SESSIONS)
 
@@ -89,6 +89,12 @@ check-scan-shift:
 check-final-floorplan:
 	@$(CHECKS_RUN) floorplan $(CHECKS_BUILD)/floorplan.log env CHECK_INPUT=$(CHECKS_DB) \
 		$(CHECKS_OPENROAD) -threads $(CHECKS_THREADS) scripts/check_floorplan.tcl
+
+# the hold that the ECO's new route cost the nets that it left as they were, from the flow's own extractions
+check-eco-reroute:
+	@$(CHECKS_RUN) eco-reroute $(CHECKS_BUILD)/eco_reroute.log env BLOCK=$(BLOCK) \
+		FLOW_OUT=$(patsubst %/,%,$(dir $(CHECKS_DB))) ECO_STEP=reroute ECO_MODE=func \
+		$(CHECKS_OPENROAD) -threads $(CHECKS_THREADS) flow/lib/eco.tcl
 
 # setup slack of every one-cycle recurrence at SS in func, on parasitics of its own
 CHECKS_RECURRENCES := $(CHECKS_BUILD)/recurrences

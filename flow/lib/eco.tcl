@@ -44,7 +44,7 @@ if {$step eq "route"} {
 }
 
 set mode [expr {$step eq "measure" ? "func" : $::env(ECO_MODE)}]
-open_stage_corners [dict get {func 5_2_detail_route shift 5_3_eco_func} $mode]
+open_stage_corners [expr {$step eq "reroute" ? "5_3_eco" : [dict get {func 5_2_detail_route shift 5_3_eco_func} $mode]}]
 set ::clock_tree_built 1
 
 # The SDC's limit is 60 ps; the project's clock-tree check reads the same extraction, and the ECO leaves 2 ps.
@@ -100,6 +100,101 @@ proc worst_clock_slew {} {
         }
     }
     return $worst
+}
+
+# The hold that the new route of the unchanged nets cost, at each corner. Every endpoint within reach of the margin
+# is timed on the new route's extraction, and again with the unchanged nets' wires from before it. At FF on
+# release-1.2's layout the loss reached 3.7 ps where 13 ps were left, and 0.8 ps at most where under 6 ps were left,
+# so the allowance bounds the loss near the margin only. The check fails when the largest loss reaches the margin
+# and allowance together, which every repaired endpoint held, and lists the endpoints that lost more than the
+# allowance and ended under the margin. It runs among the project's checks after the flow (make check-eco-reroute),
+# in func alone, since the flow times func with scan_en free and hold does not depend on the period.
+proc hold_slacks {corner limit {endpoints {}}} {
+    set slacks {}
+    set options [list -path_delay min -scenes $corner -group_path_count 100000 -endpoint_path_count 1]
+    if {[llength $endpoints]} {
+        lappend options -to $endpoints
+    } else {
+        lappend options -slack_max $limit
+    }
+    foreach path [find_timing_paths {*}$options] {
+        set endpoint [get_property $path endpoint]
+        dict set slacks [get_full_name $endpoint] [list $endpoint [get_property $path slack]]
+    }
+    return $slacks
+}
+
+if {$step eq "reroute"} {
+    set limit [expr {$eco_hold_margin + $eco_reroute_allowance + 10.0}]
+    foreach corner $corners {
+        read_spef -corner $corner $out/reports/eco_route.spef
+    }
+    read_constraints $mode
+    set after {}
+    foreach corner $corners {
+        dict set after $corner [hold_slacks $corner $limit]
+    }
+    foreach corner $corners {
+        read_spef -corner $corner $out/reports/eco_restore.spef
+    }
+
+    set channel [open $out/reports/eco_reroute_$mode.txt w]
+    set over {}
+    set worst_loss 0.0
+    set timed 0
+    foreach corner $corners {
+        set endpoints [lmap item [dict values [dict get $after $corner]] { lindex $item 0 }]
+        if {![llength $endpoints]} {
+            puts $channel [format "%s %s: no endpoint within %.1f ps" $mode $corner $limit]
+            continue
+        }
+        incr timed [llength $endpoints]
+        set before [hold_slacks $corner $limit $endpoints]
+        set losses {}
+        dict for {name item} [dict get $after $corner] {
+            if {![dict exists $before $name]} {
+                error "eco: endpoint $name has no hold path before the new route at $corner in $mode"
+            }
+            set slack [lindex $item 1]
+            set loss [expr {[lindex [dict get $before $name] 1] - $slack}]
+            lappend losses [list $name $loss $slack]
+            if {$loss > $eco_reroute_allowance && $slack < $eco_hold_margin} {
+                lappend over [format "%s at %s (loss %.2f ps, slack %.2f ps)" $name $corner $loss $slack]
+            }
+        }
+        set losses [lsort -real -decreasing -index 1 $losses]
+        set count [llength $losses]
+        set worst_loss [expr {max($worst_loss, [lindex $losses 0 1])}]
+        set near [lmap item $losses { expr {[lindex $item 2] < $eco_hold_margin + $eco_reroute_allowance ? [lindex $item 1] : [continue]} }]
+        puts $channel [format "%s %s: %d endpoints within %.1f ps, hold loss largest %.2f ps, 99th percentile %.2f ps,\
+            median %.2f ps, largest where under %.1f ps are left %s, thinnest slack %.2f ps" $mode $corner $count $limit \
+            [lindex $losses 0 1] [lindex $losses [expr {$count / 100}] 1] [lindex $losses [expr {$count / 2}] 1] \
+            [expr {$eco_hold_margin + $eco_reroute_allowance}] \
+            [expr {[llength $near] ? [format "%.2f ps" [tcl::mathfunc::max {*}$near]] : "none"}] \
+            [tcl::mathfunc::min {*}[lmap item $losses { lindex $item 2 }]]]
+        foreach item [lrange $losses 0 4] {
+            puts $channel [format "    largest loss %s %.2f ps, slack %.2f ps" {*}$item]
+        }
+        foreach item [lrange [lsort -real -index 2 $losses] 0 4] {
+            puts $channel [format "    thinnest %s loss %.2f ps, slack %.2f ps" {*}$item]
+        }
+    }
+    puts $channel "over the allowance and under the margin: [expr {[llength $over] ? [join $over {, }] : "none"}]"
+    close $channel
+    puts "eco: [string map {\n {; }} [string trim [exec grep -v {^ } $out/reports/eco_reroute_$mode.txt]]]"
+    set total [expr {$eco_hold_margin + $eco_reroute_allowance}]
+    if {!$timed} {
+        puts "FAIL eco-reroute: no hold endpoint within $limit ps at any corner in $mode"
+        exit 1
+    }
+    if {$worst_loss >= $total} {
+        puts [format "FAIL eco-reroute: the new route cost hold %.2f ps in %s, as much as the %.1f ps margin and\
+            allowance" $worst_loss $mode $total]
+        exit 1
+    }
+    puts [format "PASS eco-reroute: the new route cost hold %.2f ps at most in %s, under the %.1f ps margin and\
+        allowance" $worst_loss $mode $total]
+    exit
 }
 
 if {$step eq "measure"} {
