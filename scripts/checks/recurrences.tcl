@@ -62,6 +62,13 @@ lappend recurrences "peak search top-three list" "Peak search" 123 {
     peak_search.list[*]
 }
 
+# Registers of a group that no path from the group reaches by design. The list's group gate replaced its hold
+# multiplexer, so the first entry's valid bit (bit 40) is set by any candidate over the threshold and reads no
+# register of the list.
+set unreachable {
+    "peak search top-three list" {peak_search.list[40]}
+}
+
 # running best cost with the assigned-peak mask
 lappend recurrences "pairing best-cost compare and select" Pairing 32 {
     pairing.best_valid
@@ -221,15 +228,21 @@ foreach {label section count patterns} $groups {
     if {$slack < 0.0} {
         dict lappend faults $label [format "slack %.1f ps from %s to %s" $slack $start $end]
     }
-    # Where a group gate replaced a hold multiplexer, a register whose next state no longer reads the group (the first
-    # list entry's valid bit, set by any candidate) has no path from it. Patterns that name the wrong registers leave
-    # most of them without one, so more than a tenth fails.
-    set unreached [lmap cell $cells { expr {[dict exists $reached [get_full_name $cell]] ? [continue] : [get_full_name $cell]} }]
-    foreach name $unreached {
-        puts $report "    no path from the group to [regsub {\$_[A-Z0-9_]*$} $name {}]"
+    set allowed [expr {[dict exists $unreachable $label] ? [dict get $unreachable $label] : {}}]
+    set unexpected {}
+    foreach cell $cells {
+        if {[dict exists $reached [get_full_name $cell]]} continue
+        set name [regsub {\$_[A-Z0-9_]*$} [get_full_name $cell] {}]
+        if {$name in $allowed} {
+            puts $report "    no path from the group to $name, as designed"
+        } else {
+            puts $report "    no path from the group to $name"
+            lappend unexpected $name
+        }
     }
-    if {[llength $unreached] * 10 > [llength $cells]} {
-        dict lappend faults $label "[llength $unreached] of [llength $cells] registers have no path from the group"
+    if {[llength $unexpected]} {
+        dict lappend faults $label "[llength $unexpected] of [llength $cells] registers have no path from the group:\
+            [join [lrange $unexpected 0 4] {, }]"
     }
     if {$worst eq "" || $slack < $worst} {
         set worst $slack
