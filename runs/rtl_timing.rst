@@ -50,3 +50,7 @@ with the synthesised area, to 191.59 x 127.71 um at 52.96% starting utilisation.
 clocks, placement wire estimates and the memories' typical-only views. The margin moves between runs by some tens of
 picoseconds, because the synthesis script gives ABC no delay target and ABC relaxes every cone towards the slowest
 one. Hold, the shift mode and the fast corner were not timed in this run.
+
+.. figure:: layout_placed.png
+
+   Placed layout, run place-4: memories in blue, standard cells in grey, the keep-out hatched.

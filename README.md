@@ -6,7 +6,7 @@ strongest peaks of each, refines their frequencies by a Newton step, pairs them 
 Doppler-folding hypotheses against the pixel above, and sends one 128-bit result. It runs at 1.125 GHz with an AHB-Lite
 register port at 400 MHz, and is hardened flat on ASAP7 as the level `zalau_dce` with nine SRAM macros.
 
-![Routed layout, run release-1.1: memories in blue, M4 to M7 wires, the keep-out hatched](runs/layout_routed.png)
+![Routed layout, run release-1.2: memories in blue, M4 to M7 wires, the keep-out hatched](runs/layout_routed.png)
 
 The specification is doc/plan.rst, the ports and registers are in doc/interface.rst, the review findings with their
 fixes and tests are in doc/design_review.rst, and doc/integration.rst gives the integration notes.
