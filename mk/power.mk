@@ -67,8 +67,9 @@ power-window: $(POWER_SIMULATION)
 	$(POWER_SESSION) bash scripts/power/window.sh $(POWER_BUILD)/window_custom $(POWER_FROM_NS) $(POWER_TO_NS)
 
 # Each bad input must stop the measurement for its own reason: an empty window, a window past the run's end, a
-# scope that is not the bench's DUT, and an activity file without the unnamed cells (about three quarters of the
-# pins). The last two reuse the steady window's activity.
+# scope that is not the bench's DUT, an activity file without the unnamed cells (about three quarters of the pins),
+# a start dump 10 ns long in place of the window's first picosecond, and memory views whose read arcs are already
+# combinational (the steady session's own copies). The third, fourth and last reuse the steady window's activity.
 POWER_BAD := $(POWER_BUILD)/bad
 
 power-bad-inputs: $(POWER_SIMULATION) $(POWER_BUILD)/window_steady/report.txt
@@ -92,4 +93,9 @@ power-bad-inputs: $(POWER_SIMULATION) $(POWER_BUILD)/window_steady/report.txt
 	check few_pins 'FAIL power: the activity annotates .* under 95%' \
 		$(POWER_SESSION) POWER_SAIF=$(POWER_BAD)/few_pins.saif POWER_OUT=$(POWER_BAD)/pins \
 		openroad -no_init -exit -threads 1 scripts/power/power.tcl; \
-	[ $$failed -eq 0 ] && echo "PASS power-bad-inputs: all four bad inputs rejected for their fault"
+	check long_start 'FAIL saif window: .* switches [0-9]* times in the first 10.000 ns' \
+		$(POWER_SESSION) POWER_START_NS=10 bash scripts/power/window.sh $(POWER_BAD)/start 0.000 100.000; \
+	check read_arcs 'FAIL power: no read arc from the clock' \
+		$(POWER_SESSION) POWER_MEMORY_VIEWS=$(POWER_BUILD)/window_steady POWER_SAIF=$(POWER_BUILD)/window_steady/activity.saif \
+		POWER_OUT=$(POWER_BAD)/arcs openroad -no_init -exit -threads 1 scripts/power/power.tcl; \
+	[ $$failed -eq 0 ] && echo "PASS power-bad-inputs: all six bad inputs rejected for their fault"

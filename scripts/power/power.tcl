@@ -30,11 +30,30 @@ source $kit_dir/liberty_suppressions.tcl
 foreach lib [kit_cell_libs TT $flavours] {
     read_liberty $lib
 }
+# OpenSTA propagates activity only along arcs that its search follows, and it does not follow a clock-to-output arc
+# in a cell without a flop group, as in the memory views. The read data would then lose the SAIF's toggles, and so
+# would the flops that they feed, while a combinational arc from the clock would give them the clock's activity.
+# Each view is therefore read through a copy whose read arc is combinational from the read enable. The views' output
+# slew depends on the load alone, so the slews do not change.
 foreach master $macro_masters {
-    if {![file exists $memory_views/$master.lib]} {
-        fail "no power view $memory_views/$master.lib (make power-views)"
+    set view $memory_views/$master.lib
+    if {![file exists $view]} {
+        fail "no power view $view (make power-views)"
     }
-    read_liberty $memory_views/$master.lib
+    set channel [open $view]
+    set text [read $channel]
+    close $channel
+    set enable [expr {[regexp {pin\s*\(\s*ren_in\s*\)} $text] ? "ren_in" : "ce_in"}]
+    set arcs [regsub -all {related_pin\s*:\s*"?r?clk"?\s*;(\s*)timing_type\s*:\s*rising_edge\s*;} $text \
+        "related_pin : \"$enable\" ;\\1timing_type : combinational ;" text]
+    if {$arcs == 0 || ![regexp "pin\\s*\\(\\s*$enable\\s*\\)" $text]} {
+        fail "no read arc from the clock or no read enable in $view"
+    }
+    set copy $out/$master.lib
+    set channel [open $copy w]
+    puts -nonewline $channel $text
+    close $channel
+    read_liberty $copy
 }
 read_db $database
 foreach file $mode_sdc(func) {

@@ -6,9 +6,9 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from netlist import plain, read_netlist  # noqa: E402
 
-source, target, pins_file, netlist_file = sys.argv[1:5]
-window_from_ns, window_to_ns = float(sys.argv[5]), float(sys.argv[6])
-scope = sys.argv[7].split("/")
+source, start_source, target, pins_file, netlist_file = sys.argv[1:6]
+window_from_ns, window_to_ns, start_to_ns = float(sys.argv[6]), float(sys.argv[7]), float(sys.argv[8])
+scope = sys.argv[9].split("/")
 
 instances, aliases, ports = read_netlist(netlist_file)
 if not instances:
@@ -17,43 +17,67 @@ if not instances:
 # Verilator counts T1 and TC from $dumpvars on but states DURATION and T0 from time 0, so DURATION is restated as
 # the window and T0 as the rest of it.
 state = re.compile(r"^\s*\((\S+) \(T0 (\d+)\) \(T1 (\d+)\) \(TZ (\d+)\) \(TX (\d+)\)(?: \(TB \d+\))? \(TC (\d+)\)\)")
-duration = None
-groups = []
-scope_nets = {}
-pin_states = {}
-with open(source) as saif:
-    for line in saif:
-        stripped = line.strip()
-        match = re.match(r"\(DURATION (\d+)\)", stripped)
-        if match:
-            stop_ps = int(match.group(1))
-            if abs(stop_ps - round(window_to_ns * 1000)) > 1:
-                sys.exit(f"FAIL saif window: the dump stops at {stop_ps} ps, not at the window's end {window_to_ns} ns")
-            duration = round((window_to_ns - window_from_ns) * 1000)
-            continue
-        if stripped == ")":
-            groups.pop()
-            continue
-        match = state.match(line)
-        if match:
-            path = [name for kind, name in groups if kind == "INSTANCE"]
-            if path[:len(scope)] != scope:
+
+
+def read_dump(path, to_ns):
+    stop_ps = None
+    groups = []
+    scope_nets = {}
+    pin_states = {}
+    with open(path) as saif:
+        for line in saif:
+            stripped = line.strip()
+            match = re.match(r"\(DURATION (\d+)\)", stripped)
+            if match:
+                stop_ps = int(match.group(1))
+                if abs(stop_ps - round(to_ns * 1000)) > 1:
+                    sys.exit(f"FAIL saif window: {path} stops at {stop_ps} ps, not at {to_ns} ns")
                 continue
-            name = plain(match.group(1))
-            high, z, x, toggles = (int(match.group(index)) for index in (3, 4, 5, 6))
-            if len(path) == len(scope):
-                scope_nets[name] = (high, z, x, toggles)
-            elif len(path) == len(scope) + 1:
-                pin_states[(plain(path[-1]), name)] = (high, z, x, toggles)
-        elif stripped.count("(") > stripped.count(")"):
-            words = stripped[1:].split()
-            groups.append((words[0], words[1] if len(words) > 1 else ""))
-if duration is None:
-    sys.exit("FAIL saif window: no DURATION in the dump")
-if groups:
-    sys.exit(f"FAIL saif window: the dump ends inside {groups[-1]}")
-if not scope_nets and not pin_states:
-    sys.exit(f"FAIL saif window: nothing in the dump under the scope {'/'.join(scope)}")
+            if stripped == ")":
+                groups.pop()
+                continue
+            match = state.match(line)
+            if match:
+                path_names = [name for kind, name in groups if kind == "INSTANCE"]
+                if path_names[:len(scope)] != scope:
+                    continue
+                name = plain(match.group(1))
+                values = tuple(int(match.group(index)) for index in (3, 4, 5, 6))
+                if len(path_names) == len(scope):
+                    scope_nets[name] = values
+                elif len(path_names) == len(scope) + 1:
+                    pin_states[(plain(path_names[-1]), name)] = values
+            elif stripped.count("(") > stripped.count(")"):
+                words = stripped[1:].split()
+                groups.append((words[0], words[1] if len(words) > 1 else ""))
+    if stop_ps is None:
+        sys.exit(f"FAIL saif window: no DURATION in {path}")
+    if groups:
+        sys.exit(f"FAIL saif window: {path} ends inside {groups[-1]}")
+    if not scope_nets and not pin_states:
+        sys.exit(f"FAIL saif window: nothing in {path} under the scope {'/'.join(scope)}")
+    return scope_nets, pin_states
+
+
+duration = round((window_to_ns - window_from_ns) * 1000)
+scope_nets, pin_states = read_dump(source, window_to_ns)
+
+# Verilator's first dump counts a transition on every bit that is 1, since each bit starts from 0. A second run
+# dumps the window's first picosecond, in which no edge falls, so its count is that false transition alone and is
+# taken off the window's. A net that switches there fails the window.
+start_nets, start_pins = read_dump(start_source, start_to_ns)
+start_duration = round((start_to_ns - window_from_ns) * 1000)
+corrected = 0
+for states, start_states in ((scope_nets, start_nets), (pin_states, start_pins)):
+    if states.keys() != start_states.keys():
+        sys.exit(f"FAIL saif window: {start_source} does not name the same nets as {source}")
+    for key, (high, z, x, toggles) in states.items():
+        start_high, first = start_states[key][0], start_states[key][3]
+        if first > 1 or first > toggles or (first == 1 and start_high != start_duration):
+            sys.exit(f"FAIL saif window: {key} switches {first} times in the first {start_to_ns - window_from_ns:.3f} ns "
+                     f"of the window and {toggles} times in the window")
+        states[key] = (high, z, x, toggles - first)
+        corrected += first
 
 # Verilator writes a net once, under any one of the names that share it, so each pin takes its net's state from
 # whichever name was written.
@@ -111,4 +135,5 @@ with open(target, "w") as out, open(pins_file, "w") as pins:
     for depth in reversed(range(len(scope))):
         out.write(" " * (depth + 1) + ")\n")
     out.write(")\n")
-print(f"saif window: {duration} ps, {written} connected pins with a state, {missing} without")
+print(f"saif window: {duration} ps, {written} connected pins with a state, {missing} without, "
+      f"{corrected} false first transitions taken off")
