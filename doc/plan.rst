@@ -1180,7 +1180,7 @@ its last sample (15,531.1 ns). In that window every unit holds a pixel, so it sh
 Before it the pipeline fills and after it the pipeline drains, and the whole workload's figure mixes both in. Idle
 power is taken with both clocks running and no samples, from one cycle after the last clock gate has closed behind the
 last result (17,472.4 ns) to the testbench's final bus read (18,768.2 ns). ``make power`` measures the three windows on
-a final netlist (scripts/power), and its steady and whole figures lie within 0.2% of sign-off's.
+a final netlist (scripts/power). On release 1.2 its steady figure was 34.898 mW against sign-off's 34.897 mW.
 
 The steady power must not exceed 85% of release 1.1's in the same window (46.27 mW, so 39.33 mW), and the idle
 logic power, without the memories, must not exceed a quarter of the steady logic power. In idle every clock gate of

@@ -78,9 +78,10 @@ Totals
 
 Over the whole workload the script reads 0.057 mW (0.14%) above sign-off's 39.835 mW. The clock and sequential groups
 agree within 2 uW. The combinational difference of 0.065 mW is spread over about 12,000 cells whose nets toggle
-slightly more in this run, and the memories' output nets read no switching here against 10 uW in sign-off. Neither
-cause was found. Idle logic is 17.2% of steady logic, and 5.4 mW of its 6.1 mW is the ungated ``clk`` tree (3.04 mW),
-the clock pins of the 1,677 ungated flops (2.14 mW) and the fabric domain (0.27 mW).
+slightly more in this run, and the memories' output nets read no switching here against 10 uW in sign-off. The causes
+were found later on release 1.2 (Difference from sign-off, below), and release 1.1 was not measured again. Idle logic
+is 17.2% of steady logic, and 5.4 mW of its 6.1 mW is the ungated ``clk`` tree (3.04 mW), the clock pins of the 1,677
+ungated flops (2.14 mW) and the fabric domain (0.27 mW).
 
 By unit
 =======
@@ -337,3 +338,103 @@ gate boundary. The 5 ps margin alone accounts for 292 of the tree stage's buffer
 The 11 cells without a load are comparator bits of wires that the RTL keeps for the compare trees' structure
 (``peak_search.nibble_greater``, ``nibble_equal``, ``pairing.reverse_part_greater``, ``reverse_part_equal``). The
 technology mapping rebuilt each bit inside its readers, and ``opt_clean -purge`` keeps the driver of a kept wire.
+
+Difference from sign-off
+========================
+
+On release 1.2 (run power-1.2, commit 99e6ea4) the script read 34.875 mW over steady streaming against sign-off's
+``power_mw`` of 34.897 mW on the same build, and the memories' output pins drew no switching power in any window.
+Sign-off's power check computes power at TT on the release's layout, with an activity per pin from its own simulation
+of the workload, the memory views with internal power and leakage removed and no clocks defined. Set against the
+script's per-instance power over the steady window, it shows the script 0.0265 mW low on the memories and the flops
+behind them and 0.0051 mW high on every other cell.
+
+.. list-table:: Steady window, mW at TT, summed by instance
+   :header-rows: 1
+
+   * - Cells
+     - Sign-off
+     - power-1.2
+     - power-1.2b
+   * - the nine memories (output switching)
+     - 0.0121
+     - 0
+     - 0.0121
+   * - the 232 flops that the memories' read data feed
+     - 0.2333
+     - 0.2189
+     - 0.2333
+   * - every other cell
+     - 23.8518
+     - 23.8569
+     - 23.8529
+   * - all cells
+     - 24.0972
+     - 24.0758
+     - 24.0983
+
+The SAIF carries the read data (``rdata_out[3]`` of the 64-word delay memory toggles 3,410 times in power-1.2's
+steady window), but the session reported those pins and the data inputs of the flops behind them as ``unknown`` with no
+activity. OpenSTA propagates activity only along arcs that its search follows, and it does not follow the views'
+``rising_edge`` read arc in a cell without a flop group, so these pins were never visited. Sign-off's copy of each
+view makes the read arc combinational, which works there because no clock is defined. In the script's session, which
+defines the clocks and propagates them, an arc from the clock pin makes the read data clock nets at 2.25 G
+transitions/s (0.427 mW more on the steady activity of power-1.2). The session now reads a copy of each view in which
+the read arc is combinational from the read enable (``ren_in``, or ``ce_in`` on the single-port memories). The
+views' output slew depends on the load alone, so no slew changes. On power-1.2's steady activity this alone raised
+the report's total from 24.075 to 24.101 mW.
+
+Of the 0.0051 mW on the other cells, 0.0040 mW came from the activity file. Verilator's SAIF writer starts
+every bit at 0, so its first dump counts a transition on every bit that is 1 when the window opens. In power-1.2 every
+tie-high output toggled once per window, and 115,078 pins read exactly one transition more than sign-off's counts over
+the steady window. ``window.sh`` now runs the simulation a second time over the window's first picosecond, and
+``saif_window.py`` takes that count off each net. A window in which a net switches during that picosecond fails.
+
+.. code-block:: text
+
+   saif window: 11713779 ps, 248062 connected pins with a state, 3 without, 305738 false first transitions taken off
+   Macro                0.0000e+00 1.2129e-05 0.0000e+00 1.2129e-05   0.1%
+   Total                1.4383e-02 9.6181e-03 9.6049e-05 2.4098e-02 100.0%
+
+.. list-table:: ``make power`` on release-1.2's final database, netlist and SPEF, mW at TT
+   :header-rows: 1
+
+   * - Window
+     - Total, power-1.2
+     - Total, power-1.2b
+     - Logic, power-1.2
+     - Logic, power-1.2b
+     - Memories, power-1.2b
+   * - steady
+     - 34.875
+     - 34.898
+     - 24.075
+     - 24.086
+     - 10.812
+   * - whole
+     - 30.119
+     - 30.138
+     - 19.319
+     - 19.329
+     - 10.809
+   * - idle
+     - 13.262
+     - 13.235
+     - 2.462
+     - 2.435
+     - 10.800
+
+Run power-1.2b is ``make power`` at commit c56ce50 with the power views of ``make power-views`` built in its own
+folder. The gate-level run passed again (BENCH PASS, 16 of 16 results), and the windows are power-1.2's. The memories'
+column is the nine macros at 1.2 mW each with their output switching. Over steady streaming the script now reads
+0.001 mW above sign-off. In that window 84.2% of the pins carry the same transition count as sign-off's, against
+44.9% before. The rest differ because the testbench fills the idle bus and sample cycles with random values, which
+the two simulators draw differently (``hsel`` switches 2,286 times here and about 2,280 times in sign-off's run), and
+because sign-off's window runs from 3,817.0 to 15,532.0 ns. Idle logic is now 10.1% of the steady logic. The false
+first transitions weighed most in idle (0.027 mW of its 2.462 mW) and least over steady streaming (0.003 mW).
+``make power-bad-inputs`` at the same commit rejected all six of its bad inputs, two of them new: a start dump 10 ns
+long and views whose read arcs are already combinational.
+
+Not run: sign-off's power over the whole workload on release 1.2, and release 1.1's windows with the corrected script.
+The figures of runs power-1.1 and power-1.2 in these records, in the release record and in the README are left as
+those runs gave them.

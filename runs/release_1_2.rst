@@ -410,8 +410,10 @@ Not checked or still open
 - The ECO left func hold at +3.56 ps on its estimate, under its 6 ps goal, since rounds 2 to 4 added no cell, and the
   final timing read +5.4 ps at FF. Its reroute moved the unchanged nets by 0.442 fF at the 99th percentile, above the
   0.4 fF on which the 1 ps allowance rests.
-- The project's power script reads 0.02 mW below sign-off's steady figure (34.875 against 34.897 mW); the gap was
-  not traced.
+- The project's power script read 0.02 mW below sign-off's steady figure (34.875 against 34.897 mW). The memories'
+  read data kept no activity in its session, and the activity file counted a false transition on every net high at
+  a window's start. With both fixed it reads 34.898 mW (run power-1.2b, in Power of release 1.1, Difference from
+  sign-off).
 - FFT stage 1 is 0.27 mW over its budget. The delay chains of the tree builder and the wide-net repeaters took the
   trunk from 11 to 78 cells (0.71 mW). The memory inputs still take most hold buffers (50 ps of hold in the views).
 - One ``BUFx6f`` in the final netlist drives nothing, left by the scan re-stitch or the repairs after it.

@@ -271,10 +271,20 @@ at the worse of SS and FF. Every slack rests on the memories' typical-only views
      - 
      - 
      - 
+   * - power-1.2b
+     - c56ce50
+     - ``make power`` on release-1.2's final database with the memories' read data annotated and the first transitions corrected: 34.90 mW steady, 30.14 mW whole, 13.24 mW idle at TT
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 The cell counts of the synthesis runs are Yosys's, with buffers and ties. Those of the placement runs exclude the
 memories and the tap cells (3,963 and 3,974). Records: trial_synthesis.rst (synth-e1 to synth-e3), placement.rst (place-1 to
 place-3), rtl_timing.rst (place-4), route_trial.rst (route-1), route_first.rst (route-2 and cts-40), signoff_first.rst (route-3), checks_first.rst (the own checks on route-2), closure.rst (closure-1 and
-release-1), release_1_1.rst (eco-1 and release-1.1), power_1_1.rst (power-1.1 and power-window-1.1), release_1_2.rst (cts-1 to
+release-1), release_1_1.rst (eco-1 and release-1.1), power_1_1.rst (power-1.1, power-window-1.1 and power-1.2b), release_1_2.rst (cts-1 to
 cts-22, restitch-1, gate-cts-1, gr-1, cts-b1, gr-2, release-1.2 and power-1.2), recurrences.rst (the one-cycle recurrences and the equivalence table), views.rst (the hand-off views read back). From route-2 on,
 the cell count is sign-off's placed_cells and the area its cell_area_um2 (fill, decap and taps excluded).
