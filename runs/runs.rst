@@ -281,10 +281,40 @@ at the worse of SS and FF. Every slack rests on the memories' typical-only views
      - 
      - 
      - 
+   * - cts-fix
+     - bfe2946
+     - the clock tree with the re-stitch freeing the old last link's repeaters, from release-1.2's placement (stopped in detailed routing to free memory)
+     - +1.0
+     - 0
+     - +5.0 FF
+     - 
+     - 
+     - 
+     - 
+   * - release-1.2b
+     - bfe2946
+     - whole make signoff from an empty build: SIGNOFF PASS, 29 passed; own checks 7 passed; --release FAIL (mutants, 25 of 30 by the design's own bench)
+     - +13.3 (sign-off, extracted)
+     - 0
+     - +4.8 FF (sign-off)
+     - 0
+     - 0 (sign-off, 52 windows)
+     - 66,773
+     - 9,674
+   * - power-1.2c
+     - f3e99e1
+     - ``make power`` on release-1.2b's final database: 34.90 mW steady, 30.14 mW whole, 13.24 mW idle at TT
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 The cell counts of the synthesis runs are Yosys's, with buffers and ties. Those of the placement runs exclude the
 memories and the tap cells (3,963 and 3,974). Records: trial_synthesis.rst (synth-e1 to synth-e3), placement.rst (place-1 to
 place-3), rtl_timing.rst (place-4), route_trial.rst (route-1), route_first.rst (route-2 and cts-40), signoff_first.rst (route-3), checks_first.rst (the own checks on route-2), closure.rst (closure-1 and
 release-1), release_1_1.rst (eco-1 and release-1.1), power_1_1.rst (power-1.1, power-window-1.1 and power-1.2b), release_1_2.rst (cts-1 to
-cts-22, restitch-1, gate-cts-1, gr-1, cts-b1, gr-2, release-1.2 and power-1.2), recurrences.rst (the one-cycle recurrences and the equivalence table), views.rst (the hand-off views read back). From route-2 on,
+cts-22, restitch-1, gate-cts-1, gr-1, cts-b1, gr-2, release-1.2 and power-1.2), release_1_2b.rst (cts-fix, release-1.2b, release-1.2c and power-1.2c), recurrences.rst (the one-cycle recurrences and the equivalence table), views.rst (the hand-off views read back). From route-2 on,
 the cell count is sign-off's placed_cells and the area its cell_area_um2 (fill, decap and taps excluded).

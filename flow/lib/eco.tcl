@@ -106,7 +106,7 @@ proc worst_clock_slew {} {
 # is timed on the new route's extraction, and again with the unchanged nets' wires from before it. At FF on
 # release-1.2's layout the loss reached 3.7 ps where 13 ps were left, and 0.8 ps at most where under 6 ps were left,
 # so the allowance bounds the loss near the margin only. The check fails when the largest loss reaches the margin
-# and allowance together, which every repaired endpoint held, and lists the endpoints that lost more than the
+# and allowance together, the hold that the repair aims for, and lists the endpoints that lost more than the
 # allowance and ended under the margin. It runs among the project's checks after the flow (make check-eco-reroute),
 # in func alone, since the flow times func with scan_en free and hold does not depend on the period.
 proc hold_slacks {corner limit {endpoints {}}} {

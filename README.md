@@ -6,7 +6,7 @@ strongest peaks of each, refines their frequencies by a Newton step, pairs them 
 Doppler-folding hypotheses against the pixel above, and sends one 128-bit result. It runs at 1.125 GHz with an AHB-Lite
 register port at 400 MHz, and is hardened flat on ASAP7 as the level `zalau_dce` with nine SRAM macros.
 
-![Routed layout, run release-1.2: memories in blue, M4 to M7 wires, the keep-out hatched](runs/layout_routed.png)
+![Routed layout, run release-1.2b: memories in blue, M4 to M7 wires, the keep-out hatched](runs/layout_routed.png)
 
 The specification is doc/plan.rst, the ports and registers are in doc/interface.rst, the review findings with their
 fixes and tests are in doc/design_review.rst, and doc/integration.rst gives the integration notes.
@@ -15,42 +15,43 @@ fixes and tests are in doc/design_review.rst, and doc/integration.rst gives the 
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS from one `make signoff` | SIGNOFF FAIL: 27 passed, failed mutants and record (figures moved from release 1.1's as intended); `signoff run --record` on the same build: mutants open, every other check passed; `make check-views` passed, `make signoff-own` passed with the corrected recurrences check | release-1.2, dbf2443; own checks and record 99e6ea4 |
-| throughput | 1,024 cycles per pixel | 1,024 (`bench_cycles_per_pixel`); also at two and three engines (`make bench-engines`) | release-1.2, dbf2443 |
+| sign-off | SIGNOFF PASS from one `make signoff` | SIGNOFF PASS: 29 passed (`make signoff`, make exit 0); `make signoff-own` 7 passed, `make check-views` passed; `signoff run --record` after it: SIGNOFF PASS, 28 passed; `signoff run --release`: SIGNOFF FAIL, 28 passed, failed mutants (25 of 30 by the design's own twelve runs, 26 needed) | release-1.2b, bfe2946 |
+| throughput | 1,024 cycles per pixel | 1,024 (`bench_cycles_per_pixel`); also at two and three engines (`make bench-engines`) | release-1.2b, bfe2946 |
 | refinement engines | 1 to 3 after trial synthesis | 1 (nearest the planned 49,000 cells) | synth-e1 to synth-e3, dffcfe1 |
-| placed cells | about 49,000 | 66,771 (taps, fill and memories excluded), 9,674 um2; the one-engine netlist is the planned size (doc/plan.rst) | release-1.2, dbf2443 |
-| setup, func at SS | WNS >= 0 | +14.1 ps (estimate: typical-only SRAM views) | release-1.2, dbf2443 |
-| hold at SS and FF | >= 0 | +12.0 ps at SS, +5.4 ps at FF, func and shift (estimate) | release-1.2, dbf2443 |
-| outline | 1.5:1 at 53% starting utilisation, fixed at RTL freeze | 191.592 x 127.710 um (24,468.2 um2), 52.66% routed; sign-off goal met | release-1.2, dbf2443 |
-| ports | samples west, results east, AHB-Lite north | as specified, held by the floorplan check | release-1.2, dbf2443 own checks |
-| keep-out | 20 x 20 um south-east, no cells, no routing on M1 to M5 | clear of cells, pins and M1 to M5 shapes | release-1.2, dbf2443 own checks |
-| SLVT share | at most 32% of cells | 8.89% (5,937 of 66,771) | release-1.2, dbf2443 own checks |
-| layers | signals M1 to M7, power on M8 and M9 | signals on M2 to M7, M8 and M9 VDD and VSS only; 0 router violations, DRC and LVS passed | release-1.2, dbf2443 |
-| clock slew | at most 60 ps at every clock-tree pin, built at SS | 45.5 ps worst (SS), under 60 ps at every pin in func and shift at SS, TT and FF | release-1.2, dbf2443 own checks |
-| clock insertion and skew | the specification's Clock tree limits (clk 475, 365, 300 ps; hclk 130, 95, 75 ps at SS, TT, FF) | latest register at SS, TT, FF: clk 419.4, 319.3, 262.0 ps (global skew 89.1, 70.0, 59.0 ps), hclk 109.6, 81.1, 64.7 ps (17.2, 12.7, 10.2 ps); port registers within 23.8 ps of the mean | release-1.2, dbf2443 own checks |
-| one-cycle recurrences | non-negative slack at SS with OCV | all ten met, worst +27.3 ps (Newton step) (estimate) | release-1.2, dbf2443; own checks 99e6ea4 |
-| power over steady streaming | at most 85% of release 1.1's 46.27 mW in the same window (39.33 mW), 1.2 mW for each SRAM | 34.90 mW at TT (75.4%), of which the memories 10.81 mW; over the whole workload 30.12 mW against 39.89 mW (`make power`) (estimate) | release-1.2, dbf2443 |
-| idle power | logic at most a quarter of the steady logic | 2.46 mW of logic against 24.08 mW (10.2%), both clocks running, no samples (`make power`) (estimate) | release-1.2, dbf2443 |
-| static IR drop | at most 3% per rail | 1.19% (8.32 mV) at the balanced bump model of the integration notes (estimate) | release-1.2, dbf2443 |
-| equivalence | every register's next state equals the RTL's, none moved across a recurrence | `rtl` passed: 9,204 registers and every output equal to the RTL's | release-1.2, dbf2443 |
-| mutants, coverage | sign-off bars, 90% of lines and branches | mutants open: 25 of 30 over all modules (26 needed), 15 of 20 in control; coverage 99.9% of lines, 99.7% of branches (the generated cosine table excluded, with its reason) | release-1.2, dbf2443 |
-| hand-off views | each read back as the chip reads it | `make check-views` passed: each mode's SDC alone gives the final timing within 1 ps at SS and FF, the SPEF annotates every driver with a wire, the models under a propagated clock match the block's input slacks | release-1.2, dbf2443 |
-| reproducibility | the same database from each rebuild at a pinned thread count | release-1.2 gave trial gr-1's placed database byte for byte; no second build of dbf2443 to the end was run. Release-1 and release-1.1 gave byte-equal databases through detailed routing, and release-1.1 and trial eco-1 byte-equal ECO and final databases | gr-1, release-1.2; release-1, eco-1, release-1.1 |
-
+| placed cells | about 49,000 | 66,773 (taps, fill and memories excluded), 9,674 um2; the one-engine netlist is the planned size (doc/plan.rst) | release-1.2b, bfe2946 |
+| setup, func at SS | WNS >= 0 | +13.3 ps (estimate: typical-only SRAM views) | release-1.2b, bfe2946 |
+| hold at SS and FF | >= 0 | +12.4 ps at SS, +4.8 ps at FF, func and shift (estimate) | release-1.2b, bfe2946 |
+| outline | 1.5:1 at 53% starting utilisation, fixed at RTL freeze | 191.592 x 127.710 um (24,468.2 um2), 52.66% routed; sign-off goal met | release-1.2b, bfe2946 |
+| ports | samples west, results east, AHB-Lite north | as specified, held by the floorplan check | release-1.2b, bfe2946 own checks |
+| keep-out | 20 x 20 um south-east, no cells, no routing on M1 to M5 | clear of cells, pins and M1 to M5 shapes | release-1.2b, bfe2946 own checks |
+| SLVT share | at most 32% of cells | 8.89% (5,937 of 66,773) | release-1.2b, bfe2946 own checks |
+| layers | signals M1 to M7, power on M8 and M9 | signals on M2 to M7, M8 and M9 VDD and VSS only; 0 router violations, DRC and LVS passed | release-1.2b, bfe2946 |
+| clock slew | at most 60 ps at every clock-tree pin, built at SS | 44.3 ps worst (SS), under 60 ps at every pin in func and shift at SS, TT and FF | release-1.2b, bfe2946 own checks |
+| clock insertion and skew | the specification's Clock tree limits (clk 475, 365, 300 ps; hclk 130, 95, 75 ps at SS, TT, FF) | latest register at SS, TT, FF: clk 419.7, 319.5, 262.2 ps (global skew 89.6, 70.6, 59.4 ps), hclk 109.5, 81.2, 65.1 ps (17.5, 13.1, 10.8 ps); port registers within 25.4 ps of the mean | release-1.2b, bfe2946 own checks |
+| one-cycle recurrences | non-negative slack at SS with OCV | all ten met, worst +29.0 ps (Newton step) (estimate) | release-1.2b, bfe2946 own checks |
+| power over steady streaming | at most 85% of release 1.1's 46.27 mW in the same window (39.33 mW), 1.2 mW for each SRAM | 34.90 mW at TT (75.4%), of which the memories 10.81 mW; over the whole workload 30.14 mW against 39.89 mW (`make power`, run power-1.2c) (estimate) | release-1.2b, bfe2946 |
+| idle power | logic at most a quarter of the steady logic | 2.44 mW of logic against 24.09 mW (10.1%), both clocks running, no samples (`make power`, run power-1.2c) (estimate) | release-1.2b, bfe2946 |
+| static IR drop | at most 3% per rail | 1.19% (8.32 mV) at the balanced bump model of the integration notes (estimate) | release-1.2b, bfe2946 |
+| equivalence | every register's next state equals the RTL's, none moved across a recurrence | `rtl` passed: 9,204 registers and every output equal to the RTL's | release-1.2b, bfe2946 |
+| mutants, coverage | sign-off bars, 90% of lines and branches | mutants passed: 26 of 30 over all modules, 25 of them by the design's own twelve runs and one by the second bench row_history, which a release does not count; 15 of 20 in control; coverage 99.9% of lines, 99.7% of branches, also by the design's own bench alone (the generated cosine table excluded, with its reason) | release-1.2b, bfe2946 |
+| hand-off views | each read back as the chip reads it | `make check-views` passed: each mode's SDC alone gives the final timing within 1 ps at SS and FF, the SPEF annotates every driver with a wire, the models under a propagated clock match the block's input slacks | release-1.2b, bfe2946 |
+| reproducibility | the same database from each rebuild at a pinned thread count | release-1.2b gave release-1.2's synthesis netlist and every database through the detailed placement byte for byte (the corrections change the clock-tree stage and later ones); a second build of bfe2946 to the end was started after it. Release-1 and release-1.1 gave byte-equal databases through detailed routing, and release-1.1 and trial eco-1 byte-equal ECO and final databases | release-1.2, release-1.2b; release-1, eco-1, release-1.1 |
 ## Status
 
-Release 1.2 is built and measured but not signed off. One `make signoff` at 8 threads from an empty build/ on a fresh
-clone of commit dbf2443 (run release-1.2) passed every sign-off check but two: the record check, whose figures moved
-from release 1.1's as intended and which `signoff run --record` then renewed, and the mutants check's draw over all
-modules, where the locked testbench caught 25 of 30 mutants against a bar of 26. That item stood open in
-signoff/pending until the row_history run was added (below). Power over steady streaming is 34.90 mW, 75.4% of release
-1.1's in the same window, and idle logic is 10.2% of the steady logic. Every timing, power and drop figure rests on
-the memories' typical-only views and is an estimate. runs/release_1_2.rst records the run and its trials,
-runs/power_1_1.rst the power of release 1.1, runs/release_1_1.rst and runs/closure.rst the earlier releases.
+Release 1.2 passes sign-off but not its release bars. One `make signoff` at 8 threads from an empty build/ on a fresh
+clone of commit bfe2946 (run release-1.2b) gave SIGNOFF PASS with 29 checks passed, `make signoff-own` passed all
+seven checks, and `signoff run --record` on that build renewed runs/signoff.csv. `signoff run --release` then gave
+SIGNOFF FAIL on the mutants check alone: a release counts only the twelve runs of design.json, which are locked and which sign-off caps at
+twelve, and they catch 25 of the 30 mutants drawn over all modules against a bar of 26. The run row_history, which
+catches the 26th, counts only as a second bench. Power over steady streaming is 34.90 mW, 75.4% of release 1.1's in
+the same window, and idle logic is 10.1% of the steady logic. Every timing, power and drop figure rests on the
+memories' typical-only views and is an estimate. runs/release_1_2b.rst records this run, runs/release_1_2.rst the
+first release run and its trials, runs/power_1_1.rst the power of release 1.1, runs/release_1_1.rst and
+runs/closure.rst the earlier releases.
 
-Release 1.1 (commit 11a625f) remains the signed-off design. The RTL is frozen at the RTL of commit 4063595 with the
-changes recorded with their reasons in doc/plan.rst (RTL freeze). The outline is fixed at 191.592 x 127.710 um
-(24,468.2 um2, 1.5:1), which the locked limits hold as a goal.
+Release 1.1 (commit 11a625f) remains the design signed off at its release bars. The RTL is frozen at the RTL of commit
+4063595 with the changes recorded with their reasons in doc/plan.rst (RTL freeze). The outline is fixed at 191.592 x
+127.710 um (24,468.2 um2, 1.5:1), which the locked limits hold as a goal.
 
 ## Release 1.2
 
@@ -70,11 +71,26 @@ whole-workload and idle figures by unit, clock-tree level, gate and register loa
   scan links, and synthesis no longer keeps the 11 comparator cells that drove nothing.
 - The ECO measures the scale of its wire estimate on the run's own extraction.
 
-Still open: FFT stage 1 0.27 mW over its budget, a trunk that grew to 78 cells with the delay chains, and a second
-build of the release commit, which was not run in this release. The release record lists the rest. The mutants
-check's draw over all modules, open at release 1.2, now catches 26 of 30, since the row_history run added after the
-release fails on bit 0 of the transform tag's frame stuck at 0. Sign-off allows twelve runs in design.json, so
-row_history is a second bench in signoff/zalau_dce.toml, and a release counts only the twelve, which catch 25.
+The second release run (release-1.2b, commit bfe2946; runs/release_1_2b.rst) adds tests for the first run's two
+new mutant survivors and corrects checks and flow steps:
+
+- The bench run row_history reads row history entries that differ from the reading pixel in one frame tag bit, in
+  row or in valid, at one, two and three engines, and catches bit 0 of the transform tag's frame stuck at 0. It is a
+  second sign-off bench, since design.json holds twelve runs at most.
+- The clock-gate idle check of `make bench` holds each of the 76 gates closed in idle and rejects the peak search's
+  gate held open by its test enable. Two gates open in idle against the specification (known misses in the
+  integration notes).
+- The recurrences check names the one register that by design has no path from its group and fails on any other.
+- The scan re-stitch frees the repeaters of each chain's old last link, which left one `BUFx6f` without a load, and
+  the final stage fails on any cell that drives nothing.
+- `make check-eco-reroute` measures the hold that the ECO's new route costs the nets that it leaves as they were:
+  5.36 ps at most at FF on release-1.2b, under the 6 ps of margin and allowance, with one endpoint that lost 1.27 ps
+  ending at +4.80 ps.
+- The power script reads the memories' read data and drops the simulator's false first transitions, and equals
+  sign-off's steady figure.
+
+Still open: the release bars' mutants count, FFT stage 1 0.28 mW over its budget, a trunk that grew to 78 cells with
+the delay chains, and the two gates open in idle. The release record lists the rest.
 
 ## Release 1.1
 
