@@ -15,18 +15,18 @@ Tests for the survivors
 =======================
 
 Bit 0 of the transform tag's frame stuck at 0 changes a result only where a pixel reads a valid row history entry of
-its own row minus one whose frame tag differs from its own in bit 0 alone. The new run row_history (doc/design_review.rst,
-Row history case) reaches that case for every bit of the tag. Each frame from 127 to 254 that differs from frame 255
-in one bit leaves an entry in row 0, frame 255 discards its own row 0 pixels at those columns, and its row 1 reads the
-old entries. The run also reads a used entry, an invalid entry with equal tags and an entry two rows up. Every wrongly
-used entry turns the first target's fold round, and the generator fails when a situation is missing from the model's
-run or does not change the result. The cases at one, two and three engines are new files, and every existing case
-regenerates byte for byte.
+its own row minus one whose frame tag differs from its own in bit 0 alone. The new run row_history
+(doc/design_review.rst, Row history case) reaches that case for every bit of the tag. Each frame from 127 to 254 that
+differs from frame 255 in one bit leaves an entry in row 0, frame 255 discards its own row 0 pixels at those columns,
+and its row 1 reads the old entries. The run also reads a used entry, an invalid entry with equal tags and an entry
+two rows up. Every wrongly used entry turns the first target's fold round, and the generator fails when a situation is
+missing from the model's run or does not change the result. The cases at one, two and three engines are new files, and
+every existing case regenerates byte for byte.
 
 With the mutation put into a copy of the RTL, row_history fails at row 1, column 8 at one, two and three engines, and
-the other twelve runs pass. Sign-off allows twelve runs in design.json, and all twelve stay, so row_history is a second
-bench of the same testbench in signoff/zalau_dce.toml. Such a bench counts in the mutants and coverage checks but not
-in the bench check or at a release.
+the other twelve runs pass. Sign-off allows twelve runs in design.json, and all twelve stay, so row_history is a
+second bench of the same testbench in signoff/zalau_dce.toml. Such a bench counts in the mutants and coverage checks
+but not in the bench check or at a release.
 
 The peak search's unit gate with its test enable stuck at 1 changes no output. The clock-gate idle check
 (tb/zalau_dce_tb_gates.sv, bound by ``make bench`` and ``make bench-engines`` beside the crossing assertions) watches
@@ -59,10 +59,9 @@ the project's own:
      - the clock-gate idle check of ``make bench`` and ``make bench-engines``, and its bad input
 
 Sign-off's proofs left mutants 4, 13, 15 and 20 undecided also with ``patience = 10`` in a copy of the configuration
-(``signoff run --only mutants`` at commit f3e99e1, 460 s). A release counts only the design's own bench, whose twelve
-runs are locked and which sign-off caps at twelve, so the draw over all modules stands at 25 of 30 there against a
-bar of 26.
-
+(``signoff run --only mutants`` at commit bfe2946, 460 s). A release counts only the design's own bench, whose twelve
+runs are locked and which sign-off caps at twelve, so the draw over all modules stands at 25 of 30 there against a bar
+of 26.
 
 Corrections
 ===========
@@ -92,30 +91,31 @@ Each correction of the review, with what release-1.2 gave and what the release r
      - names the run that drew the picture; the placed picture joins the record of run place-4
    * - the power script against sign-off, steady window
      - 34.875 against 34.897 mW, memories' output switching 0
-     - 34.898 against 34.898 mW, memories' output switching 12.1 uW in both (on release-1.2, run power-1.2b: 34.898 against 34.897 mW)
+     - 34.898 against 34.898 mW, memories' output switching 12.1 uW in both (release-1.2, run power-1.2b:
+       34.898 against 34.897 mW)
 
 The recurrences check allowed up to a tenth of a group's registers without a path from the group, since the gate that
 replaced the peak search list's hold multiplexer leaves the first entry's valid bit (``peak_search.list[40]``) set by
 any candidate over the threshold. It now names that register with its reason and fails on any other. On release-1.2's
 final database it passed (worst +27.3 ps, ``list[40]`` reported as designed), and with the name taken out of its list
-it failed with "peak search top-three list: 1 of 123 registers have no path from the group". Both recurrence bad inputs
-are still rejected for their fault (``make check-bad-inputs`` in CI, commit f3e99e1).
+it failed with "peak search top-three list: 1 of 123 registers have no path from the group". Both recurrence bad
+inputs are still rejected for their fault (``make check-bad-inputs`` in CI, commit f3e99e1).
 
-The ``BUFx6f`` without a load (``wire8610``) and the ``wire8611`` before it were repair repeaters on the link from scan
-chain 6's last flop to the ``scan_out[6]`` port buffer. The re-stitch at the clock tree moved that buffer's input to the
-new last flop and left the old link's repeaters. The old input net now joins the nets whose idle buffers go. On
+The ``BUFx6f`` without a load (``wire8610``) and the ``wire8611`` before it were repair repeaters on the link from
+scan chain 6's last flop to the ``scan_out[6]`` port buffer. The re-stitch at the clock tree moved that buffer's input
+to the new last flop and left the old link's repeaters. The old input net now joins the nets whose idle buffers go. On
 release-1.2's placed database the tree stage then removed 3 buffers (0 before) with its clock tree and timing
-unchanged to the tenth of a picosecond (SS setup +1.0 ps, FF hold +5.0 ps at the tree, trial cts-fix), and the
-check that the final stage now makes (flow/lib/loadless.tcl) names ``wire8610`` on release-1.2's final database and
-passes on the trial's clock-tree database.
+unchanged to the tenth of a picosecond (SS setup +1.0 ps, FF hold +5.0 ps at the tree, trial cts-fix), and the check
+that the final stage now makes (flow/lib/loadless.tcl) names ``wire8610`` on release-1.2's final database and passes
+on the trial's clock-tree database.
 
 The ECO repairs hold to its 5 ps margin plus 1 ps for the new route of the nets that it leaves as they were, which
 rested on those nets moving by 0.4 fF or less. The project's check ``make check-eco-reroute`` (in ``make
-signoff-own``) now measures the route's effect in each run. Every endpoint within 16 ps of a hold miss at SS and FF
-is timed on the new route's extraction and again with the unchanged nets' wires from before the route, and the
-largest loss must stay under the margin and allowance together (6 ps), which every repaired endpoint held. The check
-also lists the endpoints that lost more than the allowance and ended under the margin. On release-1.2 the route cost
-hold 3.66 ps at most at FF (99th percentile 1.39 ps, median 0.02 ps) on endpoints with 13 ps left, and 0.77 ps at most
+signoff-own``) now measures the route's effect in each run. Every endpoint within 16 ps of a hold miss at SS and FF is
+timed on the new route's extraction and again with the unchanged nets' wires from before the route, and the largest
+loss must stay under the margin and allowance together (6 ps), the hold that the repair aims for. The check also
+lists the endpoints that lost more than the allowance and ended under the margin. On release-1.2 the route cost hold
+3.66 ps at most at FF (99th percentile 1.39 ps, median 0.02 ps) on endpoints with 13 ps left, and 0.77 ps at most
 where under 6 ps were left, while the one endpoint within 16 ps at SS gained 3.85 ps. With the margin set to 1 ps the
 check failed (2.91 ps against 2.0 ps). So the 1 ps allowance bounds the loss near the margin only, and the margin
 covers the largest loss.
@@ -125,7 +125,6 @@ OpenSTA gave the memories' read data no activity, because it does not follow the
 the simulator's activity file counted a false first transition on every net high at a window's start. With the read
 arcs made combinational from the read enable in the session's view copies and the first transitions taken off, the
 script read 34.898 mW on release-1.2 (run power-1.2b), with 12.1 uW of output switching in the memories, as sign-off.
-
 
 Release run
 ===========
@@ -139,8 +138,8 @@ sign-off run ended:
 
 ``make check-views`` passed within the make, ``make signoff-own`` printed ``signoff-own: 7 passed, 0 failed``, and the
 make ended with status 0 after 10,271 s. ``signoff run --record`` on the same build once the make had ended gave
-"SIGNOFF PASS zalau_dce: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record" (1,140 s)
-and wrote runs/signoff.csv, and ``signoff run --release`` after it gave:
+"SIGNOFF PASS zalau_dce: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record" (1,140 s) and
+wrote runs/signoff.csv, and ``signoff run --release`` after it gave:
 
 .. code-block:: text
 
@@ -215,7 +214,8 @@ within 16 ps at SS gained 1.62 ps. The largest loss thus came within 0.64 ps of 
 Worst paths
 ===========
 
-Sign-off's reports of run release-1.2b, with the logic depth counted between the two registers (scripts/worst_paths.py).
+Sign-off's reports of run release-1.2b, with the logic depth counted between the two registers
+(scripts/worst_paths.py).
 
 .. list-table:: Setup, func at SS
    :header-rows: 1
@@ -247,8 +247,9 @@ Sign-off's reports of run release-1.2b, with the logic depth counted between the
 
 The first four are the result buffer's output register, which loads its next entry when ``res_ready`` is high. The
 port's 400 ps input budget counts from the reference register's clock arrival, and the remaining 372 ps of the path
-are the input buffer, the load decision (two gates), one buffer to 86 loads and each bit's data multiplexer. The fifth is the engine's tone rotation, an operand times a cosine entry with its rounding in one cycle, which
-was release-1.2's worst path (+14.1 ps) and moved with the new placement of the tree stage's buffers.
+are the input buffer, the load decision (two gates), one buffer to 86 loads and each bit's data multiplexer. The fifth
+is the engine's tone rotation, an operand times a cosine entry with its rounding in one cycle, which was release-1.2's
+worst path (+14.1 ps) and moved with the new placement of the tree stage's buffers.
 
 .. list-table:: Hold, func at FF
    :header-rows: 1
@@ -282,8 +283,8 @@ Each is a short path into a register whose clock comes later than its source's. 
 delays, the spectrum banks and the sample banks sit behind their memory's gate, whose branch the tree builder balanced
 with a chain of delay buffers. On the worst path the capture clock arrives 62.6 ps after the launch clock (five delay
 buffers below the leaf, then the memory gate), against a source flop under the stage's gate, and one hold buffer and
-an inverter make up the data path. The ECO left each of these at 6 ps or more on its estimate, and the new route of the
-unchanged wires took 1.27 ps from the first (eco-reroute, above). The pairing's first stage captures the down list
+an inverter make up the data path. The ECO left each of these at 6 ps or more on its estimate, and the new route of
+the unchanged wires took 1.27 ps from the first (eco-reroute, above). The pairing's first stage captures the down list
 on its own gate, and the sample bank's address path ends at the memory's 50 ps hold in its views. Shift at FF has the
 same first three paths (+4.8, +5.8 and +5.9 ps), and hold at SS is +12.4 ps at worst, from ``scan_in[5]``.
 
@@ -292,8 +293,8 @@ Power
 =====
 
 ``make power`` on release-1.2b's final database, netlist and SPEF (run power-1.2c, commit f3e99e1's scripts, with the
-memories' read arcs and the first transitions corrected as in Corrections) gives the figures below, each memory at
-1.2 mW. The gate-level run passed (BENCH PASS, 16 of 16 results, 1,024 cycles per pixel), and the windows are
+memories' read arcs and the first transitions corrected as in Corrections) gives the figures below, each memory at 1.2
+mW. The gate-level run passed (BENCH PASS, 16 of 16 results, 1,024 cycles per pixel), and the windows are
 release-1.2's to within 0.1 ns. The steady figure equals sign-off's ``power_mw`` to the microwatt.
 
 .. list-table:: mW at TT
@@ -331,10 +332,11 @@ release-1.2's to within 0.1 ns. The steady figure equals sign-off's ``power_mw``
 The steady power is 75.4% of release 1.1's 46.266 mW in the same window (target 85%), and idle logic is 10.1% of the
 steady logic (target 25%). In idle the ungated ``clk`` tree and trunk (0.86 mW of shared buffers), the fabric domain
 (0.25 mW) and the ungated registers of the sequencer, counters and configuration receiver (0.56 mW under rest) take
-most of the logic power. Two gates passed a clock edge in the idle window, the counter snapshot's and the writing sample
-bank's data register's (Tests for the survivors). By unit the steady figures are within 0.002 mW of release-1.2's (run power-1.2b), so FFT stage 1 (3.281 mW against
-3.00), the framer (1.110 against 1.10), FFT control (1.103 against 1.10) and the shared clock buffers (1.213 against
-1.20) stay over their budgets in doc/plan.rst (Power), and the total within it.
+most of the logic power. Two gates passed a clock edge in the idle window, the counter snapshot's and the writing
+sample bank's data register's (Tests for the survivors). By unit the steady figures are within 0.002 mW of
+release-1.2's (run power-1.2b), so FFT stage 1 (3.281 mW against 3.00), the framer (1.110 against 1.10), FFT control
+(1.103 against 1.10) and the shared clock buffers (1.213 against 1.20) stay over their budgets in doc/plan.rst
+(Power), and the total within it.
 
 
 Not checked or still open
