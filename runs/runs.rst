@@ -282,7 +282,7 @@ at the worse of SS and FF. Every slack rests on the memories' typical-only views
      - 
      - 
    * - cts-fix
-     - bfe2946
+     - 2d4859f
      - the clock tree with the re-stitch freeing the old last link's repeaters, from release-1.2's placement (stopped in detailed routing to free memory)
      - +1.0
      - 0
