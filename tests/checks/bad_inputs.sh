@@ -77,18 +77,23 @@ rtl_edit() {
 # each log, a text that the line holds as written (or nothing) and an expression that it matches. A crash or a
 # failure for another reason has neither, so it does not count. A case may also list, for each log, an expression
 # that no line may match, a fault that the bad input must not cause.
+# a copy of the RTL to put a fault into, and its file list
+copy_rtl() {
+    mkdir -p "$1"
+    sources=""
+    for file in $rtl; do
+        cp "$file" "$1/" || return 1
+        sources+="$1/$(basename "$file") "
+    done
+}
+
 make_bad_input() {
     local name=$1 folder=$2 output
     case $name in
         xprop | xprop-gates | xprop-no-gates)
             check=xprop
             input=$database
-            mkdir -p "$folder/rtl"
-            sources=""
-            for file in $rtl; do
-                cp "$file" "$folder/rtl/" || return 1
-                sources+="$folder/rtl/$(basename "$file") "
-            done
+            copy_rtl "$folder/rtl" || return 1
             local copy=$folder/rtl
             if [[ $name == xprop ]]; then
                 echo "BAD INPUT: res_valid left without reset in zalau_result_buffer"
@@ -370,12 +375,7 @@ EOF
             ;;
         bench-gate-idle)
             check=bench
-            mkdir -p "$folder/rtl"
-            sources=""
-            for file in $rtl; do
-                cp "$file" "$folder/rtl/" || return 1
-                sources+="$folder/rtl/$(basename "$file") "
-            done
+            copy_rtl "$folder/rtl" || return 1
             [[ -n $bench_tests ]] || { echo "BAD INPUT NOT MADE: no BENCH_TESTS given"; return 1; }
             echo "BAD INPUT: the test enable of the peak search's unit gate tied to 1, so that the gate stays open"
             rtl_edit "$folder/rtl/zalau_peak_search.sv" \
