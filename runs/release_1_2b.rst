@@ -148,6 +148,12 @@ wrote runs/signoff.csv, and ``signoff run --release`` after it gave:
    SIGNOFF FAIL zalau_dce (not signed off): 28 passed; failed: mutants; not applicable: frozen, antenna, rebuilt,
    levels, faults
 
+A second build of bfe2946 to the final database (run release-1.2c, ``make final`` at 8 threads from an empty build/ on
+a fresh clone, 9,152 s, started during the release run) gave the same synthesis netlist and byte-equal databases up
+to the clock tree. From global route on its .odb files differ in a few bytes (70,339,031 against 70,339,135 bytes at
+global route), but the DEF written from each of them is equal at global route (with the route guides), detailed
+route, the ECO's repair and the final stage, and so are the final netlist and the SPEF but for its date line.
+
 Synthesis and every database up to the detailed placement are byte-equal to release-1.2's (both at 8 threads), since
 no input of those stages changed. The clock-tree stage is the first that the corrections change: the re-stitch removed
 3 buffers there (0 before), and every later database differs. The figures after it are given below with release-1.2's.
@@ -360,4 +366,5 @@ Not checked or still open
 - Sign-off's proofs leave the mutants of the pairing's issue condition, the engine's weighted product, the counters'
   snapshot load and the peak search's gate undecided, also at ``patience = 10``. The project's proofs, assertion and
   idle check meet them outside sign-off's count.
-- A second build of bfe2946 to the final database (run release-1.2c) was started after the release run.
+- The .odb files of the two builds of bfe2946 differ from global route on (by 104 bytes at global route), while
+  every DEF compared and the final netlist are equal. What the differing bytes hold was not traced.

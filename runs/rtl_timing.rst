@@ -1,6 +1,6 @@
-==================================
+===================================
 Long paths cut in the RTL (place-4)
-==================================
+===================================
 
 Run place-3 met the placement target only with a 12-minute setup repair that resized 3,146 cells, and left the worst
 paths within 10 ps of the period. Its violating endpoints before repair were read unit by unit::

@@ -301,6 +301,16 @@ at the worse of SS and FF. Every slack rests on the memories' typical-only views
      - 0 (sign-off, 52 windows)
      - 66,773
      - 9,674
+   * - release-1.2c
+     - bfe2946
+     - second ``make final`` of the release commit from an empty build: databases byte-equal to release-1.2b's through the clock tree, DEF, netlist and SPEF equal after
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 66,773
+     - 
    * - power-1.2c
      - f3e99e1
      - ``make power`` on release-1.2b's final database: 34.90 mW steady, 30.14 mW whole, 13.24 mW idle at TT

@@ -35,7 +35,7 @@ fixes and tests are in doc/design_review.rst, and doc/integration.rst gives the 
 | equivalence | every register's next state equals the RTL's, none moved across a recurrence | `rtl` passed: 9,204 registers and every output equal to the RTL's | release-1.2b, bfe2946 |
 | mutants, coverage | sign-off bars, 90% of lines and branches | mutants passed: 26 of 30 over all modules, 25 of them by the design's own twelve runs and one by the second bench row_history, which a release does not count; 15 of 20 in control; coverage 99.9% of lines, 99.7% of branches, also by the design's own bench alone (the generated cosine table excluded, with its reason) | release-1.2b, bfe2946 |
 | hand-off views | each read back as the chip reads it | `make check-views` passed: each mode's SDC alone gives the final timing within 1 ps at SS and FF, the SPEF annotates every driver with a wire, the models under a propagated clock match the block's input slacks | release-1.2b, bfe2946 |
-| reproducibility | the same database from each rebuild at a pinned thread count | release-1.2b gave release-1.2's synthesis netlist and every database through the detailed placement byte for byte (the corrections change the clock-tree stage and later ones); a second build of bfe2946 to the end was started after it. Release-1 and release-1.1 gave byte-equal databases through detailed routing, and release-1.1 and trial eco-1 byte-equal ECO and final databases | release-1.2, release-1.2b; release-1, eco-1, release-1.1 |
+| reproducibility | the same database from each rebuild at a pinned thread count | a second build of bfe2946 at 8 threads (release-1.2c) gave release-1.2b's synthesis netlist and databases through the clock tree byte for byte, and from global route on equal DEF at every stage compared (global route with its guides, detailed route, ECO repair, final), the same final netlist and the same SPEF but its date line; the .odb files from global route on differ in 104 bytes without a difference in the design. Release-1.2b equals release-1.2 through detailed placement (the corrections change the clock-tree stage) | release-1.2b, release-1.2c, release-1.2 |
 ## Status
 
 Release 1.2 passes sign-off but not its release bars. One `make signoff` at 8 threads from an empty build/ on a fresh
