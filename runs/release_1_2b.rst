@@ -4,8 +4,8 @@ Release 1.2: second release run
 
 Release 1.2's first release run (release-1.2, commit dbf2443) met every power and timing target but not the mutants
 check's draw over all modules, where the testbench caught 25 of 30 against a bar of 26. This record covers the tests
-added for its two new survivors, the corrections to checks and flow steps that followed its review, and the second
-release run (release-1.2b, commit bfe2946). The RTL, the floorplan and the clock tree settings are release-1.2's.
+added for its two new survivors, the corrections to checks and flow steps made since, and the second release run
+(release-1.2b, commit bfe2946). The RTL, the floorplan and the clock tree settings are release-1.2's.
 
 The release run's sign-off ended "SIGNOFF PASS zalau_dce: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
 faults", with the make's own checks passing. ``signoff run --release`` on the same build failed on the mutants check
@@ -66,7 +66,7 @@ of 26.
 Corrections
 ===========
 
-Each correction of the review, with what release-1.2 gave and what the release run gives.
+Each correction, with what release-1.2 gave and what the release run gives.
 
 .. list-table::
    :header-rows: 1
