@@ -261,7 +261,7 @@ def test_stream_back_to_back():
         results, counters = Slice(engines).run(samples, configs=[(0, ON)])
         assert len(results) == 6 and counters["results_sent"] == 6
         assert counters["marker_errors"] == counters["pixels_discarded"] == counters["results_dropped"] == 0
-        history = [0] * 128
+        history = [model.EMPTY_ENTRY] * 128
         for number, word in enumerate(results):
             up, down = tone(30 + number), tone(50 + number)
             tag = model.Tag(ON, 0, number, 1)
@@ -357,8 +357,8 @@ def test_row_history_rule():
     target = model.Target(True, 0, False, 0, -1234, 0)
     entry = model.history_entry(target, 254, 6)
     assert model.history_reference(entry, 254, 7) == (-1234, True)
-    for bit in range(8):
-        assert model.history_reference(model.history_entry(target, 255 ^ (1 << bit), 6), 255, 7) == (0, False)
+    for frames_between in (1, 2, 255, 256, 512):
+        assert model.history_reference(model.history_entry(target, 254, 6), 254 + frames_between, 7) == (0, False)
     assert model.history_reference(entry, 254, 8) == (0, False)
     assert model.history_reference(entry, 254, 6) == (0, False)
     assert model.history_reference(model.history_entry(model.NO_TARGET, 254, 6), 254, 7) == (0, False)

@@ -313,23 +313,26 @@ def unpack_result(word):
     }
 
 
-# row history entry
+# row history entry: the stored word and the number of the frame that wrote it
+
+HistoryEntry = namedtuple("HistoryEntry", "word frame")
+
+EMPTY_ENTRY = HistoryEntry(0, 0)
+
 
 def history_entry(target0, frame, row):
     word = int(target0.valid) << 36
-    word |= frame << 28
     word |= row << 19
     if target0.valid:
         word |= to_unsigned(target0.velocity, 18)
-    return word
+    return HistoryEntry(word, frame)
 
 
 def history_reference(entry, frame, row):
-    valid = bool(entry >> 36 & 1)
-    entry_frame = (entry >> 28) & 0xFF
-    entry_row = (entry >> 19) & 0x1FF
-    if valid and row >= 1 and entry_frame == frame and entry_row == row - 1:
-        return to_signed(entry, 18), True
+    valid = bool(entry.word >> 36 & 1)
+    entry_row = (entry.word >> 19) & 0x1FF
+    if valid and row >= 1 and entry.frame == frame and entry_row == row - 1:
+        return to_signed(entry.word, 18), True
     return 0, False
 
 
@@ -387,11 +390,11 @@ class Slice:
         self.config = RESET_CONFIG
         self.config_valid = False
         self.counters = {"marker_errors": 0, "pixels_discarded": 0, "results_dropped": 0, "results_sent": 0}
-        self.history = [0] * 128
+        self.history = [EMPTY_ENTRY] * 128
 
         self.frame_active = False
         self.frame_processed = False
-        self.frame_tag = 0
+        self.frame_number = 0
         self.row = 0
         self.column = 0
 
@@ -460,7 +463,7 @@ class Slice:
         if sample.pixel_start and sample.frame_start and ready:
             self.frame_active = True
             self.frame_processed = self.config.enable
-            self.frame_tag = (self.frame_tag + 1) & 0xFF
+            self.frame_number += 1
             self.row = 0
             self.column = 0
         elif sample.pixel_start and self.frame_active:
@@ -471,7 +474,7 @@ class Slice:
 
         tag = None
         if sample.pixel_start and self.frame_processed:
-            tag = Tag(self.config, self.row, self.column, self.frame_tag)
+            tag = Tag(self.config, self.row, self.column, self.frame_number)
         self.framer_pipeline[cycle - CAPTURE_LATENCY + WRITE_LATENCY] = (sample, tag)
 
     def advance_column(self):

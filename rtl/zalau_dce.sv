@@ -168,7 +168,7 @@ module zalau_dce #(
   logic [31:0] start_threshold_down;
   logic [8:0]  pairing_row;
   logic [6:0]  pairing_column;
-  logic [7:0]  pairing_frame;
+  logic        pairing_first;
   logic        pairing_window_enable;
   logic [18:0] pairing_cost_limit;
   logic        marker_error;
@@ -227,7 +227,7 @@ module zalau_dce #(
     .start_threshold_down  (start_threshold_down),
     .pairing_row           (pairing_row),
     .pairing_column        (pairing_column),
-    .pairing_frame         (pairing_frame),
+    .pairing_first         (pairing_first),
     .pairing_window_enable (pairing_window_enable),
     .pairing_cost_limit    (pairing_cost_limit),
     .marker_error          (marker_error),
@@ -342,7 +342,7 @@ module zalau_dce #(
     .refined_down      (refined_down),
     .tag_row           (pairing_row),
     .tag_column        (pairing_column),
-    .tag_frame         (pairing_frame),
+    .tag_first         (pairing_first),
     .tag_window_enable (pairing_window_enable),
     .tag_cost_limit    (pairing_cost_limit),
     .history_clear     (history_clear),

@@ -10,7 +10,7 @@ module zalau_pairing #(
   input  logic [149:0] refined_down,
   input  logic [8:0]   tag_row,
   input  logic [6:0]   tag_column,
-  input  logic [7:0]   tag_frame,
+  input  logic         tag_first,
   input  logic         tag_window_enable,
   input  logic [18:0]  tag_cost_limit,
 
@@ -76,7 +76,6 @@ module zalau_pairing #(
   logic [2:0][31:0] down_power;
   logic [8:0]       row;
   logic [6:0]       column;
-  logic [7:0]       frame;
   logic             window_enable;
   logic [18:0]      cost_limit;
   logic             accept;
@@ -105,7 +104,6 @@ module zalau_pairing #(
     end
     row <= tag_row;
     column <= tag_column;
-    frame <= tag_frame;
     window_enable <= tag_window_enable;
     cost_limit <= tag_cost_limit;
   end
@@ -124,8 +122,8 @@ module zalau_pairing #(
   assign history_write = (state == CLEAR) | (state == WRITE);
   assign history_address = (state == CLEAR) ? clear_address : column;
 
-  // entry: valid, frame, row, velocity of target 0 (zero when not valid)
-  assign history_write_data = (state == WRITE) ? {27'd0, target0[51], frame, row, 1'b0, target0[34:17]} : 64'd0;
+  // entry: valid, row, velocity of target 0 (zero when not valid)
+  assign history_write_data = (state == WRITE) ? {27'd0, target0[51], 8'd0, row, 1'b0, target0[34:17]} : 64'd0;
 
   // the macro and its flops run on the free clock, so every request above
   // is decoded from the state and falls to zero once the unit is idle
@@ -140,13 +138,34 @@ module zalau_pairing #(
     .read_data    (history_read_data)
   );
 
+  // columns written in this frame
+  logic [127:0] written;
+  logic         written_clock;
+
+  // The first pixel of a frame to reach pairing comes before every other of its frame, so it clears the marks and
+  // an entry from any earlier frame is never used.
+  zalau_clock_gate written_gate (
+    .clk_in      (clk),
+    .enable      ((accept & tag_first) | (state == WRITE) | reset),
+    .test_enable (scan_en),
+    .clk_out     (written_clock)
+  );
+
+  always_ff @(posedge written_clock) begin
+    if (reset | (accept & tag_first)) begin
+      written <= '0;
+    end else if (state == WRITE) begin
+      written[column] <= 1'b1;
+    end
+  end
+
   // reference from the pixel above
   logic        reference_valid;
   logic [17:0] reference_velocity;
   logic        entry_matches;
 
   assign entry_matches = history_read_data[36]
-                       & (history_read_data[35:28] == frame)
+                       & written[column]
                        & (row != 9'd0)
                        & (history_read_data[27:19] == row - 9'd1);
 

@@ -213,8 +213,14 @@ module zalau_registers #(
   // read data, registered; a read right after a write to its address sees the new value
   logic [31:0] read_value;
   logic [31:0] status;
+  logic        pending;
+  logic        received;
 
-  assign status = {29'd0, config_received, send_pending | config_request, in_reset_sync};
+  // A write and the synchronised compute reset reach the status and the snapshot copy one edge late, so the read
+  // word takes them directly and reads as if they had already landed.
+  assign pending = send_pending | config_request | config_written | in_reset_sync;
+  assign received = config_received & ~in_reset_sync;
+  assign status = {29'd0, received, pending, in_reset_sync};
 
   always_comb begin
     case (index)
@@ -224,10 +230,10 @@ module zalau_registers #(
       THRESHOLD_DOWN_INDEX:   read_value = threshold_down_next;
       COST_LIMIT_INDEX:       read_value = {13'd0, cost_limit_next};
       STATUS_INDEX:           read_value = status;
-      MARKER_ERRORS_INDEX:    read_value = {16'd0, marker_errors};
-      PIXELS_DISCARDED_INDEX: read_value = {16'd0, pixels_discarded};
-      RESULTS_DROPPED_INDEX:  read_value = {16'd0, results_dropped};
-      RESULTS_SENT_INDEX:     read_value = {16'd0, results_sent};
+      MARKER_ERRORS_INDEX:    read_value = {16'd0, marker_errors & ~{16{in_reset_sync}}};
+      PIXELS_DISCARDED_INDEX: read_value = {16'd0, pixels_discarded & ~{16{in_reset_sync}}};
+      RESULTS_DROPPED_INDEX:  read_value = {16'd0, results_dropped & ~{16{in_reset_sync}}};
+      RESULTS_SENT_INDEX:     read_value = {16'd0, results_sent & ~{16{in_reset_sync}}};
       default:                read_value = 32'd0;
     endcase
   end

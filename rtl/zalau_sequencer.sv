@@ -37,7 +37,7 @@ module zalau_sequencer (
   output logic [31:0] start_threshold_down,
   output logic [8:0]  pairing_row,
   output logic [6:0]  pairing_column,
-  output logic [7:0]  pairing_frame,
+  output logic        pairing_first,
   output logic        pairing_window_enable,
   output logic [18:0] pairing_cost_limit,
 
@@ -53,7 +53,6 @@ module zalau_sequencer (
   typedef struct packed {
     logic [8:0]  row;
     logic [6:0]  column;
-    logic [7:0]  frame;
     logic        window_enable;
     logic [18:0] cost_limit;
   } pixel_tag_t;
@@ -76,12 +75,10 @@ module zalau_sequencer (
   logic       frame_processed;
   logic [8:0] row;
   logic [6:0] column;
-  logic [7:0] frame;
   logic       frame_start_accepted;
   logic       pixel_start_counted;
   logic [8:0] next_row;
   logic [6:0] next_column;
-  logic [7:0] next_frame;
 
   assign frame_start_accepted = front_valid & front_pixel_start & front_frame_start & config_valid & history_ready;
   assign pixel_start_counted = front_valid & front_pixel_start & frame_active & ~frame_start_accepted;
@@ -90,11 +87,9 @@ module zalau_sequencer (
   always_comb begin
     next_row = row;
     next_column = column;
-    next_frame = frame;
     if (frame_start_accepted) begin
       next_row = 9'd0;
       next_column = 7'd0;
-      next_frame = frame + 8'd1;
     end else if (pixel_start_counted) begin
       next_column = column + 7'd1;
       if (column == LAST_COLUMN) begin
@@ -109,7 +104,6 @@ module zalau_sequencer (
       frame_processed <= 1'b0;
       row <= 9'd0;
       column <= 7'd0;
-      frame <= 8'd0;
     end else begin
       if (frame_start_accepted) begin
         frame_active <= 1'b1;
@@ -117,7 +111,6 @@ module zalau_sequencer (
       end
       row <= next_row;
       column <= next_column;
-      frame <= next_frame;
     end
   end
 
@@ -140,7 +133,6 @@ module zalau_sequencer (
     if (front_tagged) begin
       front_tag.row <= next_row;
       front_tag.column <= next_column;
-      front_tag.frame <= next_frame;
       front_tag.window_enable <= window_enable;
       front_tag.cost_limit <= cost_limit;
       front_threshold_up <= threshold_up;
@@ -213,6 +205,31 @@ module zalau_sequencer (
   assign wr_en = pixel_opens | sample_continues;
   assign wr_addr = sample_index[7:0];
 
+  // first pixel of a frame
+  logic frame_begun;
+  logic write_first;
+  logic transform_first;
+  logic refine_first;
+
+  // A pixel that completes is the first of its frame to reach pairing when a processed frame start has reached the
+  // write stage since the last pixel completed. Configuration and row history stay ready from the first accepted
+  // frame start until reset, so a tagged sample with frame start is exactly the first pixel of a processed frame.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      frame_begun <= 1'b0;
+    end else if (sample_valid & sample_tagged & sample_frame_start) begin
+      frame_begun <= 1'b1;
+    end else if (pixel_complete) begin
+      frame_begun <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pixel_complete) begin
+      write_first <= frame_begun;
+    end
+  end
+
   // rotation
   logic period_elapsed;
   logic rotate_complete;
@@ -265,6 +282,8 @@ module zalau_sequencer (
     if (rotate) begin
       transform_tag <= write_tag;
       refine_tag <= transform_tag;
+      transform_first <= write_first;
+      refine_first <= transform_first;
     end
   end
 
@@ -277,7 +296,7 @@ module zalau_sequencer (
   assign start_threshold_down = write_threshold_down;
   assign pairing_row = refine_tag.row;
   assign pairing_column = refine_tag.column;
-  assign pairing_frame = refine_tag.frame;
+  assign pairing_first = refine_first;
   assign pairing_window_enable = refine_tag.window_enable;
   assign pairing_cost_limit = refine_tag.cost_limit;
 
