@@ -3,7 +3,7 @@
   `apply(history_ready, 1) `apply(result_valid, 1) `apply(result_data, 128) \
   `apply(round, 1) `apply(state, 4) `apply(up_valid, 3) `apply(up_frequency, 48) `apply(up_noconv, 3) `apply(up_power, 96) \
   `apply(down_valid, 3) `apply(down_frequency, 48) `apply(down_noconv, 3) `apply(down_power, 96) `apply(row, 9) \
-  `apply(column, 7) `apply(frame, 8) `apply(window_enable, 1) `apply(cost_limit, 19) `apply(clear_address, 7) \
+  `apply(column, 7) `apply(written, 128) `apply(window_enable, 1) `apply(cost_limit, 19) `apply(clear_address, 7) \
   `apply(target0, 52) `apply(target1, 52) `apply(reference_valid, 1) `apply(reference_velocity, 18) `apply(issue_down, 2) \
   `apply(issue_hypothesis, 2) `apply(best_valid, 1) `apply(best_up, 2) `apply(best_down, 2) `apply(best_hypothesis, 2) \
   `apply(s0_valid, 1) `apply(s1_valid, 1) `apply(s2_valid, 1) `apply(s3_valid, 1) `apply(s4_valid, 1) `apply(s4_eligible, 1) \
@@ -53,7 +53,7 @@ module pairing_issue_check (
   input logic [149:0] refined_down,
   input logic [8:0]   tag_row,
   input logic [6:0]   tag_column,
-  input logic [7:0]   tag_frame,
+  input logic         tag_first,
   input logic         tag_window_enable,
   input logic [18:0]  tag_cost_limit,
   input logic         history_clear,
@@ -94,7 +94,7 @@ module pairing_issue_check (
     .refined_down (refined_down),
     .tag_row (tag_row),
     .tag_column (tag_column),
-    .tag_frame (tag_frame),
+    .tag_first (tag_first),
     .tag_window_enable (tag_window_enable),
     .tag_cost_limit (tag_cost_limit),
     .history_clear (history_clear)
@@ -117,7 +117,7 @@ module pairing_issue_check (
     .refined_down (refined_down),
     .tag_row (tag_row),
     .tag_column (tag_column),
-    .tag_frame (tag_frame),
+    .tag_first (tag_first),
     .tag_window_enable (tag_window_enable),
     .tag_cost_limit (tag_cost_limit),
     .history_clear (history_clear)

@@ -17,9 +17,20 @@ class Recorder(model.Slice):
     def __init__(self):
         super().__init__(engines=2)
         self.rotations = []
+        self.firsts = []
 
+    def reset(self, cycle):
+        super().reset(cycle)
+        self.last_paired_frame = None
+
+    # a pixel is the first of its frame at pairing when none of its frame reached pairing since reset
     def rotate(self, cycle, complete):
         self.rotations.append((cycle, complete, self.transforming, self.refining))
+        first = False
+        if self.refining is not None:
+            first = self.refining.tag.frame != self.last_paired_frame
+            self.last_paired_frame = self.refining.tag.frame
+        self.firsts.append(first)
         super().rotate(cycle, complete)
 
     def output_stage(self, cycle, ready):
@@ -151,10 +162,10 @@ CASES = {
 }
 
 
-def tag_bits(tag):
+def tag_bits(tag, first):
     word = tag.row << 35
     word |= tag.column << 28
-    word |= tag.frame << 20
+    word |= int(first) << 20
     word |= int(tag.config.window) << 19
     word |= tag.config.cost_limit
     return word
@@ -210,7 +221,7 @@ def write_case(directory, name, samples, configs, corrupt):
             word |= int(transforming is not None) << 126
             word |= int(refining is not None) << 125
             if refining is not None:
-                word |= tag_bits(refining.tag) << 81
+                word |= tag_bits(refining.tag, recorder.firsts[number]) << 81
             if complete is not None:
                 word |= complete.tag.config.threshold_up << 32
                 word |= complete.tag.config.threshold_down

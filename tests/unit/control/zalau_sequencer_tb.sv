@@ -62,7 +62,7 @@ module zalau_sequencer_tb;
   logic [31:0] start_threshold_down;
   logic [8:0]  pairing_row;
   logic [6:0]  pairing_column;
-  logic [7:0]  pairing_frame;
+  logic        pairing_first;
   logic        pairing_window_enable;
   logic [18:0] pairing_cost_limit;
   logic        marker_error;
@@ -128,7 +128,7 @@ module zalau_sequencer_tb;
     .start_threshold_down  (start_threshold_down),
     .pairing_row           (pairing_row),
     .pairing_column        (pairing_column),
-    .pairing_frame         (pairing_frame),
+    .pairing_first         (pairing_first),
     .pairing_window_enable (pairing_window_enable),
     .pairing_cost_limit    (pairing_cost_limit),
     .marker_error          (marker_error),
@@ -195,9 +195,9 @@ module zalau_sequencer_tb;
             fail($sformatf("thresholds %h %h, model %h", start_threshold_up, start_threshold_down,
                            rotations[rotation_count][63:0]));
           end
-          if (pairing_start && {pairing_row, pairing_column, pairing_frame, pairing_window_enable, pairing_cost_limit}
+          if (pairing_start && {pairing_row, pairing_column, 7'd0, pairing_first, pairing_window_enable, pairing_cost_limit}
                                != rotations[rotation_count][124:81]) begin
-            fail($sformatf("pairing tag %0d %0d %0d %b %h, model %h", pairing_row, pairing_column, pairing_frame,
+            fail($sformatf("pairing tag %0d %0d %b %b %h, model %h", pairing_row, pairing_column, pairing_first,
                            pairing_window_enable, pairing_cost_limit, rotations[rotation_count][124:81]));
           end
         end

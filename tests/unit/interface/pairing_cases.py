@@ -27,14 +27,14 @@ def pack_list(entries):
 
 
 # one 512-bit word per event: a pixel with its lists, tag and expected result, or a compute reset
-def pack_event(kind, gap, row=0, column=0, frame=0, window=False, cost_limit=0, up=(), down=(), expected=0,
+def pack_event(kind, gap, row=0, column=0, first=False, window=False, cost_limit=0, up=(), down=(), expected=0,
                interrupt=0):
     word = expected
     word |= pack_list(down) << 128
     word |= pack_list(up) << 278
     word |= row << 428
     word |= column << 437
-    word |= frame << 444
+    word |= int(first) << 444
     word |= int(window) << 452
     word |= cost_limit << 453
     word |= kind << 472
@@ -43,33 +43,44 @@ def pack_event(kind, gap, row=0, column=0, frame=0, window=False, cost_limit=0, 
     return word
 
 
+# The pairing unit sees a frame only as the first-pixel flag. A change of the frame argument between
+# consecutive pixels is a new frame, numbered as the model numbers frames.
 class Sequence:
     def __init__(self):
         self.events = []
-        self.history = [0] * 128
         self.results = []
+        self.frame_number = 0
+        self.clear_history()
+
+    def clear_history(self):
+        self.history = [model.EMPTY_ENTRY] * 128
+        self.last_frame = None
 
     def reset(self, gap=10):
-        self.history = [0] * 128
+        self.clear_history()
         self.events.append(pack_event(RESET, gap))
 
     def interrupted(self, row, column, frame, up, down, interrupt):
         # a compute reset cuts the pixel short, then the history is cleared
-        self.history = [0] * 128
-        self.events.append(pack_event(INTERRUPTED, 3, row, column, frame, False, MAX_COST,
+        self.clear_history()
+        self.events.append(pack_event(INTERRUPTED, 3, row, column, True, False, MAX_COST,
                                       up, down, 0, interrupt))
 
     def pixel(self, row, column, frame, up, down, cost_limit=MAX_COST, window=True, gap=None):
         if gap is None:
             gap = random.choice([0, 0, 1, 2, 7, 40])
+        first = frame != self.last_frame
+        if first:
+            self.frame_number += 1
+            self.last_frame = frame
         valid_up = [entry for entry in up if entry is not None]
         valid_down = [entry for entry in down if entry is not None]
-        vref, ref_valid = model.history_reference(self.history[column], frame, row)
+        vref, ref_valid = model.history_reference(self.history[column], self.frame_number, row)
         target0, target1 = model.pair(valid_up, valid_down, vref, ref_valid, cost_limit)
-        self.history[column] = model.history_entry(target0, frame, row)
+        self.history[column] = model.history_entry(target0, self.frame_number, row)
         expected = model.pack_result(row, column, False, window, not valid_down, not valid_up, ref_valid,
                                      target0, target1)
-        self.events.append(pack_event(PIXEL, gap, row, column, frame, window, cost_limit, up, down, expected))
+        self.events.append(pack_event(PIXEL, gap, row, column, first, window, cost_limit, up, down, expected))
         self.results.append((target0, target1, ref_valid))
         return target0, target1, ref_valid
 
@@ -182,12 +193,18 @@ def tag_rule_cases(sequence):
     _, _, used = sequence.pixel(0, column, frame, up, down)
     assert not used
 
-    # frame tag 255 then 0
+    # a new frame, whose second pixel uses the first
     sequence.pixel(4, column + 1, 255, up, down)
     _, _, used = sequence.pixel(5, column + 1, 0, up, down)
     assert not used
     _, _, used = sequence.pixel(6, column + 1, 0, up, down)
     assert used
+
+    # an entry of an earlier frame with the same argument, as an 8-bit tag would repeat it
+    sequence.pixel(40, column + 2, 3, up, down)
+    sequence.pixel(0, column + 3, 4, up, down)
+    _, _, used = sequence.pixel(41, column + 2, 3, up, down)
+    assert not used
 
 
 def reset_cases(sequence):

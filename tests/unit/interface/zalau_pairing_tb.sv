@@ -16,7 +16,7 @@ module zalau_pairing_tb;
   logic [149:0] refined_down = '0;
   logic [8:0]   tag_row = '0;
   logic [6:0]   tag_column = '0;
-  logic [7:0]   tag_frame = '0;
+  logic         tag_first = '0;
   logic         tag_window_enable = 1'b0;
   logic [18:0]  tag_cost_limit = '0;
   logic         history_clear = 1'b0;
@@ -37,7 +37,7 @@ module zalau_pairing_tb;
     .refined_down      (refined_down),
     .tag_row           (tag_row),
     .tag_column        (tag_column),
-    .tag_frame         (tag_frame),
+    .tag_first         (tag_first),
     .tag_window_enable (tag_window_enable),
     .tag_cost_limit    (tag_cost_limit),
     .history_clear     (history_clear),
@@ -94,7 +94,7 @@ module zalau_pairing_tb;
     refined_down = {$urandom, $urandom, $urandom, $urandom, $urandom};
     tag_row = 9'($urandom);
     tag_column = 7'($urandom);
-    tag_frame = 8'($urandom);
+    tag_first = 1'($urandom);
     tag_window_enable = 1'($urandom);
     tag_cost_limit = 19'($urandom);
   endtask
@@ -104,7 +104,7 @@ module zalau_pairing_tb;
     refined_down = event_word[277:128];
     tag_row = event_word[436:428];
     tag_column = event_word[443:437];
-    tag_frame = event_word[451:444];
+    tag_first = event_word[444];
     tag_window_enable = event_word[452];
     tag_cost_limit = event_word[471:453];
   endtask
