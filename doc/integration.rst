@@ -26,9 +26,10 @@ Clocks
      - 100 MHz
      - the fabric clock of the AHB-Lite bus
 
-The two clocks are asynchronous, and the block synchronises all crossings between them. Both must run
-whenever either reset is held, because both resets act on clock edges. In mode ``shift`` the tester
-drives both clocks and holds ``scan_en`` at 1. In mode ``func`` ``scan_en`` must be held at 0.
+The two clocks are asynchronous, and the block synchronises all crossings between them. Both must run whenever either
+reset is held, because both resets act on clock edges. ``hclk`` may stop while neither reset is held. The
+interface's 40 ns and 50 ns bounds then count only the time in which ``hclk`` runs. In mode ``shift`` the tester drives
+both clocks and holds ``scan_en`` at 1. In mode ``func`` ``scan_en`` must be held at 0.
 
 The block's insertion delay is bounded in the specification's table Clock tree limits (Clocking, Clock tree) for
 each clock at SS, TT and FF in both modes. The bound is the latest arrival at any register from the clock pin, and

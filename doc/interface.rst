@@ -217,7 +217,7 @@ and is not yet complete holds back the rotation, so a pause inside a pixel can d
    * - 50:49
      - hypothesis h, 00 for 0, 01 for +1, 11 for -1
    * - 48
-     - not converged, either peak kept its coarse frequency
+     - not converged, either peak was flagged by the refinement (D <= 0)
    * - 47:35
      - magnitude, exponent in 47:43 and mantissa in 42:35
    * - 34:17
@@ -295,19 +295,22 @@ is 0 except in the data phase of a read. Writes to read-only or unmapped address
      - [15:0] results that left the port
 
 ``STATUS`` bit 0 is 1 while the compute domain is in reset. It rises no later than 12 ns after ``rst_n`` falls and falls
-no later than 12 ns after ``rst_n`` rises. Bit 1 is 1 from a register write until a configuration transfer loaded after
-the write has been acknowledged by the compute domain. Either reset also sets it, ``hresetn`` while it is low and
-``rst_n`` while bit 0 is 1, and it then stays 1 until the first transfer after that reset has been acknowledged. Bit 2
-reports, through the counter snapshot, that the compute copy holds a configuration received since the last compute
-reset. It reads 0 from ``rst_n`` until the compute side has received the first transfer after the reset and a snapshot
-has carried that back. After ``hresetn`` alone it reads 0 only until the first snapshot arrives, which can be before the
-transfer of the reset values has been acknowledged. After ``hresetn`` bit 1 reads 1 and bit 2 reads 0, and bit 0 shows
-the compute domain.
+no later than 12 ns after ``rst_n`` rises. Bit 1 is 1 from a word write to ``CONTROL``, ``THRESHOLD_UP``,
+``THRESHOLD_DOWN`` or ``COST_LIMIT`` until a configuration transfer loaded after the write has been acknowledged by the
+compute domain. Either reset also sets it, ``hresetn`` while it is low and ``rst_n`` while bit 0 is 1, and it then stays
+1 until the first transfer after that reset has been acknowledged. Bit 2 reports, through the counter snapshot, that the
+compute copy holds a configuration received since the last compute reset. It reads 0 from ``rst_n`` until the compute
+side has received the first transfer after the reset and a snapshot has carried that back. After ``hresetn`` alone it
+reads 0 only until the first snapshot arrives, which can be before the transfer of the reset values has been
+acknowledged. After ``hresetn`` bit 1 reads 1 and bit 2 reads 0, and bit 0 shows the compute domain. With both resets
+high, bit 1 falls within 40 ns of the end of the last write's data phase, of ``hresetn`` rising or of ``rst_n`` rising,
+whichever is latest.
 
-The counters are 16 bits, saturate at 65,535 and are cleared only by ``rst_n``. A marker error or a full-bank discard
-is counted within 8 cycles of the sample that causes it, a 1,100-cycle discard within 8 cycles of its deadline, a
-dropped result when it would have entered the buffer, and a sent result at its handshake. A counter read returns the
-count as it stood at one instant within the 50 ns before the read's address phase.
+The counters are 16 bits, saturate at 65,535 and are cleared only by ``rst_n``. A marker error or a full-bank discard is
+counted within 8 cycles of the sample that causes it, a 1,100-cycle discard within 8 cycles of its deadline, a dropped
+result when it would have entered the buffer, and a sent result at its handshake. A counter read returns the count as it
+stood at one instant within the 50 ns before the read's address phase. A counter read in whose address phase ``STATUS``
+would read bit 0 as 1 returns 0.
 
 Configuration in use
 --------------------
@@ -348,6 +351,9 @@ The table gives the outcome wherever two requests meet on one address or resourc
      - The register takes the value at the end of the data phase and reads it back at once. The transfer under way
        carries the older contents, a further transfer carries the write, and ``STATUS`` bit 1 stays 1 until that one
        is acknowledged.
+   * - read of ``STATUS`` in the address phase directly after a word write to ``CONTROL``, ``THRESHOLD_UP``,
+       ``THRESHOLD_DOWN`` or ``COST_LIMIT``
+     - Bit 1 reads 1, since the write has landed.
    * - two configuration writes within 40 ns
      - A pixel may use the first value without the second, never a mix within one register.
    * - read in the address phase directly after a write to the same address

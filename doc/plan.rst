@@ -58,7 +58,7 @@ Units and pipeline
      - captures samples and markers, applies the Hann window, writes the writing bank
    * - sequencer
      - ``zalau_sequencer``
-     - rotations, discards, rows, columns, frame tags, configuration tags, clock gate enables
+     - rotations, discards, rows, columns, first pixels of frames, configuration tags, clock gate enables
    * - sample banks
      - ``zalau_sample_banks``
      - three 256 x 32 banks and the multiplexer that connects each to its current role
@@ -135,14 +135,16 @@ equally at the sample port.
 A rotation takes place in the first cycle in which the writing bank holds a complete pixel and at least 1,024 cycles
 have passed since the previous rotation. The first rotation after a compute reset waits for no interval. A flush
 rotation takes place when the writing bank is empty, no pixel start reaches the write stage in that cycle, at least
-1,024 cycles have passed since the previous rotation and the transform or the refinement holds a pixel. A flush rotation
-moves an empty bank into the transforming role, so the last three pixels before a pause leave within four pixel periods.
+1,024 cycles have passed since the previous rotation and the transform or the refinement holds a pixel. A bank emptied
+by a discard is empty from the next cycle. A flush rotation moves an empty bank into the transforming role, so the
+last three pixels before a pause leave within four pixel periods.
 
-A pixel is discarded unless its 256th sample is written within 1,099 cycles of its first. A pixel start that
-reaches the write stage while the writing bank holds a complete pixel is discarded with all its samples, and this
-includes the cycle in which that complete pixel rotates. Both kinds of discard count in ``PIXELS_DISCARDED``. At the
-specified rate of one sample every fourth cycle neither happens. The port takes a sample in any cycle, and a faster
-stream loses whole pixels by these rules.
+A pixel is discarded unless its 256th sample is written within 1,099 cycles of its first. A pixel start that reaches
+the write stage in the cycle of the deadline counts as a 1,100-cycle discard, not a marker error, and its own pixel
+starts. A pixel start that reaches the write stage while the writing bank holds a complete pixel is discarded with all
+its samples, and this includes the cycle in which that complete pixel rotates. Both kinds of discard count in
+``PIXELS_DISCARDED``. At the specified rate of one sample every fourth cycle neither happens. The port takes a sample
+in any cycle, and a faster stream loses whole pixels by these rules.
 
 Pixels, markers and frames
 --------------------------
@@ -166,27 +168,29 @@ counted.
    * - frame start without pixel start during a pixel
      - sample ignored, pixel discarded
 
-Each marker error counts once in ``MARKER_ERRORS`` and not in ``PIXELS_DISCARDED``. A missing chirp start at sample
-0 is not checked, since the pixel start marks that sample. A frame start without pixel start outside a pixel is
-ignored like any sample outside a pixel.
+A pixel start of a frame that is not processed still ends an incomplete pixel as a marker error.
+
+Each marker error counts once in ``MARKER_ERRORS`` and not in ``PIXELS_DISCARDED``. A sample that breaks more than one
+rule counts once. A missing chirp start at sample 0 is not checked, since the pixel start marks that sample. A frame
+start without pixel start outside a pixel is ignored like any sample outside a pixel.
 
 An accepted frame start sets the row and the column of its pixel to 0. Each later pixel start advances the column,
 and the row advances after column 127. The row is 9 bits and wraps after 511. Rows and columns count every pixel
 start after an accepted frame start, including pixels that are discarded and pixels of a frame that is not processed.
-The frame tag is an 8-bit counter that advances at every accepted frame start, and it is 0 after a compute reset.
 
 Enable (``CONTROL`` bit 0) acts only at a frame start. A frame is processed when enable was 1 in the configuration of
 its first pixel. The pixels of a frame that is not processed advance the row and column and produce no result and no
-count. After a compute reset, frame starts are ignored until the compute side has received the first configuration
-transfer after the reset and the pairing unit has cleared the row history, and pixels before the first accepted frame
-start are ignored altogether. The interface specification gives the bounds in cycles.
+count. Their samples are not written to a bank and hold back no rotation. After a compute reset, frame starts are
+ignored until the compute side has received the first configuration transfer after the reset and the pairing unit has
+cleared the row history, and pixels before the first accepted frame start are ignored altogether. The interface
+specification gives the bounds in cycles.
 
 Configuration tag
 -----------------
 
 Each pixel takes a configuration tag when its first sample is in the pin registers. The tag holds the latest
 configuration that the compute domain has received (window enable, up threshold, down threshold and cost limit) together
-with the pixel's row, column and frame tag, and for the first pixel of a frame the enable bit that decides the frame.
+with the pixel's row and column, and for the first pixel of a frame the enable bit that decides the frame.
 Each stage latches the tag of its pixel when it starts on it and keeps it until it has finished, also past a rotation
 where the down search runs over. A pixel is therefore processed under one configuration throughout.
 
@@ -481,7 +485,7 @@ The row history is a 128 x 64 SRAM addressed by column. It is written for every 
    * - 36
      - valid, equal to target 0 valid
    * - 35:28
-     - frame tag
+     - zero
    * - 27:19
      - row
    * - 18
@@ -489,10 +493,12 @@ The row history is a 128 x 64 SRAM addressed by column. It is written for every 
    * - 17:0
      - velocity V of target 0, 0 when it is not valid
 
-An entry is used when it is valid, its frame tag equals the pixel's and its row is the pixel's row minus one. A pixel
-in row 0 never uses one. The pairing reads its pixel's entry before it writes it. After a compute reset the pairing unit
-writes zeros to all 128 entries, one a cycle, starting in the second cycle out of reset, and no frame start is accepted
-before the clear has ended (Cycle timing).
+An entry is used when it is valid, it was written in the pixel's own frame and its row is the pixel's row minus one. A
+pixel in row 0 never uses one. The pairing unit keeps one flag per column, set when the column's entry is written. The
+sequencer marks the first pixel of each frame to reach pairing, and that pixel clears all flags before its read, so no
+entry written in an earlier frame is used, however many frames lie between. The pairing reads its pixel's entry before
+it writes it. After a compute reset the pairing unit writes zeros to all 128 entries, one a cycle, starting in the
+second cycle out of reset, and no frame start is accepted before the clear has ended (Cycle timing).
 
 Result buffer
 -------------
@@ -589,7 +595,7 @@ cross to it on a held shadow with a four-phase request and acknowledge.
 3. The fabric drops the request when it sees the synchronised acknowledge, and the compute side drops the acknowledge
    when it sees the request low.
 
-A send is pending after every write to ``CONTROL``, ``THRESHOLD_UP``, ``THRESHOLD_DOWN`` or ``COST_LIMIT``, after
+A send is pending after every word write to ``CONTROL``, ``THRESHOLD_UP``, ``THRESHOLD_DOWN`` or ``COST_LIMIT``, after
 ``hresetn`` ends, and while the fabric sees the compute domain in reset. A transfer under way when the fabric sees the
 compute reset is abandoned, and the next one starts once the fabric sees the reset end. The shadow flops have no reset
 and change only while the request and the synchronised acknowledge are both low, so the compute side never copies a
@@ -1058,6 +1064,15 @@ review or a failing test, and is recorded with it.
        and each enable implies its unit's.
      - Nested below the unit gates they put the engine's registers about 100 ps later than the latest register of
        release 1.1 on the clock-tree stage.
+   * - ``STATUS`` bits 1 and 2 and the counter reads take a landing write and the synchronised compute reset in the
+       cycle in which they land, rather than from the flops that load them an edge later.
+     - A read of ``STATUS`` in the address phase after a write read bit 1 as 0, and the first read with bit 0 at 1
+       read bit 1 as 0 and bit 2 as 1 (Registers and Meeting requests of the interface specification).
+   * - The 8-bit frame tag is removed. The sequencer marks the first pixel of each frame to reach pairing, and the
+       pairing unit uses an entry only when its column's flag shows that it was written in the pixel's frame (Row
+       history).
+     - The tag repeats after 256 accepted frame starts, so an entry written 256 frames earlier could be taken as the
+       pixel above when that pixel never reached pairing.
 
 Each macro has its signal pins on M4 along its west long side in R0. M4 runs horizontally, so only R0, MX, MY and R180
 are usable, and all macros stand 16.8 to 42 um tall. A sample or spectrum bank is 42 um tall, a third of the 124.74 um
