@@ -319,7 +319,12 @@ module zalau_interface_tb;
   end
 
   // AHB-Lite master: one address phase per slot, pipelined with the data phase
+  localparam int CHECK_REFERENCE = 0;
+  localparam int CHECK_EXACT = 1;
+  localparam int CHECK_LOGGED = 2;
+
   typedef struct {
+    int          check;
     logic        select;
     logic [1:0]  trans;
     logic        write;
@@ -330,6 +335,9 @@ module zalau_interface_tb;
   } slot_t;
 
   slot_t       slots [$];
+  logic [43:0] read_log [$];
+  logic        watching = 1'b0;
+  logic [11:0] watch_counter = 12'h000;
   slot_t       presented;
   slot_t       in_data_phase;
   logic        data_phase_read = 1'b0;
@@ -341,6 +349,7 @@ module zalau_interface_tb;
 
   function automatic slot_t idle_slot();
     slot_t slot;
+    slot.check = CHECK_REFERENCE;
     slot.select = 1'b0;
     slot.trans = 2'b00;
     slot.write = 1'b0;
@@ -398,8 +407,8 @@ module zalau_interface_tb;
       if (hsel & htrans[1] & hready) begin
         data_phase_write <= hwrite;
         data_phase_read <= ~hwrite;
-        read_expected <= reference_read(haddr, exact);
-        read_exact <= exact;
+        read_expected <= (presented.check == CHECK_EXACT) ? presented.data : reference_read(haddr, exact);
+        read_exact <= (presented.check == CHECK_EXACT) | (exact & (presented.check == CHECK_REFERENCE));
       end else begin
         data_phase_write <= 1'b0;
         data_phase_read <= 1'b0;
@@ -423,11 +432,24 @@ module zalau_interface_tb;
           fail($sformatf("read of %03h gave %08h, expected %08h", in_data_phase.address, hrdata, read_expected));
         end
       end
+      if (in_data_phase.check == CHECK_LOGGED) begin
+        read_log.push_back({in_data_phase.address, hrdata});
+      end
     end else if (hrdata !== 32'd0) begin
       fail($sformatf("hrdata %08h outside a read data phase", hrdata));
     end
     hwdata = data_phase_write ? in_data_phase.data : 32'($urandom);
-    if (slots.size() != 0) begin
+    if (watching) begin
+      presented = idle_slot();
+      presented.check = CHECK_LOGGED;
+      presented.select = 1'b1;
+      presented.trans = 2'b10;
+      presented.address = 12'h014;
+      if (watch_counter != 12'h000 && u_registers.in_reset_sync === 1'b1) begin
+        presented.address = watch_counter;
+        watch_counter = 12'h000;
+      end
+    end else if (slots.size() != 0) begin
       presented = slots.pop_front();
       outstanding--;
     end else begin
@@ -554,6 +576,83 @@ module zalau_interface_tb;
     end
     ahb_drain();
     counters_quiet = 1'b0;
+  endtask
+
+  // a write and a STATUS read in its data phase
+  task automatic status_after_write(input logic [11:0] address, input logic [31:0] data);
+    slot_t slot;
+    slot = idle_slot();
+    slot.check = CHECK_EXACT;
+    slot.select = 1'b1;
+    slot.trans = 2'b10;
+    slot.address = 12'h014;
+    slot.data = 32'h0000_0004;
+    enqueue(slot);
+    slot.check = CHECK_REFERENCE;
+    slot.write = 1'b1;
+    slot.address = address;
+    slot.data = data;
+    enqueue(slot);
+    slot.check = CHECK_EXACT;
+    slot.write = 1'b0;
+    slot.address = 12'h014;
+    slot.data = 32'h0000_0006;
+    enqueue(slot);
+    ahb_drain();
+  endtask
+
+  // STATUS read in every cycle across a compute reset, and a counter read in place of the first STATUS read that
+  // shows the reset
+  task automatic status_across_reset(input logic [11:0] counter);
+    int first;
+    int counter_read;
+    increment_percent = 40;
+    repeat (200) @(negedge clk);
+    increment_percent = 0;
+    repeat (120) @(negedge hclk);
+    if (ref_counts[0] == 0 || ref_counts[1] == 0 || ref_counts[2] == 0 || ref_counts[3] == 0) begin
+      fail("a counter is zero before the compute reset");
+    end
+
+    read_log.delete();
+    watch_counter = counter;
+    watching = 1'b1;
+    repeat (4) @(negedge hclk);
+    compute_reset_for(COMPUTE_RESET_CYCLES);
+    repeat (24) @(negedge hclk);
+    watching = 1'b0;
+    ahb_drain();
+
+    first = -1;
+    counter_read = -1;
+    foreach (read_log[index]) begin
+      logic [11:0] address;
+      logic [31:0] data;
+      address = read_log[index][43:32];
+      data = read_log[index][31:0];
+      if (address != 12'h014) begin
+        counter_read = index;
+        if (data !== 32'd0) begin
+          fail($sformatf("read of %03h in the first cycle of the compute reset gave %08h", address, data));
+        end
+      end else if (data[0] === 1'b1) begin
+        if (first < 0) begin
+          first = index;
+        end
+        if (data !== 32'h0000_0003) begin
+          fail($sformatf("STATUS read %0d of the compute reset gave %08h", index - first, data));
+        end
+      end else if (first < 0 && data !== 32'h0000_0004) begin
+        fail($sformatf("STATUS before the compute reset gave %08h", data));
+      end
+    end
+    if (first < 0) begin
+      fail("STATUS never showed the compute reset");
+    end
+    if (counter != 12'h000 && (counter_read < 1 || first != counter_read + 1)) begin
+      fail($sformatf("read of %03h not in the first cycle of the compute reset", counter));
+    end
+    check_settled($sformatf("STATUS across a compute reset, read of %03h", counter));
   endtask
 
   task automatic write_random_config();
@@ -686,6 +785,23 @@ module zalau_interface_tb;
     end
     check_settled("access during compute reset");
     strict_first_capture = 1'b0;
+
+    // STATUS bit 1 from the data phase of a write
+    status_after_write(12'h008, 32'h0000_1234);
+    check_settled("STATUS after a write to THRESHOLD_UP");
+    status_after_write(12'h004, {30'd0, ref_control});
+    check_settled("STATUS after a write to CONTROL");
+    status_after_write(12'h00C, $urandom);
+    check_settled("STATUS after a write to THRESHOLD_DOWN");
+    status_after_write(12'h010, $urandom);
+    check_settled("STATUS after a write to COST_LIMIT");
+
+    // STATUS and the counters in the first cycles of a compute reset
+    status_across_reset(12'h000);
+    for (int address = 12'h018; address <= 12'h024; address += 4) begin
+      shift_phase();
+      status_across_reset(12'(address));
+    end
 
     // fabric reset in each cycle of a configuration transfer, then an access in its first cycle
     for (int offset = 0; offset < 16; offset++) begin
