@@ -1,7 +1,7 @@
 BENCH_BUILD := build/bench
 BENCH_TOP := zalau_dce_tb
 BENCH_TESTS := workload transform configuration compute_reset bus_reset reset_release \
-	reset_crossing stream_stop flush_restart back_pressure marker_errors folding row_history
+	reset_crossing stream_stop flush_restart back_pressure marker_errors folding row_history history_wrap
 BENCH_PERIOD_NS := 0.888889
 BENCH_THREADS := 3
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))

@@ -736,7 +736,7 @@ def transform(engines):
 def first_target(up, down, engines):
     config = Config(enable=True, window=True, threshold_up=1 << 20, threshold_down=1 << 20, cost_limit=0x7FFFF)
     words = [model.bank_word(*value) for value in windowed(up, True) + windowed(down, True)]
-    word = model.pixel_result(words, model.Tag(config, 0, 0, 1), [0] * 128, engines)
+    word = model.pixel_result(words, model.Tag(config, 0, 0, 1), [model.EMPTY_ENTRY] * 128, engines)
     return model.unpack_result(word)["target0"]
 
 
@@ -1193,18 +1193,17 @@ def folding(engines):
 # how a row history entry compares with the pixel that reads it
 
 def history_situation(entry, frame, row):
-    valid = bool(entry >> 36 & 1)
-    entry_frame = (entry >> 28) & 0xFF
-    entry_row = (entry >> 19) & 0x1FF
+    valid = bool(entry.word >> 36 & 1)
+    entry_row = (entry.word >> 19) & 0x1FF
     if row == 0:
         return "row 0"
     if entry_row != row - 1:
-        return f"row minus {(row - entry_row) % 512}" if valid and entry_frame == frame else "other"
+        return f"row minus {(row - entry_row) % 512}" if valid and entry.frame == frame else "other"
     if not valid:
-        return "invalid, tags equal" if entry_frame == frame else "other"
-    if entry_frame == frame:
+        return "invalid, tags equal" if entry.frame == frame else "other"
+    if entry.frame == frame:
         return "used"
-    difference = entry_frame ^ frame
+    difference = entry.frame ^ frame
     if difference & (difference - 1):
         return "frame, several bits"
     return f"frame bit {difference.bit_length() - 1}"
@@ -1243,12 +1242,12 @@ def loosened_outcome(read, loosen):
     entry = read["entry"]
     frame = tag.frame
     if loosen == "valid":
-        entry |= 1 << 36
+        entry = entry._replace(word=entry.word | 1 << 36)
     elif loosen == "row":
-        entry = (entry & ~(0x1FF << 19)) | (((tag.row - 1) & 0x1FF) << 19)
+        entry = entry._replace(word=(entry.word & ~(0x1FF << 19)) | (((tag.row - 1) & 0x1FF) << 19))
     else:
         bit = int(loosen.split()[-1])
-        entry &= ~(1 << (28 + bit))
+        entry = entry._replace(frame=entry.frame & ~(1 << bit))
         frame &= ~(1 << bit)
     vref, ref_valid = model.history_reference(entry, frame, tag.row)
     return ref_valid, model.pair(*read["pairing"][:2], vref, ref_valid, read["pairing"][2])
@@ -1330,8 +1329,72 @@ def row_history(engines):
     return case
 
 
+def tag_rule_outcome(read):
+    # the rule before the frame number, which compared the frame's low eight bits
+    tag = read["tag"]
+    entry = read["entry"]._replace(frame=read["entry"].frame & 0xFF)
+    vref, ref_valid = model.history_reference(entry, tag.frame & 0xFF, tag.row)
+    return ref_valid, model.pair(*read["pairing"][:2], vref, ref_valid, read["pairing"][2])
+
+
+def history_wrap(engines):
+    case = Case("history_wrap", engines, 14)
+    generator = case.random
+    case.opening(threshold_up=0x8000, threshold_down=0x8000)
+
+    def one_tone(up, down):
+        return (chirp([(up, 900, generator.uniform(0, 6.3))], generator),
+                chirp([(down, 900, generator.uniform(0, 6.3))], generator))
+
+    def short(count, frame_start=False):
+        for number in range(count):
+            case.sample(case.cursor, 1, -1, chirp_start=True, pixel_start=True,
+                        frame_start=frame_start and number == 0)
+            case.idle(SAMPLE_GAP)
+
+    # Each reader finds in its column the entry of a frame 256 or 512 frame starts earlier, in the row above, with
+    # the pixel above discarded. Only the frame's low eight bits would match.
+    processed, unprocessed = 37, 90
+
+    # processed frames between, each one discarded pixel
+    short(processed, frame_start=True)
+    case.pixel(*one_tone(50.3, 150.5))
+    for _ in range(256):
+        short(1, frame_start=True)
+    short(127 + processed)
+    case.pixel(*one_tone(40.2, 180.4))
+    case.idle(4 * PIXEL)
+
+    # frames between with enable cleared, after a frame that ends in the writer's column
+    short(unprocessed, frame_start=True)
+    case.pixel(*one_tone(50.3, 150.5))
+    case.bus([("write", CONTROL, 0x2)])
+    case.idle(400)
+    for _ in range(511):
+        short(1, frame_start=True)
+    case.bus([("write", CONTROL, 0x3)])
+    case.idle(400)
+    short(128 + unprocessed, frame_start=True)
+    case.pixel(*one_tone(40.2, 180.4))
+
+    # each reader leaves the entry out, and the tag rule would have taken it and changed the first target
+    reads = [read for read in history_reads(case) if read["tag"].row == 1]
+    assert [read["tag"].column for read in reads] == [processed, unprocessed], "history_wrap: readers"
+    for read, situation in zip(reads, ("frame bit 8", "frame bit 9")):
+        tag = read["tag"]
+        where = f"frame {tag.frame}, row {tag.row}, column {tag.column}"
+        ref_valid, (target, _) = read["outcome"]
+        old_valid, (old_target, _) = tag_rule_outcome(read)
+        assert read["situation"] == situation, f"history_wrap: {where} reads an entry in {read['situation']}"
+        assert not ref_valid and old_valid, f"history_wrap: entry at {where} used"
+        assert old_target != target, f"history_wrap: the entry at {where} does not decide the target"
+        print(f"history_wrap: {situation} at {where}, target 0 velocity {target.velocity / 512:+.1f} bins"
+              f" against {old_target.velocity / 512:+.1f} with the 8-bit tag")
+    return case
+
+
 CASES = [workload, transform, configuration, compute_reset, bus_reset, reset_release, reset_crossing, stream_stop,
-         flush_restart, back_pressure, marker_errors, folding, row_history]
+         flush_restart, back_pressure, marker_errors, folding, row_history, history_wrap]
 
 
 def main():

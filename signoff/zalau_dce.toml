@@ -601,7 +601,7 @@ reason = "rst_n is asynchronous at the pin and reaches only the two-stage reset 
 [[extra_bench]]
 top = "zalau_dce_tb"
 files = ["tb/zalau_dce_tb.sv"]
-plusargs = ["+test=row_history"]
+plusargs = ["+test=row_history", "+test=history_wrap"]
 
 # The bench's tones reach only some angles of the quarter-wave table with one engine.
 [[coverage.exclude]]
