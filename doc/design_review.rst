@@ -7,17 +7,17 @@ requirements and the plan. They worked concrete cases through it and recomputed 
 comes with its failing case. A second review of the fixed plan added S1 to S6. The specification carries the fixes.
 Cycle numbers count from a rotation.
 
-The last column names what covers each finding now. A run is one of the top-level testbench's thirteen runs. The
-cases of the first twelve are described in tests/cases/README.rst, and row_history at the end of this document.
-Every run compares each result bit for bit with the model. The first twelve serve sign-off's bench, mutant and
-coverage checks, and row_history serves the mutant and coverage checks alone. The transform also has its own unit
+The last column names what covers each finding now. A run is one of the top-level testbench's fourteen runs. The
+cases of the first twelve are described in tests/cases/README.rst, and row_history and history_wrap at the end of
+this document. Every run compares each result bit for bit with the model. The first twelve serve sign-off's bench,
+mutant and coverage checks, and the last two serve the mutant and coverage checks alone. The transform also has its own unit
 bench (tests/unit/fft), which compares the power of every bin with the model. A check marked planned does not exist
 yet or has not run on the design.
 
 ``make bench`` and ``make bench-engines`` bind two checks into the design beside the testbench, which sign-off's bench
 leaves out because it may not reach inside the design and also runs on flat netlists. The crossing check fails a run
 in which a shadow changes during its handshake (R9). The clock-gate idle check watches every instance of the
-clock-gate wrapper, 76 at one engine, 83 at two and 90 at three. Idle is taken as the last 1,024 ``clk`` cycles of a
+clock-gate wrapper, 77 at one engine, 84 at two and 91 at three. Idle is taken as the last 1,024 ``clk`` cycles of a
 run, which come at least 1,280 cycles after its last sample, result and reset, and there every gate must stay closed
 with its test enable low (Power). The counter snapshot repeats in idle and the writing sample bank's data register is
 gated on the whole writing role, so these two gates are held to their own enable instead. A gate open in idle prints
@@ -204,8 +204,9 @@ either check, and also when the count is missing or short.
      - serious
      - Enable acts only at a frame start, and rows and columns count every pixel start after an accepted frame start.
      - configuration, with enable cleared and set in mid-frame, folding, with columns skipped by one-sample pixels
-       that the marker rules discard, marker_errors, and row_history, with row history entries that differ from the
-       reading pixel in one frame tag bit, in row or in valid
+       that the marker rules discard, marker_errors, row_history, with row history entries that differ from the
+       reading pixel in one of the frame number's low eight bits, in row or in valid, and history_wrap, with
+       entries written 256 and 512 frame starts before the reading pixel
    * - S6
      - A register written while a configuration transfer is under way is not sent again, so the compute domain keeps
        the older value and software cannot tell.
@@ -217,17 +218,20 @@ either check, and also when the count is missing or short.
        before a 40 ns fabric reset that falls in each of 16 cycles of a snapshot transfer, and once before a
        64-cycle one, and every ``RESULTS_SENT`` read for 80 ns after each release must return 0 or a count that
        stood within 50 ns. It found the fabric copying a snapshot taken before the reset, up to 97.6 ns old, which
-       the RTL change recorded in the specification (RTL freeze) mends. The 40 ns configuration bound is not
-       tested at its limit.
+       the RTL change recorded in the specification (RTL freeze) mends. The interface unit bench reads ``STATUS`` in
+       the data phase of a write to each configuration register and in every cycle across a compute reset, and
+       each counter in the first cycle that shows the reset. The 40 ns configuration bound is not tested at its
+       limit.
 
-Row history case
-================
+Row history cases
+=================
 
 The row_history run reads row history entries that differ from the reading pixel in exactly one field of the rule,
-so that none of them may be used. Each frame from 127 to 254 whose tag differs from 255 in one bit writes one entry
-in row 0, and every other frame before 255 is a single discarded pixel. Frame 255 discards its own row 0 pixels at
-those columns with one-sample pixels, so the entries stay in place for its row 1. Frame 255 also writes, in row 0,
-an entry that its row 1 uses, an invalid entry (a pixel without peaks) and an entry that its row 2 reads.
+so that none of them may be used. Each frame from 127 to 254 whose number differs from 255 in one of its low eight bits
+writes one entry in row 0, and every other frame before 255 is a single discarded pixel. Frame 255 discards its own
+row 0 pixels at those columns with one-sample pixels, so the entries stay in place for its row 1. Frame 255 also
+writes, in row 0, an entry that its row 1 uses, an invalid entry (a pixel without peaks) and an entry that its row 2
+reads.
 
 .. list-table::
    :header-rows: 1
@@ -235,13 +239,13 @@ an entry that its row 1 uses, an invalid entry (a pixel without peaks) and an en
    * - Entry read
      - Reading pixel
      - Entry written by
-   * - frame tag differs in bit k (k = 0 to 7)
+   * - frame number differs in bit k (k = 0 to 7)
      - frame 255, row 1, column 8 + 16k
      - frame 255 - 2^k, row 0
    * - used
      - frame 255, row 1, column 2
      - frame 255, row 0
-   * - not valid, tags equal
+   * - not valid, same frame
      - frame 255, row 1, column 3
      - frame 255, row 0
    * - row minus two
@@ -251,8 +255,13 @@ an entry that its row 1 uses, an invalid entry (a pixel without peaks) and an en
 Every writer has a velocity of +50.1 bins. Every reader has one up and one down tone whose first target is -57.9
 bins without a reference and +70.1 bins with the writer's, so an entry that is wrongly used changes the first target
 as well as the reference valid flag. The invalid entry can change only the flag. The generator finds each situation
-in the model and fails when one is missing or does not change the result. With bit 0 of the transform tag's frame
-stuck at 0 this run fails at row 1, column 8, and the other twelve pass.
+in the model and fails when one is missing or does not change the result.
 
-Sign-off allows twelve runs in design.json, so its configuration adds row_history as a second bench of the same
+The history_wrap run reads in row 1 an entry written in row 0 of the same column 256 frame starts earlier (column 37,
+each frame between a single discarded pixel) and one written 512 frame starts earlier (column 90, the frames between
+not processed). The pixel above each reader is discarded in the reading frame, so neither entry may be used, and a
+frame number cut to eight bits would match both. The first target is -57.9 bins without a reference and +67.7 bins
+with the writer's, and the generator fails when the eight-bit rule would not take the entry or not change the target.
+
+Sign-off allows twelve runs in design.json, so its configuration adds both runs as a second bench of the same
 testbench. Such a bench counts in the mutant and coverage checks but not in the bench check or at a release.

@@ -597,7 +597,7 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "rst_n is asynchronous at the pin and reaches only the two-stage reset synchroniser"
 
-# The bench may have twelve runs in design.json, so the row history run is a second bench of the same testbench.
+# The bench may have twelve runs in design.json, so the two row history runs are a second bench of the same testbench.
 [[extra_bench]]
 top = "zalau_dce_tb"
 files = ["tb/zalau_dce_tb.sv"]
