@@ -130,6 +130,19 @@ proc clock_path {inst} {
     return $path
 }
 
+proc take_out_buffer {buffer} {
+    set input [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $input
+        }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+}
+
 set port_registers {}
 foreach pin [get_fanout -from [get_ports {smp_* res_ready}] -endpoints_only -flat] {
     set inst [[block_db] findInst [get_full_name [get_cells -of_objects $pin]]]
@@ -157,18 +170,39 @@ for {set round 0} {$round < 12} {incr round} {
         break
     }
     set buffer [lindex $delays end]
-    set input [[$buffer findITerm A] getNet]
-    set output [[$buffer findITerm Y] getNet]
-    foreach iterm [$output getITerms] {
-        if {[$iterm isInputSignal]} {
-            $iterm disconnect
-            $iterm connect $input
-        }
-    }
     puts [format "cts: port register %s %.1f ps after the mean, delay buffer %s taken out" [$inst getName] \
         [expr {$arrival - $mean}] [$buffer getName]]
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $output
+    take_out_buffer $buffer
+}
+
+# The slew repair's repeaters also make some gated branches later than the tree builder balanced them, which widens
+# the global skew beyond the specification's limit. So while the latest register lies more than 85 ps after the
+# mean on the placement estimate, the delay buffer nearest to it on its clock path is taken out.
+for {set round 0} {$round < 12} {incr round} {
+    estimate_parasitics -placement
+    set times {}
+    set latest ""
+    foreach pin [all_registers -clock clk -clock_pins] {
+        set arrival [get_property $pin arrival_max_rise]
+        lappend times $arrival
+        if {$latest eq "" || $arrival > [lindex $latest 1]} {
+            set latest [list $pin $arrival]
+        }
+    }
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    lassign $latest pin arrival
+    set inst [[block_db] findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {$arrival - $mean <= 85.0} break
+    set delays [lmap cell [clock_path $inst] { expr {[string match delaybuf* [$cell getName]] ? $cell : [continue]} }]
+    if {![llength $delays]} {
+        puts [format "cts: latest register %s %.1f ps after the mean, no delay buffer above it" [$inst getName] \
+            [expr {$arrival - $mean}]]
+        break
+    }
+    set buffer [lindex $delays 0]
+    puts [format "cts: latest register %s %.1f ps after the mean, delay buffer %s taken out" [$inst getName] \
+        [expr {$arrival - $mean}] [$buffer getName]]
+    take_out_buffer $buffer
 }
 estimate_parasitics -placement
 report_clock_tree cts_built
