@@ -191,8 +191,8 @@ for {set round 0} {$round < 12} {incr round} {
     }
     set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
     lassign $latest pin arrival
-    set inst [[block_db] findInst [get_full_name [get_cells -of_objects $pin]]]
     if {$arrival - $mean <= 85.0} break
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     set delays [lmap cell [clock_path $inst] { expr {[string match delaybuf* [$cell getName]] ? $cell : [continue]} }]
     if {![llength $delays]} {
         puts [format "cts: latest register %s %.1f ps after the mean, no delay buffer above it" [$inst getName] \
