@@ -176,32 +176,34 @@ for {set round 0} {$round < 12} {incr round} {
 }
 
 # The slew repair's repeaters also make some gated branches later than the tree builder balanced them, which widens
-# the global skew beyond the specification's limit. So while the latest register lies more than 85 ps after the
-# mean on the placement estimate, the delay buffer nearest to it on its clock path is taken out.
+# the global skew beyond the specification's 105 ps at SS. So while the late arrivals on the placement estimate spread
+# over more than 100 ps, the delay buffer nearest to the latest register on its clock path is taken out. The late
+# arrival reads about 7% more spread than the midway arrival that the limit counts.
 for {set round 0} {$round < 12} {incr round} {
     estimate_parasitics -placement
-    set times {}
+    set earliest ""
     set latest ""
     foreach pin [all_registers -clock clk -clock_pins] {
         set arrival [get_property $pin arrival_max_rise]
-        lappend times $arrival
+        if {$earliest eq "" || $arrival < $earliest} {
+            set earliest $arrival
+        }
         if {$latest eq "" || $arrival > [lindex $latest 1]} {
             set latest [list $pin $arrival]
         }
     }
-    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
     lassign $latest pin arrival
-    if {$arrival - $mean <= 85.0} break
+    if {$arrival - $earliest <= 100.0} break
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     set delays [lmap cell [clock_path $inst] { expr {[string match delaybuf* [$cell getName]] ? $cell : [continue]} }]
     if {![llength $delays]} {
-        puts [format "cts: latest register %s %.1f ps after the mean, no delay buffer above it" [$inst getName] \
-            [expr {$arrival - $mean}]]
+        puts [format "cts: latest register %s %.1f ps after the earliest, no delay buffer above it" [$inst getName] \
+            [expr {$arrival - $earliest}]]
         break
     }
     set buffer [lindex $delays 0]
-    puts [format "cts: latest register %s %.1f ps after the mean, delay buffer %s taken out" [$inst getName] \
-        [expr {$arrival - $mean}] [$buffer getName]]
+    puts [format "cts: latest register %s %.1f ps after the earliest, delay buffer %s taken out" [$inst getName] \
+        [expr {$arrival - $earliest}] [$buffer getName]]
     take_out_buffer $buffer
 }
 estimate_parasitics -placement
