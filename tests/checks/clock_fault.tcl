@@ -77,17 +77,20 @@ switch $fault {
     spread {
         # Registers that take no port and sit near the clock pin are moved to the pin's own net, so that they are
         # clocked long before the rest while the latest register and the port registers stay where they were. Far
-        # registers would load the pin's net with a long estimated wire before routing and delay the whole tree.
-        set groups {clk {^framer\.middle_[iq]_2} 8 hclk {^registers\.[a-z_]+_synchronizer\.stage1} 2}
+        # registers would load the pin's net with a long estimated wire before routing and delay the whole tree, so
+        # the nearest are taken, and one for hclk, whose insertion delay at FF lies within 4 ps of its limit.
+        set groups {clk {^framer\.middle_[iq]_2} 8 hclk {^registers\.[a-z_]+_synchronizer\.stage1} 1}
         set moved {}
         foreach {clock pattern count} $groups {
+            set pin_box [[lindex [[[ord::get_db_block] findBTerm $clock] getBPins] 0] getBBox]
             set chosen {}
             foreach inst [$block getInsts] {
                 if {[regexp $pattern [$inst getName]] && [string match SDF* [[$inst getMaster] getName]]} {
-                    lappend chosen $inst
+                    lassign [$inst getLocation] x y
+                    lappend chosen [list [expr {abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin])}] [$inst getName] $inst]
                 }
             }
-            set chosen [lrange [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $chosen] 0 $count-1]
+            set chosen [lmap entry [lrange [lsort -integer -index 0 [lsort -index 1 $chosen]] 0 $count-1] { lindex $entry 2 }]
             if {[llength $chosen] < $count} {
                 stop "fewer than $count registers match $pattern"
             }

@@ -127,26 +127,27 @@ release-1's build, with release-1's recorded figures, gave SIGNOFF PASS (29 pass
 thin (+0.4 ps of hold at FF on one scan link and +4.1 ps of setup at SS on `res_ready`), the feed model is an
 assumption on the chip's bumps, and the ECO routes every data net again.
 
-Known weaknesses of the bench: sign-off's mutants check builds the bench at the default of one engine, and five of its
-mutants survive there. Each now meets a test or a proof of the project's own, outside sign-off's count. Two change no
-output, which `make proofs` proves with SBY (smtbmc on z3, both copies from a start of all zeros): the pairing's issue
-condition stuck at its round state (rtl/zalau_pairing.sv, line 176) and bit 3 of the engine's first weighted product
-stuck at 0 (rtl/zalau_engine_accumulate.sv, line 89). Each mutant is a patch in tests/proofs/, and
-`make proofs-bad-inputs` runs the same proofs on mutants that do change an output and fails unless both proofs fail.
-The refinement's stepped-entry match stuck at 1 (rtl/zalau_refine.sv, line 229, engine 0 against entry 5) is caught by
-`make bench-engines`, which runs the thirteen runs at two and three engines. The refinement's `stepping` never cleared
-(rtl/zalau_refine.sv, line 91) is caught by no run of the top-level bench at one, two or three engines, since the
-passes never wait for the down list (at most 52 cycles after the refinement's start in every run at one engine,
-measured with a probe in a copy of the RTL); it changes only the refinement's `done` and `busy`, which the top leaves
-open, and its bank address while the read is off. The refinement's unit bench (`make unit`) rejects it at every
-engine count on `done`; no proof covers it. The counters' snapshot load no longer waiting for an idle request is
-rejected in every run of `make bench` by the crossing assertion (tb/zalau_dce_tb_crossings.sv), which sign-off's bench
-does not include, since that bench may not reach inside the design and also runs on flat netlists. The peak
-search's unit gate held open by its test enable (rtl/zalau_clock_gate.sv, line 8), a survivor of release 1.2's draw,
-changes no output. The clock-gate idle check (tb/zalau_dce_tb_gates.sv) rejects it in every run of `make bench` and
-`make bench-engines`, and `make check-bad-inputs` builds that mutant and fails unless the check rejects it. CI runs
-`make bench-engines`, `make unit` and `make proofs`. The bench no longer checks `scan_out`, which the interface
-specification leaves free in mode func once the chains are stitched.
+Known weaknesses of the bench: sign-off's mutants check builds the bench at the default of one engine. In release 1.3's
+draw 4 of the 30 mutants over all modules survive there, and each meets a test or a proof of the project's own, outside
+sign-off's count. 5 of the 20 in control logic survive (runs/release_1_3.rst lists them). Two change no output, which
+`make proofs` proves with SBY (smtbmc on z3, both copies from a start of all zeros): the pairing's issue condition stuck
+at its round state (rtl/zalau_pairing.sv, line 203) and bit 3 of the engine's first weighted product stuck at 0
+(rtl/zalau_engine_accumulate.sv, line 93). Each mutant is a patch in tests/proofs/, and `make proofs-bad-inputs` runs
+the same proofs on mutants that do change an output and fails unless both proofs fail. The refinement's stepped-entry
+match stuck at 1 (rtl/zalau_refine.sv, `newton_entry[engine] == 3'(entry)`, engine 0 against entry 5) is caught by
+`make bench-engines`, which runs the fourteen runs at two and three engines. The refinement's `stepping` never cleared
+(rtl/zalau_refine.sv, line 91) is caught by no run of the top-level bench at one, two or three engines, since the passes
+never wait for the down list (at most 52 cycles after the refinement's start in every run at one engine, measured with a
+probe in a copy of the RTL); it changes only the refinement's `done` and `busy`, which the top leaves open, and its bank
+address while the read is off. The refinement's unit bench (`make unit`) rejects it at every engine count on `done`; no
+proof covers it. The counters' snapshot load no longer waiting for an idle request is rejected in every run of
+`make bench` by the crossing assertion (tb/zalau_dce_tb_crossings.sv), which sign-off's bench does not include, since
+that bench may not reach inside the design and also runs on flat netlists. The peak search's unit gate held open by its
+test enable (rtl/zalau_clock_gate.sv, line 8), a survivor of the last two draws, changes no output. The clock-gate idle
+check (tb/zalau_dce_tb_gates.sv) rejects it in every run of `make bench` and `make bench-engines`, and
+`make check-bad-inputs` builds that mutant and fails unless the check rejects it. CI runs `make bench-engines`,
+`make unit` and `make proofs`. The bench no longer checks `scan_out`, which the interface specification leaves free in
+mode func once the chains are stitched.
 
 Known weaknesses of the project's own checks: the four-state check takes as its clock gates every instance of the
 clock-gate wrapper (in a flat netlist, the wrapper's cell under the wrapper's name). It finds them in the scope lines
@@ -171,8 +172,8 @@ installed, with the ASAP7 platform of OpenROAD-flow-scripts.
 |---|---|
 | `make test` | the project's test, as CI runs it: the memories' power views, sign-off's lock, design, bench, mutants and coverage checks, the bench at two and three engines, the unit benches, the two proofs, the flow through the clock tree, `signoff run --early` on the placed database, the floorplan check and the bad-input test of the project's own checks |
 | `make signoff` | from a clean checkout: the flow to the GDS, the final timing, the hand-off views, the power views and the routed picture, then `signoff run signoff/zalau_dce.toml` and `make signoff-own`; it fails if either fails |
-| `make bench` | builds the testbench with Verilator and runs its thirteen runs, each also held to the crossing check and the clock-gate idle check |
-| `make bench-engines` | builds the testbench at two and three engines and runs the thirteen runs on each count's cases, with the same two checks |
+| `make bench` | builds the testbench with Verilator and runs its fourteen runs, each also held to the crossing check and the clock-gate idle check |
+| `make bench-engines` | builds the testbench at two and three engines and runs the fourteen runs on each count's cases, with the same two checks |
 | `make proofs` | proves with SBY that two surviving mutants change no output (`make proofs-bad-inputs` shows each proof failing on a mutant that does) |
 | `make unit` | the unit benches of the control path, the transform, the interface and the refinement |
 | `make cases` | regenerates tests/cases/ from the model |
