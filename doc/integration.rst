@@ -170,8 +170,8 @@ Power
 The block has one supply pair, ``VDD`` and ``VSS``, with its pins on M9 straps over the whole area: 1.6 um wide at a
 6.4 um pitch for each rail, alternating ``VDD`` and ``VSS`` 3.2 um apart. M8 and M9 carry power only, and signals use
 M1 to M7. The block's static drop is held to 3% per rail at the typical corner, from the feed points to the cells, on
-the power of the sustained workload with 1.2 mW for each of the nine SRAM macros. On run release-1.2b the workload drew
-34.90 mW at TT over steady streaming, of which the memories 10.81 mW, and the drop was 1.19% (8.32 mV), an estimate.
+the power of the sustained workload with 1.2 mW for each of the nine SRAM macros. On run release-1.3 the workload drew
+34.99 mW at TT over steady streaming, of which the memories 10.81 mW, and the drop was 1.17% (8.17 mV), an estimate.
 The chip's own drop from the package to the feed points comes on top of the block's, so the chip grid must be budgeted
 for it.
 
@@ -260,7 +260,7 @@ samples, 400 ps for the results, 1,250 ps for AHB-Lite, half the period for scan
 netlist and the SPEF, gives the slack of the flow's final timing. The final timing and sign-off load one corner a
 session, and each takes the register nearest that corner's mean, which at SS and FF is not the same register. One
 file must serve both, so the writer names the register whose early and late clock arrivals lie nearest those of the
-SS and the FF pick. The header of each file gives the offsets at SS, TT and FF. On run release-1.2b's layout they are:
+SS and the FF pick. The header of each file gives the offsets at SS, TT and FF. On run release-1.3's layout they are:
 
 .. list-table::
    :header-rows: 1
@@ -270,13 +270,13 @@ SS and the FF pick. The header of each file gives the offsets at SS, TT and FF. 
      - Early and late arrival less the pick's, SS
      - FF
    * - ``clk``
-     - ``refine.gen_engine[0].engine_unit.newton.accumulator_low[8]$_DFFE_PP_``
-     - +0.17 and +0.12 ps
-     - -0.23 and +0.18 ps
+     - ``fft.stage_2.butterfly_two.delay.ring_delay.entries[12].value[18]$_DFF_P_``
+     - +0.89 and -0.89 ps
+     - -0.49 and +0.51 ps
    * - ``hclk``
-     - ``config_receive.shadow_cost_limit[3]$_DFFE_PP_``
-     - +0.12 and +0.16 ps
-     - -0.11 and -0.15 ps
+     - ``config_receive.shadow_threshold_up[1]$_DFFE_PP_``
+     - -0.09 and -0.33 ps
+     - +0.16 and +0.34 ps
 
 The timer takes the named register's late or its early arrival depending on the check, so both are matched, not only
 their mean, which picks the register. On run release-1's layout, naming the SS pick gave the final timing's setup
@@ -286,7 +286,7 @@ against both corners.
 A reader that drops ``-reference_pin`` counts the budgets from the clock pin, as release 1.0's files did. The block's
 inputs then gain and its outputs lose the insertion delay below, which the chip's tree must allow for in any case by
 bringing each clock to the block's pin that much ahead of the registers that talk to its ports. The figures are the
-mean over the registers in mode ``func`` on the extracted wires of run release-1.2b, written by ``make views``. Mode
+mean over the registers in mode ``func`` on the extracted wires of run release-1.3, written by ``make views``. Mode
 ``shift`` uses the same tree.
 
 .. list-table::
@@ -297,13 +297,13 @@ mean over the registers in mode ``func`` on the extracted wires of run release-1
      - TT
      - FF
    * - ``clk``
-     - 366.1 ps
-     - 277.1 ps
-     - 226.1 ps
+     - 374.4 ps
+     - 282.6 ps
+     - 230.2 ps
    * - ``hclk``
-     - 104.1 ps
-     - 76.8 ps
-     - 61.1 ps
+     - 108.2 ps
+     - 81.1 ps
+     - 65.5 ps
 
 Each timing model counts its port arcs from the block's clock pin, so they hold the block's own tree. A setup or hold
 arc is the check at the register less the clock's arrival there, and a clock-to-output arc starts at the pin. The clock
@@ -397,15 +397,13 @@ The run records in runs/ give each figure with its run. What follows is known to
 in its checks at this release.
 
 - Every timing figure rests on the memories' typical-only views and is an estimate.
-- Release 1.2 passes sign-off (run release-1.2b) but not its release bars. The release counts only the design's own
-  twelve runs, which catch 25 of the 30 mutants drawn over all modules against a bar of 26. The bench run row_history,
-  a second sign-off bench, catches the 26th (bit 0 of the transform tag's frame stuck at 0), but a release does not
-  count it. The peak search's gate held open changes no output, and every run of ``make bench`` and
-  ``make bench-engines`` rejects it through the testbench's clock-gate idle check, which sign-off's bench does not
-  include.
-- The ECO's new route of the nets that it leaves as they were took up to 5.36 ps of hold at FF on release-1.2b, and
-  1.27 ps from one endpoint that ended at +4.80 ps (``make check-eco-reroute``). The 1 ps allowance holds near the
-  margin on most endpoints but not on every one.
+- Sign-off's mutants check catches 26 of the 30 mutants drawn over all modules and 15 of the 20 in control logic
+  with the design's own twelve runs (run release-1.3). Of the survivors, two change no output (``make proofs``), the
+  counter snapshot's load and the peak search's gate held open are rejected by checks that ``make bench`` binds into
+  the design, and four control survivors have no test of the project's own.
+- The ECO's new route of the nets that it leaves as they were took up to 2.75 ps of hold on release-1.3 (5.36 ps at
+  FF on release-1.2b, with 1.27 ps from one endpoint that ended at +4.80 ps), measured by ``make check-eco-reroute``.
+  The 1 ps allowance holds near the margin on most endpoints but not on every one.
 - The specification closes every ``clk`` gate in idle, but two open there: the counter snapshot, which repeats by
   design, and the data register of the writing sample bank, whose gate follows the whole writing role and not each
   write. The clock-gate idle check holds these two to their own enable only, so a fault that holds either enable

@@ -321,10 +321,60 @@ at the worse of SS and FF. Every slack rests on the memories' typical-only views
      - 
      - 
      - 
+   * - tree-0
+     - a6eb570
+     - release 1.3's RTL with release 1.2's flow, to the global route (stopped in detailed routing): clock-tree check on the global route's estimate 136.6 ps of global skew and 499.0 ps of insertion at SS
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - gr-ref
+     - d5a2961
+     - release 1.2b's RTL and flow to the global route, as a reference: 91.3 ps of global skew and 445.9 ps of insertion at SS on the same estimate
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - tree-1
+     - ec02993
+     - the clock tree with one delay buffer taken out (85 ps after the mean): 109.3 ps of global skew on the placement estimate (stopped)
+     - +2.3 (placement estimate)
+     - 0
+     - +5.0 FF
+     - 
+     - 
+     - 
+     - 
+   * - release-1.3
+     - c7c5c70, 4e7c303
+     - the flow from an empty build, then make signoff: SIGNOFF PASS, 29 passed; own checks 7 passed; --release SIGNOFF PASS, 29 passed (mutants 26 of 30 by the design's own bench)
+     - +16.0 (sign-off, extracted)
+     - 0
+     - +4.8 FF (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 67,119
+     - 9,713
+   * - power-1.3
+     - 4e7c303
+     - ``make power`` on release-1.3's final database: 34.99 mW steady, 30.20 mW whole, 13.21 mW idle at TT
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 The cell counts of the synthesis runs are Yosys's, with buffers and ties. Those of the placement runs exclude the
 memories and the tap cells (3,963 and 3,974). Records: trial_synthesis.rst (synth-e1 to synth-e3), placement.rst (place-1 to
 place-3), rtl_timing.rst (place-4), route_trial.rst (route-1), route_first.rst (route-2 and cts-40), signoff_first.rst (route-3), checks_first.rst (the own checks on route-2), closure.rst (closure-1 and
 release-1), release_1_1.rst (eco-1 and release-1.1), power_1_1.rst (power-1.1, power-window-1.1 and power-1.2b), release_1_2.rst (cts-1 to
-cts-22, restitch-1, gate-cts-1, gr-1, cts-b1, gr-2, release-1.2 and power-1.2), release_1_2b.rst (cts-fix, release-1.2b, release-1.2c and power-1.2c), recurrences.rst (the one-cycle recurrences and the equivalence table), views.rst (the hand-off views read back). From route-2 on,
+cts-22, restitch-1, gate-cts-1, gr-1, cts-b1, gr-2, release-1.2 and power-1.2), release_1_2b.rst (cts-fix, release-1.2b, release-1.2c and power-1.2c), release_1_3.rst (tree-0, gr-ref, tree-1, release-1.3 and power-1.3), recurrences.rst (the one-cycle recurrences and the equivalence table), views.rst (the hand-off views read back). From route-2 on,
 the cell count is sign-off's placed_cells and the area its cell_area_um2 (fill, decap and taps excluded).

@@ -6,7 +6,7 @@ strongest peaks of each, refines their frequencies by a Newton step, pairs them 
 Doppler-folding hypotheses against the pixel above, and sends one 128-bit result. It runs at 1.125 GHz with an AHB-Lite
 register port at 400 MHz, and is hardened flat on ASAP7 as the level `zalau_dce` with nine SRAM macros.
 
-![Routed layout, run release-1.2b: memories in blue, M4 to M7 wires, the keep-out hatched](runs/layout_routed.png)
+![Routed layout, run release-1.3: memories in blue, M4 to M7 wires, the keep-out hatched](runs/layout_routed.png)
 
 The specification is doc/plan.rst, the ports and registers are in doc/interface.rst, the review findings with their
 fixes and tests are in doc/design_review.rst, and doc/integration.rst gives the integration notes.
@@ -15,43 +15,60 @@ fixes and tests are in doc/design_review.rst, and doc/integration.rst gives the 
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS from one `make signoff` | SIGNOFF PASS: 29 passed (`make signoff`, make exit 0); `make signoff-own` 7 passed, `make check-views` passed; `signoff run --record` after it: SIGNOFF PASS, 28 passed; `signoff run --release`: SIGNOFF FAIL, 28 passed, failed mutants (25 of 30 by the design's own twelve runs, 26 needed) | release-1.2b, bfe2946 |
-| throughput | 1,024 cycles per pixel | 1,024 (`bench_cycles_per_pixel`); also at two and three engines (`make bench-engines`) | release-1.2b, bfe2946 |
+| sign-off | SIGNOFF PASS from one `make signoff` | SIGNOFF PASS: 29 passed (`make signoff`, make exit 0); `make signoff-own` 7 passed, `make check-views` passed; `signoff run --record` before it: SIGNOFF PASS, 28 passed; `signoff run --release`: SIGNOFF PASS, 29 passed (mutants 26 of 30 by the design's own twelve runs) | release-1.3, 4e7c303 |
+| throughput | 1,024 cycles per pixel | 1,024 (`bench_cycles_per_pixel`); also at two and three engines (`make bench-engines`) | release-1.3, 4e7c303 |
 | refinement engines | 1 to 3 after trial synthesis | 1 (nearest the planned 49,000 cells) | synth-e1 to synth-e3, dffcfe1 |
-| placed cells | about 49,000 | 66,773 (taps, fill and memories excluded), 9,674 um2; the one-engine netlist is the planned size (doc/plan.rst) | release-1.2b, bfe2946 |
-| setup, func at SS | WNS >= 0 | +13.3 ps (estimate: typical-only SRAM views) | release-1.2b, bfe2946 |
-| hold at SS and FF | >= 0 | +12.4 ps at SS, +4.8 ps at FF, func and shift (estimate) | release-1.2b, bfe2946 |
-| outline | 1.5:1 at 53% starting utilisation, fixed at RTL freeze | 191.592 x 127.710 um (24,468.2 um2), 52.66% routed; sign-off goal met | release-1.2b, bfe2946 |
-| ports | samples west, results east, AHB-Lite north | as specified, held by the floorplan check | release-1.2b, bfe2946 own checks |
-| keep-out | 20 x 20 um south-east, no cells, no routing on M1 to M5 | clear of cells, pins and M1 to M5 shapes | release-1.2b, bfe2946 own checks |
-| SLVT share | at most 32% of cells | 8.89% (5,937 of 66,773) | release-1.2b, bfe2946 own checks |
-| layers | signals M1 to M7, power on M8 and M9 | signals on M2 to M7, M8 and M9 VDD and VSS only; 0 router violations, DRC and LVS passed | release-1.2b, bfe2946 |
-| clock slew | at most 60 ps at every clock-tree pin, built at SS | 44.3 ps worst (SS), under 60 ps at every pin in func and shift at SS, TT and FF | release-1.2b, bfe2946 own checks |
-| clock insertion and skew | the specification's Clock tree limits (clk 475, 365, 300 ps; hclk 130, 95, 75 ps at SS, TT, FF) | latest register at SS, TT, FF: clk 419.7, 319.5, 262.2 ps (global skew 89.6, 70.6, 59.4 ps), hclk 109.5, 81.2, 65.1 ps (17.5, 13.1, 10.8 ps); port registers within 25.4 ps of the mean | release-1.2b, bfe2946 own checks |
-| one-cycle recurrences | non-negative slack at SS with OCV | all ten met, worst +29.0 ps (Newton step) (estimate) | release-1.2b, bfe2946 own checks |
-| power over steady streaming | at most 85% of release 1.1's 46.27 mW in the same window (39.33 mW), 1.2 mW for each SRAM | 34.90 mW at TT (75.4%), of which the memories 10.81 mW; over the whole workload 30.14 mW against 39.89 mW (`make power`, run power-1.2c) (estimate) | release-1.2b, bfe2946 |
-| idle power | logic at most a quarter of the steady logic | 2.44 mW of logic against 24.09 mW (10.1%), both clocks running, no samples (`make power`, run power-1.2c) (estimate) | release-1.2b, bfe2946 |
-| static IR drop | at most 3% per rail | 1.19% (8.32 mV) at the balanced bump model of the integration notes (estimate) | release-1.2b, bfe2946 |
-| equivalence | every register's next state equals the RTL's, none moved across a recurrence | `rtl` passed: 9,204 registers and every output equal to the RTL's | release-1.2b, bfe2946 |
-| mutants, coverage | sign-off bars, 90% of lines and branches | mutants passed: 26 of 30 over all modules, 25 of them by the design's own twelve runs and one by the second bench row_history, which a release does not count; 15 of 20 in control; coverage 99.9% of lines, 99.7% of branches, also by the design's own bench alone (the generated cosine table excluded, with its reason) | release-1.2b, bfe2946 |
-| hand-off views | each read back as the chip reads it | `make check-views` passed: each mode's SDC alone gives the final timing within 1 ps at SS and FF, the SPEF annotates every driver with a wire, the models under a propagated clock match the block's input slacks | release-1.2b, bfe2946 |
-| reproducibility | the same database from each rebuild at a pinned thread count | a second build of bfe2946 at 8 threads (release-1.2c) gave release-1.2b's synthesis netlist and databases through the clock tree byte for byte, and from global route on equal DEF at every stage compared (global route with its guides, detailed route, ECO repair, final), the same final netlist and the same SPEF but its date line; the .odb files from global route on differ in 104 bytes without a difference in the design. Release-1.2b equals release-1.2 through detailed placement (the corrections change the clock-tree stage) | release-1.2b, release-1.2c, release-1.2 |
+| placed cells | about 49,000 | 67,119 (taps, fill and memories excluded), 9,713 um2; the one-engine netlist is the planned size (doc/plan.rst) | release-1.3, 4e7c303 |
+| setup, func at SS | WNS >= 0 | +16.0 ps (estimate: typical-only SRAM views) | release-1.3, 4e7c303 |
+| hold at SS and FF | >= 0 | +17.7 ps at SS, +4.8 ps at FF, func and shift (estimate) | release-1.3, 4e7c303 |
+| outline | 1.5:1 at 53% starting utilisation, fixed at RTL freeze | 191.592 x 127.710 um (24,468.2 um2), 52.82% routed; sign-off goal met | release-1.3, 4e7c303 |
+| ports | samples west, results east, AHB-Lite north | as specified, held by the floorplan check | release-1.3, 4e7c303 own checks |
+| keep-out | 20 x 20 um south-east, no cells, no routing on M1 to M5 | clear of cells, pins and M1 to M5 shapes | release-1.3, 4e7c303 own checks |
+| SLVT share | at most 32% of cells | 11.09% (7,442 of 67,119) | release-1.3, 4e7c303 own checks |
+| layers | signals M1 to M7, power on M8 and M9 | signals on M2 to M7, M8 and M9 VDD and VSS only; 0 router violations, DRC and LVS passed | release-1.3, 4e7c303 |
+| clock slew | at most 60 ps at every clock-tree pin, built at SS | 44.0 ps worst (SS), under 60 ps at every pin in func and shift at SS, TT and FF | release-1.3, 4e7c303 own checks |
+| clock insertion and skew | the specification's Clock tree limits (clk 475, 365, 300 ps; hclk 130, 95, 75 ps at SS, TT, FF) | latest register at SS, TT, FF: clk 420.6, 318.9, 261.6 ps (global skew 88.4, 67.4, 56.9 ps), hclk 111.5, 83.5, 68.1 ps (7.7, 6.1, 6.6 ps); port registers within 16.1 ps of the mean | release-1.3, 4e7c303 own checks |
+| one-cycle recurrences | non-negative slack at SS with OCV | all ten met, worst +51.8 ps (Newton step) (estimate) | release-1.3, 4e7c303 own checks |
+| power over steady streaming | at most 85% of release 1.1's 46.27 mW in the same window (39.33 mW), 1.2 mW for each SRAM | 34.99 mW at TT (75.6%), of which the memories 10.81 mW; over the whole workload 30.20 mW against 39.89 mW (`make power`, run power-1.3) (estimate) | release-1.3, 4e7c303 |
+| idle power | logic at most a quarter of the steady logic | 2.41 mW of logic against 24.18 mW (10.0%), both clocks running, no samples (`make power`, run power-1.3) (estimate) | release-1.3, 4e7c303 |
+| static IR drop | at most 3% per rail | 1.17% (8.17 mV) at the balanced bump model of the integration notes (estimate) | release-1.3, 4e7c303 |
+| equivalence | every register's next state equals the RTL's, none moved across a recurrence | `rtl` passed: all 163 outputs and 9,142 of 9,460 registers' next states proved equal to the RTL's, the other 318 compare points equal over 64 random runs of 20,000 cycles | release-1.3, 4e7c303 |
+| mutants, coverage | sign-off bars, 90% of lines and branches | mutants passed: 26 of 30 over all modules, all by the design's own twelve runs; 15 of 20 in control; coverage 99.9% of lines, 99.5% of branches, also by the design's own bench alone (the generated cosine table excluded, with its reason) | release-1.3, 4e7c303 |
+| hand-off views | each read back as the chip reads it | `make check-views` passed: each mode's SDC alone gives the final timing within 1 ps at SS and FF, the SPEF annotates every driver with a wire, the models under a propagated clock match the block's input slacks | release-1.3, 4e7c303 |
+| reproducibility | the same database from each rebuild at a pinned thread count | the CI clone of c7c5c70 at 8 threads gave release-1.3's synthesis netlist and databases through detailed placement byte for byte; its clock-tree database has the same reports but six cells mirrored the other way (not traced); release 1.3 was not built a second time to the end. Release-1.2c rebuilt release-1.2b to equal DEF at every stage | release-1.3, CI clone; release-1.2c |
 ## Status
 
-Release 1.2 passes sign-off but not its release bars. One `make signoff` at 8 threads from an empty build/ on a fresh
-clone of commit bfe2946 (run release-1.2b) gave SIGNOFF PASS with 29 checks passed, `make signoff-own` passed all
-seven checks, and `signoff run --record` on that build renewed runs/signoff.csv. `signoff run --release` then gave
-SIGNOFF FAIL on the mutants check alone: a release counts only the twelve runs of design.json, which are locked and which sign-off caps at
-twelve, and they catch 25 of the 30 mutants drawn over all modules against a bar of 26. The run row_history, which
-catches the 26th, counts only as a second bench. Power over steady streaming is 34.90 mW, 75.4% of release 1.1's in
-the same window, and idle logic is 10.1% of the steady logic. Every timing, power and drop figure rests on the
-memories' typical-only views and is an estimate. runs/release_1_2b.rst records this run, runs/release_1_2.rst the
-first release run and its trials, runs/power_1_1.rst the power of release 1.1, runs/release_1_1.rst and
-runs/closure.rst the earlier releases.
+Release 1.3 mends two faults of release 1.2's RTL and is signed off at its release bars. One `make signoff` at 8 threads
+on commit 4e7c303 (run release-1.3) gave SIGNOFF PASS with 29 checks passed, with `make signoff-own` passing all seven
+checks and `make check-views` passing. The flow stages of that make were built by the same targets at 8 threads in one
+build folder, empty at the start on a fresh clone: synthesis to detailed placement at commit a6eb570 and the clock tree
+on at commit c7c5c70, whose flow inputs are those of 4e7c303 (a CI clone of c7c5c70 gave the same databases through
+detailed placement byte for byte), so the make took them as built. `signoff run --record` before it renewed
+runs/signoff.csv, and `signoff run --release` after it gave SIGNOFF PASS with 29 checks passed, the mutants counted on
+the design's own twelve runs (26 of 30). Every timing, power and drop figure rests on the memories' typical-only views
+and is an estimate. runs/release_1_3.rst records this release, runs/release_1_2b.rst and runs/release_1_2.rst release
+1.2, runs/power_1_1.rst the power of release 1.1, and runs/release_1_1.rst and runs/closure.rst the earlier releases.
+The commits after 4e7c303 change records and documents only.
 
-Release 1.1 (commit 11a625f) remains the design signed off at its release bars. The RTL is frozen at the RTL of commit
-4063595 with the changes recorded with their reasons in doc/plan.rst (RTL freeze). The outline is fixed at 191.592 x
-127.710 um (24,468.2 um2, 1.5:1), which the locked limits hold as a goal.
+The RTL is frozen at the RTL of commit 4063595 with the changes recorded with their reasons in doc/plan.rst (RTL
+freeze). The outline is fixed at 191.592 x 127.710 um (24,468.2 um2, 1.5:1), which the locked limits hold as a goal.
+
+## Release 1.3
+
+Release 1.3 (runs/release_1_3.rst) changes the RTL in two places, with the model, the specification and the tests:
+
+- `STATUS` bits 1 and 2 and the counter reads take a landing configuration write and the synchronised compute reset in
+  the cycle in which they land. Before, a read of `STATUS` in the address phase directly after a write read bit 1 as
+  0, and the first read that showed the compute reset read 0x5 rather than 0x3. The interface unit bench now reads
+  both cases and the counters in the reset's first cycle.
+- A row history entry is used only when it was written in the pixel's own frame. The 8-bit frame tag, which repeats
+  every 256 accepted frame starts, is replaced by a flag per column that the first pixel of each frame clears at
+  pairing. The bench run history_wrap reads entries 256 and 512 frame starts old with the pixel above discarded.
+
+The documents also state outcomes that they left open (marker errors of unprocessed frames, the 1,100-cycle deadline,
+`STATUS` bit 1's fall, `hclk` stopping outside resets). With the new netlist the clock tree stage takes out the delay
+buffer above the latest register while the registers' arrivals spread over more than 100 ps, since the slew repair
+had left the sequencer's write-gate branch late, at 136.6 ps of global skew on the global route's estimate.
 
 ## Release 1.2
 
