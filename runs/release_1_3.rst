@@ -97,10 +97,9 @@ Release run
 Run release-1.3 built the flow with ``make gds timing views power-views`` and the routed picture at 8 threads from an
 empty build/ on a fresh clone, at commit a6eb570 up to the detailed placement and from the clock tree on at commit
 c7c5c70 (the stamps rebuild a stage only when the content of its inputs changes, and only the clock tree's script
-changed between them). The detailed route ended with no violation
-(3,930 s). The ECO measured its estimate's scale at 0.200 over 2,665 nets, repaired func hold to +5.96 ps on its
-estimate with 86 cells added or resized and shift with one more, and its route of every data net took 5,219 s. The
-final stage found every cell driving a load.
+changed between them). The detailed route ended with no violation (3,930 s). The ECO measured its estimate's scale at
+0.200 over 2,665 nets, repaired func hold to +5.96 ps on its estimate with 86 cells added or resized and shift with one
+more, and its route of every data net took 5,219 s. The final stage found every cell driving a load.
 
 ``signoff run --record`` on that build at commit 4063cf8 ended "SIGNOFF PASS zalau_dce: 28 passed; not applicable:
 frozen, antenna, rebuilt, levels, faults, record" and wrote runs/signoff.csv (commit 4e7c303). ``make signoff`` at
